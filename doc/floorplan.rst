@@ -497,9 +497,13 @@ The lane routes on M2 to M6 and the top on M2 to M7. Global routing holds back h
 in the lane (40% at the top) and 10 to 30% of the others. The lane's abstract and its three timing
 views are written from the routed lane, each corner in a session of its own and from the SDC without
 its driving cells, because the view writer would otherwise count the clock port's driver into every
-arc. The abstract keeps the lane's obstructions as drawn (no bloat): bloated, the lane's wires up from
-its pins through the pin-edge strip merged into M5 blocks over the pins, and the top's router left
-shorts against them. The top reads the views of all three corners. Each level's GDS is its routed DEF with the
+arc. The abstract is written twice and joined by ``flow/common/abstract_merge.py``: within 2 um of
+the pin edge it keeps the lane's obstructions on M2 to M6 as drawn, and elsewhere merged and bloated
+as the writer does by default. Merged up to the edge, the lane's wires up from its pins through the
+pin-edge strip became M5 blocks over the pins, and the top's router left shorts against them; drawn
+everywhere (735,000 rectangles), they made the router's rule checker take minutes for each tile over
+a lane, and the cluster's routing check ran out of time. The joined abstract has about 18,500. The
+top reads the views of all three corners. Each level's GDS is its routed DEF with the
 cells' layouts merged in by ``flow/common/gds_merge.py``, which copies pin shapes from the pin
 datatype (251) to the drawing datatype so that the top's wires end on the lane's pins. The SRAMs
 have no layout and stay empty.

@@ -116,7 +116,7 @@ layout-pictures: doc/images/feo_lane.png doc/images/kauai_feo.png
 
 # the routed lane's abstract and timing views, one session a corner
 LAYOUT_VIEW_CORNERS := SS TT FF
-layout_view_inputs = $(LAYOUT_ROOT)/feo_lane/9_route.odb flow/feo_lane/views.tcl $(call layout_constraints,feo_lane)
+layout_view_inputs = $(LAYOUT_ROOT)/feo_lane/9_route.odb flow/feo_lane/views.tcl flow/feo_lane/settings.tcl flow/common/abstract_merge.py $(call layout_constraints,feo_lane)
 
 $(LAYOUT_ROOT)/feo_lane/views/feo_lane_%.lib: $(layout_view_inputs)
 	@mkdir -p $(@D)

@@ -56,6 +56,12 @@ set pin_groups {
 set pin_edge_strip 0.6
 set pin_edge_layers {M4 M6}
 set min_routing_layer M2
+# The abstract the top is built on: obstructions merged and bloated, except
+# within this strip of the pin edge (the spine edge, y = 0 in the lane's own
+# coordinates), where the layers named keep their shapes as drawn.
+set abstract_edge bottom
+set abstract_strip 2.0
+set abstract_drawn_layers {M2 M3 M4 M5 M6}
 set max_routing_layer M6
 set min_clock_layer M4
 

@@ -14,9 +14,17 @@ read_spef [file join $build_dir 9_route.spef]
 set folder [file join $build_dir views]
 file mkdir $folder
 write_timing_model -library_name ${design}_$view_corner [file join $folder ${design}_$view_corner.lib]
-# Obstructions as drawn, not bloated and merged: the lane's wires up from
-# its pins through the pin-edge strip merged into blocks over the pins, and
-# the top's router left shorts against them.
+# The top's router left shorts against merged, bloated obstructions that
+# reached over the pins at the pin edge; obstructions as drawn everywhere
+# (735,000 rectangles) made the router's rule checker spend many minutes on
+# every tile over a lane. Both are written, and joined: drawn in a strip along
+# the pin edge, merged elsewhere.
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_factor 0 [file join $folder $design.lef]
+  set merged [file join $folder $design.merged.lef]
+  set drawn [file join $folder $design.drawn.lef]
+  write_abstract_lef $merged
+  write_abstract_lef -bloat_factor 0 $drawn
+  puts [exec python3 [file join [file dirname [info script]] .. common abstract_merge.py] \
+    --merged $merged --drawn $drawn --edge $abstract_edge --strip $abstract_strip \
+    --layers [join $abstract_drawn_layers ,] --out [file join $folder $design.lef]]
 }
