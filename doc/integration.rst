@@ -106,4 +106,4 @@ Power
 
 Sign-off's power for the bench's workload is 390.0 mW for the cluster and 48.2 mW for a lane (TT,
 with the SRAMs at the estimates of the limits files). The static IR drop is 0.39% at the cluster and
-0.40% in a lane (``runs/signoff.rst``, at ``e3bb835``).
+0.40% in a lane (``runs/signoff.rst``, at ``69bc676`` and ``6f46d79``).

@@ -177,7 +177,31 @@ lane's flow already avoids by repairing once more with ``scan_en`` and
 ``test_mode`` free. The top now does the same at global route, and puts a
 buffer back behind every input that setup repair left bare (``e3bb835``).
 
-The final whole sign-off runs of both levels are in ``runs/signoff.rst``.
+The whole run at ``e3bb835`` passed every check but routing, whose rule
+check of one tile ran out of time, and again in a run of the check alone.
+
+The cluster's routing check and the lane's abstract
+---------------------------------------------------
+
+The rule check runs the router's checker over the routed cluster in strips,
+with the lanes as blocks seen through their abstract. Timed by hand with the
+same checker on the cluster's database (four threads, a 2.428 um cell grid
+as in the check's first pass), a 20 um square inside a lane had not
+finished after 25 minutes, both with the top's M7 to M9 grid and its vias in
+place and with them removed; the same square in the lane alone took 6 s, and
+a square of the spine 16 s. Inside a lane the cluster holds nothing but the
+lane's abstract, whose obstructions had been written as drawn since
+``eb9d13e``: 735,000 rectangles, 520,000 of them on M1, against 13,700 in
+the merged abstract before it.
+
+The abstract is now written both ways in the SS view's session and joined by
+``flow/common/abstract_merge.py`` (``69bc676``): as drawn on M2 to M6 within
+2 um of the pin edge, where the merged blocks had reached over the pins,
+and merged elsewhere, everything clipped to the lane's outline. It holds
+18,476 rectangles. The lane itself did not change (its routed DEF is
+identical). The top routed with no fault on the joined abstract, the routing
+check alone passed in 592 s, and the whole runs of both levels then passed
+(``runs/signoff.rst``).
 
 What is thin
 ------------

@@ -177,8 +177,17 @@ typical-only views and are estimates.
      - 0
      - +11.3 (FF)
      - 8 tracks over the adjusted capacity
-     - none
+     - none (router); rule check timed out
      - 3,782
+   * - ``69bc676``, whole sign-off of both levels (``runs/signoff.rst``)
+     - top
+     - sign-off
+     - 0.0 (met)
+     - 0
+     - +13.4 (FF)
+     - 8 tracks over the adjusted capacity
+     - none; SIGNOFF PASS
+     - 3,720
 
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain

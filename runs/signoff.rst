@@ -7,8 +7,108 @@ commit named below. ``runs/signoff.csv`` holds the figures that the last
 runs recorded (``--record``), which the check ``record`` compares later
 runs with.
 
+Commit ``69bc676``: both levels signed off
+------------------------------------------
+
+The lane's abstract was the only change from ``e3bb835`` (``runs/closure.rst``,
+the last section). ``make synth layout`` was run from scratch into an empty
+build folder; the lane's routed DEF came out identical to the one of
+``6f46d79``. With ``signoff/pending`` empty, the lane's whole run and then
+the cluster's::
+
+   signoff run signoff/feo_lane.toml
+   PASS  slack        36 of 36 items passed, 95 s
+   PASS  routing      5 of 5 items passed, 164 s
+   PASS  clocks       10 of 10 items passed, 282 s
+   PASS  drc          3 of 3 items passed, 373 s
+   PASS  mutants      2 of 2 items passed, 482 s
+   PASS  ir           2 of 2 items passed, 591 s
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS feo_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+   signoff run signoff/kauai_feo.toml
+   PASS  crossings    5 of 5 items passed, 108 s
+   PASS  power        4 of 4 items passed, 393 s
+   PASS  electrical   19 of 19 items passed, 544 s
+   PASS  slack        39 of 39 items passed, 547 s
+   PASS  lvs          7 of 7 items passed, 609 s
+   PASS  mutants      2 of 2 items passed, 636 s
+   PASS  clocks       16 of 16 items passed, 843 s
+   PASS  ir           2 of 2 items passed, 979 s
+   PASS  routing      6 of 6 items passed, 1299 s
+   PASS  drc          3 of 3 items passed, 1342 s
+           note: the deck ran on 36 of the die's 130 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's figures are those of its run at ``6f46d79`` below (same layout;
+``record`` passed on them). The cluster's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func and shift, SS / TT / FF
+     - met at every corner (the lanes by their timing views)
+   * - hold slack, func, SS / TT / FF
+     - +21.0 / +18.9 / +13.4 ps
+   * - static IR drop, VDD / VSS
+     - 2.60 mV (0.37%) at ``u_lane1`` / 2.73 mV (0.39%) at ``u_lane5``
+   * - power, workload at TT
+     - 390.0 mW
+   * - clock mean arrival, core_clk SS / TT / FF
+     - 394.4 / 288.8 / 228.8 ps
+   * - clock mean arrival, fabric_clk SS / TT / FF
+     - 80.6 / 60.0 / 48.5 ps
+   * - coverage, lines / branches
+     - 99.81% / 99.70%
+   * - cells placed (top only), cell area
+     - 27,053, 3,720 um2
+   * - signal wire length
+     - 534,860 um
+   * - mutants, all / control
+     - 28 of 30 (93.3%) / 18 of 20 (90%)
+
+``signoff/kauai_feo.toml`` keeps ``patience = 3``: the routing and DRC
+groups ended 1,299 s and 1,342 s into the run (the routing check alone,
+``--only routing`` with its own output folder, took 592 s), and at
+patience 1 each tool has 30 minutes. ``runs/signoff.csv`` was not written again;
+``record`` compares this run with the figures recorded at ``e3bb835`` and
+``6f46d79``, all within 2%.
+
+Own checks, commit ``69bc676``
+------------------------------
+
+``make checks checks-fails`` on a copy of the same layout (``make checks-copy-layout``)::
+
+   scan shift: 4 of 4 chains passed
+   scan shift: 17 of 17 chains passed
+   xcheck: 2133 core and 948 fabric samples, 0 unknown control outputs
+   PASS func SS setup / hold, func FF setup / hold, shift SS and FF setup / hold (flat timing)
+   PASS lane utilization: 55.9% of the core in cells, taps and macros, target 56% (placed: 46 to 58%)
+   PASS lane aspect: 90.342 x 123.930 um, height over width 1.372
+   PASS channels: channels of 5.130 to 5.130 um (at most 10)
+   PASS lane SLVT share: 3924 of 21332 standard cells, 18.4% (at most 35%)
+   PASS top SLVT share: 511 of 27053 standard cells, 1.9% (at most 35%)
+   PASS cluster SLVT share: 31903 of 197709 standard cells, 16.1% (at most 35%)
+   FAIL lane clock skew: 63.7 ps between a lane's registers (u_lane4, clocks_func_SS.txt), at most 55.6 ps
+   PASS top clock skew core_clk: 33.5 ps between the top's registers (clocks_func_SS.txt), at most 55.6 ps
+   PASS top clock skew fabric_clk: 10.0 ps between the top's registers (clocks_func_SS.txt), at most 125.0 ps
+   PASS insertion delay: top 418.4 ps to its registers and 203.2 ps to the pin of u_lane5, lane 187.4 ps
+        from its pin, so its registers are -27.8 ps from the top's (clocks_func_SS.txt), at most 55.6 ps
+   PASS gather round trip: 7 cycles over 8 banks and every requester (at most 8, equal for every bank)
+   PASS element rate: 775 lane cycles an element (at most 900)
+
+Every check was also seen to reject its bad case (``checks-fails``). The lane
+clock skew stays a listed miss, as at ``e3bb835`` (below).
+
+Earlier runs
+------------
+
 Lane, commit ``6f46d79``
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/feo_lane.toml --record``, with an empty
 ``signoff/pending``::
@@ -54,7 +154,7 @@ deck runs on a sample of windows: on the lane it met none of the M4 pads
 that the cluster's run later found (``runs/closure.rst``).
 
 Cluster, commit ``e3bb835``
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/kauai_feo.toml --record``, with an empty
 ``signoff/pending``, after the lane's run above (the lane's GDS is the same
@@ -84,8 +184,11 @@ which multiplies every tool's time-out for this large design, and
 A run of the routing check alone on the same layout, with the machine
 otherwise idle (``--only routing``, eight cores), was still on the same tile
 after 28 minutes and was stopped, so the load alone does not explain the
-time-out. Why that tile's rule check takes so long on this layout was not
-looked into; the earlier layouts finished it.
+time-out. The cause was found later: the lane's abstract, written with its
+obstructions as drawn since ``eb9d13e``, held 735,000 rectangles, and the
+router's rule checker spent minutes on each tile over a lane (a 20 um square
+inside a lane took over 25 minutes in the cluster, 6 s in the lane alone).
+Fixed at ``69bc676``, above.
 
 
 .. list-table::
@@ -118,7 +221,7 @@ run was not yet there), at ``6f46d79`` routing (M5 shorts), and at
 buffer), after which that run was stopped.
 
 Own checks, commit ``e3bb835``
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make checks checks-fails`` on a copy of the layout (``make checks-copy-layout``)::
 

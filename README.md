@@ -14,17 +14,16 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Status: the lane is signed off; the cluster is open on one item.** The
-lane's whole `signoff run` says `SIGNOFF PASS` (every mode and corner). The
-cluster's whole run passed 28 checks, every timing, electrical, clock, power,
-IR, DRC, LVS and level check among them, but the rule check of its routing
-did not finish within the tool's time-out on one tile, in the whole run and
-again in a run of that check alone, so that run is not a pass (`signoff/pending`, `runs/signoff.rst`).
-Both levels are built from committed files by `make synth layout`. Figures
-come from commit `e3bb835` (the lane's whole run from `6f46d79`, whose lane
-layout is the same) and the runs that the tables name. One of the project's
-own targets is missed (lane clock skew, below). The tools behind each step
-are listed in `tools/README.rst`.
+**Status: both levels are signed off.** At commit `69bc676`, the whole
+`signoff run` (every check, func and shift, SS, TT and FF) says
+`SIGNOFF PASS` for the lane `feo_lane` (28 checks) and then for the cluster
+`kauai_feo` (30 checks), with `signoff/pending` empty (`runs/signoff.rst`).
+Both levels were built from committed files by `make synth layout` into an
+empty build folder for those runs. Figures come from commit `69bc676` (the
+lane's timing, power and IR figures from its whole run at `6f46d79`, whose
+lane layout is identical) and the runs that the tables name. One of the
+project's own targets is missed (lane clock skew, below). The tools behind
+each step are listed in `tools/README.rst`.
 
 ## Targets
 
@@ -34,18 +33,19 @@ are listed in `tools/README.rst`.
 | gather round trip, every bank | at most 8 cycles, equal | 7 cycles for every requester and bank | `make targets` |
 | lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +4.1 ps | lane sign-off |
 | lane hold, SS / TT / FF | slack at least 0 | +16.0 / +7.8 / +1.4 ps | lane sign-off |
-| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup met; hold +27.8 / +19.6 / +11.3 ps (SS / TT / FF) | cluster sign-off |
+| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup met; hold +21.0 / +18.9 / +13.4 ps (SS / TT / FF) | cluster sign-off |
 | flat timing, both levels, func and shift, SS and FF | slack at least 0 | met in both modes at SS and FF; lane boundary +17.5 ps at worst | `make flat-timing` |
 | port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 50.4 ps at SS | lane sign-off, clocks |
 | partition utilization | 56% | 53.9% placed, 55.9% routed | layout flow `6_place`, `9_route`; sign-off |
 | lane aspect ratio | 1:1 to 1.5:1 | 1.372 (90.342 x 123.930 um) | floorplan check |
 | channels between partitions | at most 10 um | 5.13 um | `make targets` |
-| SLVT share | at most 35% of cells | lane 18.4%, top 1.7%, cluster 16.1% | `make targets` |
+| SLVT share | at most 35% of cells | lane 18.4%, top 1.9%, cluster 16.1% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
+| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.2 mW, cluster 390.0 mW | sign-off, power |
 | DRC, LVS | no class beyond a stock block's | pass at both levels | sign-off |
-| cluster routing (shorts, opens, rules) | no fault | no short or open; rule check timed out on one tile, **open** | cluster sign-off |
+| routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | **63.7 ps, missed** | `make targets` |
-| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 39.3 ps between the top's registers; lanes' registers 48.9 ps before the top's (limit 55.6) | `make targets` |
+| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 33.5 ps between the top's registers; lanes' registers 27.8 ps before the top's (limit 55.6) | `make targets` |
 | scan shift, every chain, routed netlists | pattern through | lane 4 of 4, cluster 17 of 17 | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | cells, lane / top | planned 26,000 / 14,000 | 17,859 / 16,624 at synthesis | `runs/synthesis.rst` |
@@ -83,15 +83,11 @@ two-state and four-state simulation), coverage and mutants in CI,
 constraints by mode and level with the lane's port budgets, synthesis,
 floorplans, power grids, scan chains, clock trees, routing and GDS of both
 levels, the abstract and timing views of both levels (one session a
-corner), the lane's sign-off, flat timing, scan shift, and the project's own
-targets but one.
+corner), the whole sign-off of both levels, flat timing, scan shift, and the
+project's own targets but one.
 
 Open:
 
-- The cluster's routing rule check, which timed out on one tile in the last
-  whole run and ran over 28 minutes on it alone; `patience = 3` is now set,
-  and why that tile is slow on this layout is not yet known
-  (`signoff/pending`).
 - The lane clock skew target, missed on purpose (above).
 - The top's clock trunk along the spine, which the plan describes, is not
   built. A trial trunk failed the electrical check and flat hold
