@@ -54,7 +54,7 @@ Clocks and budgets
 
 ``core_clk`` (1.111 ns) and ``fabric_clk`` (2.5 ns) are asynchronous. In shift mode both run at 10 ns.
 Port budgets count from the mean clock arrival at the cluster's registers, as sign-off defines them, so
-the parent must deliver its clocks with the cluster's insertion delay in mind:
+the parent must deliver its clocks with the cluster's insertion delay in mind (whole sign-off at ``69bc676``):
 
 .. list-table::
    :header-rows: 1
@@ -64,13 +64,13 @@ the parent must deliver its clocks with the cluster's insertion delay in mind:
      - TT
      - FF
    * - ``core_clk``
-     - 383.3 ps
-     - 284.0 ps
-     - 226.9 ps
+     - 394.4 ps
+     - 288.8 ps
+     - 228.8 ps
    * - ``fabric_clk``
-     - 82.1 ps
-     - 61.1 ps
-     - 49.3 ps
+     - 80.6 ps
+     - 60.0 ps
+     - 48.5 ps
 
 .. list-table::
    :header-rows: 1
