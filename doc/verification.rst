@@ -501,13 +501,25 @@ of the ``buffers`` run.
    * - cluster, 95
      - bank 7's list of granted gathers overwrites its sixth entry when a
        gather is granted and none is delivered
-     - This needs seven gathers outstanding at bank 7. A lane holds at most
-       three, and a lane gathers right after its record arrives, with
-       records reaching the lanes 89 cycles apart, so no more than two lanes
-       gather at once. The deepest list seen at bank 7 in any run is four,
-       and five at any bank. Gathers do not wait for scatter-adds, so 32
-       elements that gather only from bank 7 while every other one adds all
-       its results into one node of bank 7 also reached only four.
+     - This needs seven gathers outstanding at bank 7, which is all that
+       the path holds: two in the crossbar's output queue, two in the bank's
+       request queue, two in its response queue and one in the crossbar's
+       response register. The list also has to hold entries of two lanes in
+       its sixth and seventh places. A response leaves the bank only for the
+       lane at the head of the list, and a lane takes every response while
+       it gathers, so the list grows only while the head lane waits for an
+       older gather at another bank. A lane holds at most three
+       gathers, so at least three lanes must gather at once, while records
+       reach the lanes 89 cycles apart. The deepest list seen at bank 7 in
+       any run is four, and five at any bank. Gathers do not wait for
+       scatter-adds, so 32 elements that gather only from bank 7 while every
+       other one adds all its results into one node of bank 7 also reached
+       only four. So did elements that gather one node of bank 3 ahead of
+       every two of bank 7, or only from bank 7, behind 8 to 24 elements
+       that add all their results into one node of bank 3. Adds into one
+       node take a bank about three cycles each, and a gather granted at
+       bank 3 waits behind at most four entries there, so the head lane
+       waits too briefly for a third lane to join.
    * - cluster, 105 (106 before)
      - lane 4's record receiver takes the second word of a node beat as
        written when the bank could take a vector word
@@ -520,6 +532,11 @@ of the ``buffers`` run.
        comes once the lane has freed a buffer, which in every run was after
        the basis reads of the lane's next element. Holding the stream back
        only moves the node beats later, so no run finds the word refused.
+       The ingress gives an element record to the next ready lane after the
+       last one picked, and a lane waiting at a header is ready while it has
+       a free buffer. A lane therefore gets two records in a row, which would
+       put the second one's node beats on the first one's gathered values,
+       only while the other seven lanes have all three buffers taken.
    * - cluster, 101 (draw of 1ac1261)
      - lane 6's request register loads its addend also in a cycle in which
        nothing is staged
