@@ -3,11 +3,149 @@ source [file join [file dirname [info script]] setup.tcl]
 set corners {slow fast}
 open_stage 6_place
 read_constraints $::env(LAYOUT_SDC)
+set block [ord::get_db_block]
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
 
-# The lanes' clock pins are sinks with the insertion delay of their views, so
-# the tree reaches them early by that much and the spine's registers meet the
-# lanes' port registers on one edge.
+proc trunk_stage {name input x y} {
+  set buffer [odb::dbInst_create $::block $::trunk_master $name]
+  set output [odb::dbNet_create $::block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# a run of repeaters from x0 to x1 on the centre line, none longer than the span
+proc trunk_run {name input x0 x1} {
+  set steps [expr {int(ceil(abs($x1 - $x0) / $::trunk_span - 1e-9))}]
+  set net $input
+  for {set step 1} {$step < $steps} {incr step} {
+    set net [trunk_stage ${name}_$step $net [expr {$x0 + ($x1 - $x0) * $step / $steps}] $::trunk_y]
+  }
+  return [trunk_stage $name $net $x1 $::trunk_y]
+}
+
+# balanced halving of the columns: each node drives the midpoints of its halves
+proc trunk_split {name input columns} {
+  if {[llength $columns] == 1} {
+    dict set ::column_nets [lindex $columns 0] $input
+    return
+  }
+  set x [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+  set half [expr {[llength $columns] / 2}]
+  set west [lrange $columns 0 [expr {$half - 1}]]
+  set east [lrange $columns $half end]
+  foreach side {west east} part [list $west $east] {
+    set target [expr {([lindex $part 0] + [lindex $part end]) / 2.0}]
+    trunk_split ${name}_$side [trunk_run ${name}_$side $input $x $target] $part
+  }
+}
+
+# core clock sinks: lane clock pins by column, the rest to be hung on taps
+set clock_net [[$block findBTerm $clock_port] getNet]
+set lane_pins {}
+set top_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend lane_pins [format %.3f [microns $x]] $iterm
+  } else {
+    lappend top_sinks $iterm
+  }
+  $iterm disconnect
+}
+set columns [lsort -real [dict keys $lane_pins]]
+
+# fabric clock tree, while the core clock has no sinks
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# trunk from the port to the midpoint of the columns, then halved down to each column
+set port_box [[$block findBTerm $clock_port] getBBox]
+set trunk_x [expr {[microns [$port_box xMax]] + 1.0}]
+set trunk_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+set trunk_nets [list $clock_net]
+set column_nets {}
+set centre [expr {([lindex $columns 0] + [lindex $columns end]) / 2.0}]
+set root [trunk_stage trunk_root $clock_net $trunk_x $trunk_y]
+trunk_split trunk [trunk_run trunk $root $trunk_x $centre] $columns
+
+# Each column drives its lane pins, a tap for the clock gates and a later tap
+# for the plain registers. On one tap the gated registers came about 100 ps
+# after the plain ones, since the tree builder does not count a gate's own
+# tree when it balances the tap's.
+set tap_nets {}
+set gate_taps {}
+set register_taps {}
+foreach x $columns {
+  set column [lsearch -exact $columns $x]
+  set column_net [dict get $column_nets $x]
+  set net $column_net
+  for {set stage 1} {$stage <= $trunk_lane_stages} {incr stage} {
+    set net [trunk_stage trunk_lane${column}_$stage $net $x $trunk_y]
+  }
+  foreach iterm [dict get $lane_pins $x] {
+    $iterm connect $net
+  }
+  set net [trunk_stage trunk_gates$column $column_net $x $trunk_y]
+  dict set gate_taps $x $net
+  lappend tap_nets $net
+  set net $column_net
+  for {set stage 1} {$stage < $trunk_register_stages} {incr stage} {
+    set net [trunk_stage trunk_registers${column}_$stage $net $x $trunk_y]
+  }
+  set net [trunk_stage trunk_registers$column $net $x $trunk_y]
+  dict set register_taps $x $net
+  lappend tap_nets $net
+}
+
+# the top's registers, latches and gates on the taps of the nearest column
+foreach iterm $top_sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set x [microns $x]
+  set nearest [lindex $columns 0]
+  foreach column $columns {
+    if {abs($column - $x) < abs($nearest - $x)} {
+      set nearest $column
+    }
+  }
+  set gate 0
+  foreach pattern $clock_gate_cells {
+    if {[string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+      set gate 1
+    }
+  }
+  if {$gate} {
+    $iterm connect [dict get $gate_taps $nearest]
+  } else {
+    $iterm connect [dict get $register_taps $nearest]
+  }
+}
+puts "clock: trunk of [llength $trunk_nets] nets to [llength $columns] columns, [llength $top_sinks] sinks on [llength $tap_nets] taps"
+
+create_ndr -name $trunk_ndr -width $trunk_width -spacing $trunk_spacing
+foreach net $trunk_nets {
+  if {$net ni $tap_nets} {
+    assign_ndr -ndr $trunk_ndr -net [$net getName]
+  }
+}
+
+# Trees are built below the taps alone, and each gate's own net is listed
+# with them: the tree builder buffers the trunk again without the list, and
+# leaves a gated net bare if it is not named.
+set tree_nets $tap_nets
+foreach net [dict values $gate_taps] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -clk_nets [lmap net $tree_nets {$net getName}] {*}$clock_tree_options
+set_dont_touch [get_cells trunk_*]
 
 # port budgets now count from the mean arrival at the registers
 set ::clock_tree_built 1

@@ -84,13 +84,25 @@ set scan_first_stages {*sync*stage1*}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.45
 
-# clock trees: the lanes' insertion delay comes from their timing views
+# clock trees
 set clock_ports {core_clk fabric_clk}
 # inputs whose buffer setup repair took out get one again
 set port_buffer BUFx4_ASAP7_75t_L
 set mode_ports {scan_en test_mode}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_gate_cells {ICG*}
+
+# core clock trunk along the spine's centre line
+# The lane pins hang on the trunk's column nets and the top's plain registers
+# four buffers below them, level with the registers behind the clock gates.
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_span 100.0
+set trunk_lane_stages 0
+set trunk_register_stages 4
+set trunk_ndr clock_trunk
+set trunk_width *2
+set trunk_spacing *2
 
 # timing repair, in ps
 # The top has no repair after detailed routing. At a hold margin of 3 ps at
