@@ -44,6 +44,36 @@ proc trunk_split {name input columns} {
   }
 }
 
+# a chain of trunk buffers ahead of one input pin, placed at its cell
+proc pad_input {iterm count name} {
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  $iterm disconnect
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set net [trunk_stage ${name}_$stage $net [microns $x] [microns $y]]
+  }
+  $iterm connect $net
+}
+
+# clock arrivals at the registers below a net, through the tree's buffers
+proc register_arrivals {net} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set inst [get_property $pin instance]
+    if {[string match BUF* [get_property $inst ref_name]]} {
+      set output [get_pins -of_objects $inst -filter "direction == output"]
+      lappend arrivals {*}[register_arrivals [get_nets -of_objects $output]]
+    } else {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # core clock sinks: lane clock pins by column, the rest to be hung on taps
 set clock_net [[$block findBTerm $clock_port] getNet]
 set lane_pins {}
@@ -136,15 +166,47 @@ foreach net $trunk_nets {
 # with them: the tree builder buffers the trunk again without the list, and
 # leaves a gated net bare if it is not named.
 set tree_nets $tap_nets
+set gates {}
 foreach net [dict values $gate_taps] {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "INPUT"} {
+      lappend gates [$iterm getInst]
       lappend tree_nets [[[$iterm getInst] findITerm GCLK] getNet]
     }
   }
 }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -clk_nets [lmap net $tree_nets {$net getName}] {*}$clock_tree_options
+
+# Each gate's tree is balanced on its own, which left the gates' registers
+# 65 ps apart at SS. Gates whose registers come early take trunk buffers
+# ahead of their clock pin, and the plain registers' taps follow the latest
+# gate likewise. A buffer's delay is measured on the register chain.
+estimate_parasitics -placement
+set stage_delay [expr {[get_property [get_pins trunk_registers0_1/Y] arrival_max_rise] \
+  - [get_property [get_pins trunk_registers0_1/A] arrival_max_rise]}]
+set gate_means {}
+foreach gate $gates {
+  dict set gate_means $gate [mean [register_arrivals [get_nets [[[$gate findITerm GCLK] getNet] getName]]]]
+}
+set target [tcl::mathfunc::max {*}[dict values $gate_means]]
+set padded 0
+dict for {gate arrival} $gate_means {
+  set count [expr {round(($target - $arrival) / $stage_delay)}]
+  if {$count > 0} {
+    pad_input [$gate findITerm CLK] $count trunk_pad[incr padded]
+  }
+}
+foreach column [lsort -real [dict keys $register_taps]] {
+  set tap [dict get $register_taps $column]
+  set count [expr {round(($target - [mean [register_arrivals [get_nets [$tap getName]]]]) / $stage_delay)}]
+  if {$count > 0} {
+    set chain [$block findInst trunk_registers[lsearch -exact $columns $column]_1]
+    pad_input [$chain findITerm A] $count trunk_pad[incr padded]
+  }
+}
+puts [format "clock: %d of %d gates and taps padded, buffers of %.1f ps, target %.1f ps" \
+  $padded [expr {[llength $gates] + [dict size $register_taps]}] $stage_delay $target]
 set_dont_touch [get_cells trunk_*]
 
 # port budgets now count from the mean arrival at the registers
