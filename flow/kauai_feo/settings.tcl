@@ -94,11 +94,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_gate_cells {ICG*}
 
 # core clock trunk along the spine's centre line
-# The lane pins hang on the trunk's column nets and the top's plain registers
-# four buffers below them, level with the registers behind the clock gates.
+# The top's plain registers hang four buffers below the column nets, level
+# with the registers behind the clock gates. The lane pins hang one buffer
+# below them: straight on the column nets, the lanes' registers came 42 ps
+# before the top's at SS, and flat hold at FF failed on the top's input ports.
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_span 100.0
-set trunk_lane_stages 0
+set trunk_lane_stages 1
 set trunk_register_stages 4
 set trunk_ndr clock_trunk
 set trunk_width *2
