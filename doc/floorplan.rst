@@ -340,6 +340,60 @@ Ports on M6 met the M6 straps at the die edge. ``core_clk`` is at the spine's ce
 ``s_axis_*``, ``core_rst_n``, the clock, ``m_axis_*``, the AHB ports with ``fabric_clk`` and
 ``fabric_rst_n``, and the test ports. The top routes signals on M2 to M7.
 
+Clock
+~~~~~
+
+``core_clk`` is carried from its port along the spine's centre line by a trunk of ``BUFx12``
+buffers, which the clock-tree stage places and wires before the tree builder runs. The trunk is
+balanced by halving. It runs from the port to the midpoint of the four lane columns, splits there
+towards the midpoints of the west and east pairs, and splits again towards the columns. A run longer
+than 100 um takes a repeater, so every column lies five buffers from the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - buffers
+     - x (um)
+   * - root and repeater
+     - ``trunk_root``, ``trunk_1``
+     - 7.0, 94.7
+   * - centre
+     - ``trunk``
+     - 188.4
+   * - halves
+     - ``trunk_west``, ``trunk_east``
+     - 92.9, 283.9
+   * - columns
+     - ``trunk_west_west``, ``trunk_west_east``, ``trunk_east_west``, ``trunk_east_east``
+     - 45.2, 140.7, 236.1, 331.6
+
+Each column's net drives three branches. One buffer (``trunk_laneN_1``) drives the clock pins of the
+column's two lanes, 48 um above and below the centre line. A tap (``trunk_gatesN``) takes the clock
+gates nearest that column, and a second tap (``trunk_registersN``), four buffers further on, the other
+registers and the lockup latches. Every top sink goes to the taps of the column nearest it in x. The
+tree builder then builds trees below the taps and below each gate, and nowhere else.
+
+The lanes' own trees put their registers about 192 ps behind the lane clock pin at SS (from their
+timing views), so the lane pins must be reached about that much before the top's registers for the
+crossbar registers and the lanes' port registers to be clocked on the same edge. With the lane pins
+straight on the column nets, the lanes' registers came 42 ps before the top's at SS, and flat hold
+at FF failed by 0.8 ps on the top's stream inputs. One buffer ahead of the lane pins brings them
+within 10 ps (``runs/top_trunk.rst``).
+
+The tree builder balances each listed net on its own, so a gate's registers come as late as the
+gate's own tree makes them. After the build the flow takes the mean clock arrival at each gate's
+registers and puts trunk buffers ahead of the clock pin of every gate whose registers lead the latest
+gate, one buffer for each buffer delay of lead. The register taps are evened out the same way. The
+buffer delay is measured on the register chain (24.3 ps on placement estimates). At ``636474e``, 65
+of the 66 gates and taps took 122 buffers between them.
+
+The trunk nets carry the rule ``clock_trunk`` of twice the layers' width and spacing. The router cannot
+keep a double width on ASAP7, whose cuts must be as wide as the metal, and writes such wires as taper
+at the layer's own width and spacing. All trunk buffers, those ahead of the gates included, are kept
+from repair by ``set_dont_touch``. ``fabric_clk`` is built by the tree builder alone, before the core
+clock's sinks are hung on the trunk.
+
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -486,9 +540,8 @@ Each level at its later stages, SS and FF:
 
 The lane's figures after routing are the router's timing on its own extraction; sign-off reads the
 lane with setup +4.1 ps and hold +1.4 ps (``runs/signoff.rst``). The router's own timing of the top
-reads both corners in one session and differs from sign-off's at FF. The top's clock tree is the tree builder's, balanced against the lanes'
-insertion delay from their timing views; the trunk along the spine that the plan describes is not
-built. Sign-off's clock checks pass on this tree, and the README lists the trunk as open.
+reads both corners in one session and differs from sign-off's at FF. The top's core clock runs on the
+trunk described under Clock above.
 
 Routing, views and GDS
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -112,11 +112,70 @@ The router's own reports time both corners in one session and do not agree with 
 
 DRC, LVS and the other sign-off checks were not run on these layouts.
 
-Outcome
--------
+Outcome of the first trial
+--------------------------
 
 The trunk was not taken into the design: at both commits it failed a check
 that the tree builder's tree passes. The cluster keeps the tree builder's
 tree, whose lanes meet the top's registers within the budgets that sign-off
 and flat timing check (``runs/signoff.rst``). A trunk that keeps the scan
 enable's slew and the port paths' hold at FF is still open.
+
+Second trial, on the closed cluster
+-----------------------------------
+
+Both trunk commits were applied again on top of ``8217dc4``, whose cluster had passed the whole
+sign-off with the tree builder's tree. That cluster already repairs the scan-enable tree with the
+mode ports free and puts port buffers back after repair (``e3bb835``), and routes on the joined lane
+abstract (``69bc676``). Each run below was a fresh layout of the top on the same lane, checked by
+sign-off's ``--only slack,clocks,electrical`` (with ``routing`` for the first) and by ``make checks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - layout
+     - mean arrival SS / FF (ps)
+     - hold SS / TT / FF (ps)
+     - electrical, routing
+     - flat hold, func FF
+     - lanes' registers from the top's, SS
+     - top skew, SS (own check)
+   * - ``t2``
+     - trunk as at ``b31f385``
+     - 437.1 / 260.7
+     - +17.8 / +17.0 / +11.7
+     - pass, pass
+     - -0.8 ps
+     - -42.2 ps
+     - 38.0 ps
+   * - ``t2b``
+     - lane pins one buffer below the column nets (``636474e``)
+     - 430.5 / 260.0
+     - +34.2 / +23.9 / +12.5
+     - pass
+     - met
+     - -10.0 ps
+     - 31.8 ps
+
+In ``t2`` flat hold at FF failed on two stream inputs::
+
+    Startpoint: s_axis_tdata[38] (input port clocked by core_clk)
+    Endpoint: u_ingress.beats_left[6]$_SDFF_PP0_
+             -0.8   slack (VIOLATED)
+
+Flat timing counts the input budgets from the mean arrival over both levels, which the lanes'
+registers dominate, so lanes clocked 42 ps early moved every top input 42 ps earlier than in the
+top's own sign-off. With one trunk buffer ahead of the lane pins the lanes' registers stand within
+10 ps of the top's, as the plan asks, and flat timing is met in every mode and corner. The slew that
+failed the first trial stayed within the limit in both runs, since the scan-enable tree is now
+repaired separately.
+
+The router's own report at the route stage reads hold -5.2 ps at SS and -17.3 ps at FF on ``t2b``,
+with both corners in one session, where sign-off reads +34.2 and +12.5 ps.
+
+Outcome of the second trial
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk of ``t2b`` was taken into the design at ``636474e``. The layout made from scratch at that
+commit is the same as ``t2b``'s, and its whole sign-off runs are in ``runs/signoff.rst``.
