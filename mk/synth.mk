@@ -1,9 +1,10 @@
 SYNTH_LEVELS := feo_lane kauai_feo
 synth_sources = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
-# the top reads the lane's slow view once the layout has written it
+# The top is synthesized against the routed lane's slow view, so the lane is laid out first. Without
+# the view the top would be mapped around a black box and come out differently.
 synth_extra_feo_lane :=
-synth_extra_kauai_feo = $(wildcard build/feo_lane/views/feo_lane_SS.lib)
+synth_extra_kauai_feo = build/feo_lane/views/feo_lane_SS.lib
 
 .PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS))
 .NOTPARALLEL: synth
@@ -29,3 +30,6 @@ synth-$(1):
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call synth_level,$(level))))
+
+synth-kauai_feo: build/feo_lane/views/feo_lane_SS.lib
+build/feo_lane/synth/feo_lane.v: synth-feo_lane

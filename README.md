@@ -113,7 +113,7 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 | command | what it does |
 |---|---|
 | `make ci` | the test command of CI: function checks with mutants, the lane through placement with its gate, equivalence, early sign-off of both levels, floorplan checks |
-| `make synth` | synthesis of both levels |
+| `make synth` | synthesis of both levels; the top is synthesized against the routed lane's slow view, so the lane is laid out first |
 | `make layout` | floorplan, power grid, scan, placement, clock tree, routing, views and GDS of both levels |
 | `make checks` | scan shift, four-state reset check, flat timing, lane clocks and the targets above |
 | `make bench` / `make bench4` | the twelve testbench runs in two-state / four-state simulation |
