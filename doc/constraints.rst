@@ -168,7 +168,8 @@ the top's sign-off checks hold at the lane pins through the lane's timing views,
 own hold requirement at each pin; flat timing checks the two levels together. With a minimum of zero,
 hold repair padded the lane's port paths, and the drain and response heads, whose next value passes
 ``drn_ready`` or ``brsp_ready`` to 129 and 33 multiplexers, had no room between setup and hold. The
-budget lets the flow clock those heads about 30 ps late (``runs/closure.rst``).
+budget lets the flow clock those heads about 50 ps after the lane's mean arrival at SS
+(``runs/closure.rst``).
 
 The lane's timing views must be written without the port drivers, because the view writer counts the
 clock port's driver into every arc. The drivers are skipped when the Tcl variable ``::writing_views`` is

@@ -232,8 +232,8 @@ like the registers. A leaf net cannot take the SRAM pins directly: each has 25 f
 with 28 registers and both pins of a register file rose to 240 ps of slew.
 
 The registers of the drain and response queues' heads, which load on ``drn_ready`` and
-``brsp_ready``, are then moved onto chains of two ``BUFx12`` beside them, about 30 ps later than the
-other registers at SS. Their paths from the ports fan out to 129 and 33 multiplexers and do not fit
+``brsp_ready``, are then moved onto chains of two ``BUFx12`` beside them, two buffer delays later
+than their leaf nets. Their paths from the ports fan out to 129 and 33 multiplexers and do not fit
 the 15% port window at the mean clock; the top's hold budget of 3% of the period pays for the later
 clock (``runs/closure.rst``). Sign-off allows port registers 5% of the period (55.6 ps) from the mean
 arrival, and these stand 50.4 ps from it at SS.
@@ -385,7 +385,7 @@ The tree builder balances each listed net on its own, so a gate's registers come
 gate's own tree makes them. After the build the flow takes the mean clock arrival at each gate's
 registers and puts trunk buffers ahead of the clock pin of every gate whose registers lead the latest
 gate, one buffer for each buffer delay of lead. The register taps are evened out the same way. The
-buffer delay is measured on the register chain (24.3 ps on placement estimates). At ``636474e``, 65
+buffer delay is measured on the register chain (24.3 ps on placement estimates). At ``3d23c06``, 65
 of the 66 gates and taps took 122 buffers between them.
 
 The trunk nets carry the rule ``clock_trunk`` of twice the layers' width and spacing. The router cannot
@@ -464,8 +464,8 @@ top's own sign-off (``runs/closure.rst``).
 Results
 -------
 
-The figures below come from ``make layout`` at commit ``eb9d13e``, with the functional constraints
-of each level. Up to ``6_place`` timing is at the slow corner with ideal clocks; from ``7_cts`` on it
+The figures below come from ``make synth layout`` from scratch at commit ``3d23c06``, with the
+functional constraints of each level. The lane's are the same as at ``eb9d13e``. Up to ``6_place`` timing is at the slow corner with ideal clocks; from ``7_cts`` on it
 is at SS and FF with propagated clocks, on parasitics estimated from placement or global routes, and
 extracted after detailed routing. They are the layout flow's own figures, rest on the SRAMs' typical
 views and are estimates; sign-off's are in ``runs/signoff.rst``.
@@ -487,7 +487,7 @@ views and are estimates; sign-off's are in ``runs/signoff.rst``.
      -
    * - cells placed, utilization
      - 19,388 (3,198.0 um2), 53.9%
-     - 24,704 (3,528.7 um2)
+     - 24,753 (3,530.9 um2)
    * - channels, spine
      -
      - 5.130 um, 96 um
@@ -499,7 +499,8 @@ views and are estimates; sign-off's are in ``runs/signoff.rst``.
      - 0.0 ps
    * - clock tree latency, skew (SS), ``core_clk``
      - 195.2 to 205.6 ps, 10.4 ps
-     - 184.2 to 456.1 ps, 271.9 ps, counting the lanes' clock pins
+     - top registers 440.2 to 472.0 ps, 31.8 ps; lane clock pins 253.9 to 255.7 ps (routed, from flat
+       timing)
    * - static IR drop at ``6_place``, VDD and VSS
      - 0.197%, 0.308% (limit 0.5%)
      - 1.368%, 1.070% (limit 2.0%)
@@ -530,17 +531,19 @@ Each level at its later stages, SS and FF:
      - 0.0 ps, 0.0 ps
      - 0.0 ps, 0.0 ps
    * - top hold WNS at SS, FF
-     - 17.9 ps, 15.0 ps
-     - 28.3 ps, 14.3 ps
-     - 14.2 ps, -3.2 ps
+     - 28.6 ps, 15.0 ps
+     - 28.3 ps, 15.0 ps
+     - -5.2 ps, -17.3 ps
    * - top cells, router faults left
-     - 24,771
-     - 27,292
-     - 27,292, no fault
+     - 25,205
+     - 27,428
+     - 27,428, no fault
 
 The lane's figures after routing are the router's timing on its own extraction; sign-off reads the
 lane with setup +4.1 ps and hold +1.4 ps (``runs/signoff.rst``). The router's own timing of the top
-reads both corners in one session and differs from sign-off's at FF. The top's core clock runs on the
+reads both corners in one session, and its hold misses after routing (-5.2 ps at SS, -17.3 ps at FF)
+are seen neither by sign-off, which loads one corner at a time and reads +34.2 and +12.5 ps, nor by
+flat timing. The top's core clock runs on the
 trunk described under Clock above.
 
 Routing, views and GDS

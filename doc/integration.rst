@@ -54,7 +54,7 @@ Clocks and budgets
 
 ``core_clk`` (1.111 ns) and ``fabric_clk`` (2.5 ns) are asynchronous. In shift mode both run at 10 ns.
 Port budgets count from the mean clock arrival at the cluster's registers, as sign-off defines them, so
-the parent must deliver its clocks with the cluster's insertion delay in mind (whole sign-off at ``69bc676``):
+the parent must deliver its clocks with the cluster's insertion delay in mind (whole sign-off at ``3d23c06``):
 
 .. list-table::
    :header-rows: 1
@@ -64,13 +64,13 @@ the parent must deliver its clocks with the cluster's insertion delay in mind (w
      - TT
      - FF
    * - ``core_clk``
-     - 394.4 ps
-     - 288.8 ps
-     - 228.8 ps
+     - 430.5 ps
+     - 322.0 ps
+     - 260.0 ps
    * - ``fabric_clk``
-     - 80.6 ps
-     - 60.0 ps
-     - 48.5 ps
+     - 97.4 ps
+     - 72.5 ps
+     - 58.5 ps
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +104,6 @@ inverted output; ``build/kauai_feo/scan_chains.txt`` and the lane's chain file g
 Power
 -----
 
-Sign-off's power for the bench's workload is 390.0 mW for the cluster and 48.2 mW for a lane (TT,
+Sign-off's power for the bench's workload is 390.6 mW for the cluster and 48.2 mW for a lane (TT,
 with the SRAMs at the estimates of the limits files). The static IR drop is 0.39% at the cluster and
-0.40% in a lane (``runs/signoff.rst``, at ``69bc676`` and ``6f46d79``).
+0.40% in a lane (``runs/signoff.rst``, at ``3d23c06`` and ``6f46d79``).

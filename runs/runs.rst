@@ -188,6 +188,42 @@ typical-only views and are estimates.
      - 8 tracks over the adjusted capacity
      - none; SIGNOFF PASS
      - 3,720
+   * - ``t2``, trunk trial on the closed cluster (``runs/top_trunk.rst``)
+     - top
+     - sign-off of slack, clocks, electrical and routing
+     - 0.0 (met)
+     - 0
+     - +11.7 (FF); flat hold -0.8 (FF)
+     - not recorded
+     - none (routing check)
+     - not recorded
+   * - ``t2b``, lane pins one buffer below the trunk (``636474e``)
+     - top
+     - sign-off of slack, clocks and electrical
+     - 0.0 (met)
+     - 0
+     - +12.5 (FF); flat timing met
+     - not recorded
+     - not run
+     - not recorded
+   * - ``4c5b944``, whole sign-off of both levels, top synthesized around a black box
+     - top
+     - sign-off
+     - 0.0 (met)
+     - 0
+     - +9.2 (FF)
+     - 1 track over the adjusted capacity
+     - none; SIGNOFF PASS
+     - 3,709
+   * - ``3d23c06``, whole sign-off of both levels on the trunk (``runs/signoff.rst``)
+     - top
+     - sign-off
+     - 0.0 (met)
+     - 0
+     - +12.5 (FF)
+     - 10 tracks over the adjusted capacity
+     - none; SIGNOFF PASS
+     - 3,800
 
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain

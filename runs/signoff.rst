@@ -7,11 +7,251 @@ commit named below. ``runs/signoff.csv`` holds the figures that the last
 runs recorded (``--record``), which the check ``record`` compares later
 runs with.
 
-Commit ``69bc676``: both levels signed off
-------------------------------------------
+Commit ``3d23c06``: both levels signed off, core clock on the trunk
+-------------------------------------------------------------------
+
+The top's core clock runs on the trunk along the spine since ``636474e``
+(``runs/top_trunk.rst``). Commit ``3d23c06`` makes the top's synthesis wait
+for the routed lane's slow view. Before it, a build from an empty folder
+synthesized the top around a black box, because the view did not exist yet,
+and gave another top than an incremental build (the run at ``4c5b944``
+below). ``make synth layout`` was run from scratch into an empty build
+folder at ``3d23c06``. The lane's routed DEF is the same as at ``6f46d79``,
+and the top's the same as in the trunk trial ``t2b``; a second build on the
+same inputs gave the same DEFs. With ``signoff/pending`` empty, the lane's
+whole run and then the cluster's::
+
+   signoff run signoff/feo_lane.toml
+   PASS  slack        36 of 36 items passed, 82 s
+   PASS  routing      5 of 5 items passed, 123 s
+   PASS  clocks       10 of 10 items passed, 207 s
+   PASS  drc          3 of 3 items passed, 354 s
+   PASS  mutants      2 of 2 items passed, 396 s
+   PASS  ir           2 of 2 items passed, 443 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: ... setup_slack_ns=0.004064 hold_slack_ns=0.001426 ...
+   SIGNOFF PASS feo_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+   signoff run signoff/kauai_feo.toml
+   PASS  crossings    5 of 5 items passed, 238 s
+   PASS  electrical   19 of 19 items passed, 359 s
+   PASS  slack        39 of 39 items passed, 361 s
+   PASS  power        4 of 4 items passed, 377 s
+   PASS  lvs          7 of 7 items passed, 488 s
+   PASS  mutants      2 of 2 items passed, 545 s
+   PASS  clocks       16 of 16 items passed, 622 s
+   PASS  ir           2 of 2 items passed, 784 s
+   PASS  drc          3 of 3 items passed, 1113 s
+           note: the deck ran on 266 of the die's 1330 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 1152 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's run took 7 min 27 s and the cluster's 19 min 18 s. The lane's
+figures are those of its run at ``6f46d79`` below. The cluster's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func and shift, SS / TT / FF
+     - met at every corner (the lanes by their timing views)
+   * - hold slack, func and shift, SS / TT / FF
+     - +34.2 / +23.9 / +12.5 ps
+   * - worst hold path, FF
+     - a crossbar held-data register to the scan input of a grant-order entry
+   * - port registers from the mean arrival, ``core_clk`` / ``fabric_clk``, SS
+     - 14.2 ps (limit 55.6 ps) / 10.1 ps (limit 125 ps)
+   * - static IR drop, VDD / VSS
+     - 2.60 mV (0.37%) at ``u_lane1`` / 2.73 mV (0.39%) at ``u_lane5``
+   * - power, workload at TT
+     - 390.6 mW, of which the eight lanes take 385.7 mW (48.2 mW each, from the lane's run)
+   * - clock mean arrival, core_clk SS / TT / FF
+     - 430.5 / 322.0 / 260.0 ps
+   * - clock mean arrival, fabric_clk SS / TT / FF
+     - 97.4 / 72.5 / 58.5 ps
+   * - coverage, lines / branches
+     - 99.81% / 99.70%
+   * - cells placed (top only), cell area
+     - 27,428, 3,800.4 um2
+   * - signal wire length
+     - 532,324 um
+   * - mutants, all / control
+     - 28 of 30 (93.3%) / 18 of 20 (90%)
+
+The survivors are the cluster's 10, 14, 95 and 105, which
+``doc/verification.rst`` explains. ``record`` compares both runs with the
+figures recorded at ``e3bb835`` and ``6f46d79``; ``runs/signoff.csv`` was
+not written again.
+
+The router's own timing report at the top's route stage reads hold -5.2 ps
+at SS and -17.3 ps at FF, with both corners in one session. Sign-off, which
+loads one corner at a time, reads +34.2 and +12.5 ps, and flat timing is met
+(below).
+
+Own checks, commit ``3d23c06``
+------------------------------
+
+``make -k checks checks-fails`` on the same build::
+
+   scan shift: 4 of 4 chains passed
+   scan shift: 17 of 17 chains passed
+   xcheck: 2133 core and 948 fabric samples, 0 unknown control outputs
+   PASS func SS setup / hold, func FF setup / hold, shift SS and FF setup / hold (flat timing)
+   PASS lane utilization: 55.9% of the core in cells, taps and macros, target 56% (placed: 46 to 58%)
+   PASS lane aspect: 90.342 x 123.930 um, height over width 1.372
+   PASS channels: channels of 5.130 to 5.130 um (at most 10)
+   PASS lane SLVT share: 3924 of 21332 standard cells, 18.4% (at most 35%)
+   PASS top SLVT share: 678 of 27428 standard cells, 2.5% (at most 35%)
+   PASS cluster SLVT share: 32070 of 198084 standard cells, 16.2% (at most 35%)
+   FAIL lane clock skew: 63.7 ps between a lane's registers (u_lane1, clocks_func_SS.txt), at most 55.6 ps
+   PASS top clock skew core_clk: 31.8 ps between the top's registers (clocks_func_SS.txt), at most 55.6 ps
+   PASS top clock skew fabric_clk: 17.4 ps between the top's registers (clocks_func_SS.txt), at most 125.0 ps
+   PASS insertion delay: top 455.7 ps to its registers and 254.0 ps to the pin of u_lane3, lane 191.7 ps
+        from its pin, so its registers are -10.0 ps from the top's (clocks_func_SS.txt), at most 55.6 ps
+   PASS gather round trip: 7 cycles over 8 banks and every requester (at most 8, equal for every bank)
+   PASS element rate: 775 lane cycles an element (at most 900)
+
+Flat timing clamps its worst slack at zero. The worst paths across the lane
+boundary hold +18.1 ps (func, FF), +31.9 ps (func, SS), +35.8 ps (shift,
+FF) and +74.7 ps (shift, SS). With the trunk, the lanes' registers are
+clocked at a mean of 445.7 to 447.5 ps at SS against 455.7 ps for the top's.
+Every check was also seen to reject its bad case (``checks-fails``). The
+lane clock skew stays a listed miss: the drain and response heads, 169
+registers, are clocked about 50 ps after the lane's mean arrival on purpose
+(``runs/closure.rst``), and the bound counts every register. A lane's
+registers otherwise arrive 191 to 215 ps after its clock pin at SS.
+
+Earlier runs
+------------
+
+Both levels, commit ``4c5b944``, top synthesized around a black box
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's core clock runs on the trunk along the spine since ``636474e``
+(``runs/top_trunk.rst``); the commits after it up to ``4c5b944`` changed
+documents only. ``make synth layout`` was run from scratch into an empty
+build folder at ``4c5b944``. In that build the top was synthesized before the lane's
+slow view existed, so synthesis mapped it around a black box (16,355 cells against
+16,624 with the view), and its placement and repair differ from the top of ``t2b``.
+Commit ``3d23c06`` makes the top's synthesis wait for the view (above). The lane's routed DEF came out the same as at
+``6f46d79`` and ``69bc676`` (its route-stage figures and every sign-off
+figure agree). With ``signoff/pending`` empty, the lane's whole run and then
+the cluster's::
+
+   signoff run signoff/feo_lane.toml
+   PASS  slack        36 of 36 items passed, 92 s
+   PASS  routing      5 of 5 items passed, 138 s
+   PASS  clocks       10 of 10 items passed, 228 s
+   PASS  drc          3 of 3 items passed, 345 s
+   PASS  mutants      2 of 2 items passed, 427 s
+   PASS  ir           2 of 2 items passed, 470 s
+   PASS  record       15 of 15 items passed, 0 s
+   figures: ... setup_slack_ns=0.004064 hold_slack_ns=0.001426 ...
+   SIGNOFF PASS feo_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+   signoff run signoff/kauai_feo.toml
+   PASS  crossings    5 of 5 items passed, 322 s
+   PASS  electrical   19 of 19 items passed, 484 s
+   PASS  slack        39 of 39 items passed, 487 s
+   PASS  power        4 of 4 items passed, 560 s
+   PASS  mutants      2 of 2 items passed, 630 s
+   PASS  lvs          7 of 7 items passed, 652 s
+   PASS  clocks       16 of 16 items passed, 829 s
+   PASS  ir           2 of 2 items passed, 1010 s
+   PASS  drc          3 of 3 items passed, 1398 s
+           note: the deck ran on 266 of the die's 1330 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 1418 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lane's run took 7 min 54 s and the cluster's 23 min 45 s. The lane's
+figures are those of its run at ``6f46d79`` below. The cluster's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func and shift, SS / TT / FF
+     - met at every corner (the lanes by their timing views)
+   * - hold slack, func and shift, SS / TT / FF
+     - +32.3 / +20.0 / +9.2 ps
+   * - worst hold path, FF
+     - ``u_xbar.g_allocate[6]`` skid entry to the scan input of an egress spare register
+   * - port registers from the mean arrival, ``core_clk`` / ``fabric_clk``, SS
+     - 13.1 ps (limit 55.6 ps) / 8.1 ps (limit 125 ps)
+   * - static IR drop, VDD / VSS
+     - 2.60 mV (0.37%) at ``u_lane1`` / 2.73 mV (0.39%) at ``u_lane5``
+   * - power, workload at TT
+     - 390.5 mW, of which the eight lanes take 385.7 mW (48.2 mW each, from the lane's run)
+   * - clock mean arrival, core_clk SS / TT / FF
+     - 430.2 / 321.6 / 259.8 ps
+   * - clock mean arrival, fabric_clk SS / TT / FF
+     - 89.5 / 66.5 / 53.5 ps
+   * - coverage, lines / branches
+     - 99.81% / 99.70%
+   * - cells placed (top only), cell area
+     - 26,712, 3,708.6 um2
+   * - signal wire length
+     - 528,362 um
+   * - mutants, all / control
+     - 28 of 30 (93.3%) / 17 of 20 (85%)
+
+The cluster's control draw in this run holds mutant 101 (lane 6's request
+register loading its addend with nothing staged), which the draws of
+``0b4d9f5`` and ``69bc676`` did not, so the change listed as 105 there is
+106 here. All five survivors are those that ``doc/verification.rst``
+explains. ``record`` compares both runs with the figures recorded at
+``e3bb835`` and ``6f46d79``; ``runs/signoff.csv`` was not written again.
+
+The router's own timing report at the top's route stage reads hold +0.5 ps
+at SS and -11.0 ps at FF, with both corners in one session. Sign-off, which
+loads one corner at a time, reads +32.3 and +9.2 ps, and flat timing is met
+(below).
+
+Own checks, commit ``4c5b944``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make checks`` and then ``make checks-fails`` on the same build::
+
+   scan shift: 4 of 4 chains passed
+   scan shift: 17 of 17 chains passed
+   xcheck: 2133 core and 948 fabric samples, 0 unknown control outputs
+   PASS func SS setup / hold, func FF setup / hold, shift SS and FF setup / hold (flat timing)
+   PASS lane utilization: 55.9% of the core in cells, taps and macros, target 56% (placed: 46 to 58%)
+   PASS lane aspect: 90.342 x 123.930 um, height over width 1.372
+   PASS channels: channels of 5.130 to 5.130 um (at most 10)
+   PASS lane SLVT share: 3924 of 21332 standard cells, 18.4% (at most 35%)
+   PASS top SLVT share: 1871 of 26712 standard cells, 7.0% (at most 35%)
+   PASS cluster SLVT share: 33263 of 197368 standard cells, 16.9% (at most 35%)
+   FAIL lane clock skew: 63.7 ps between a lane's registers (u_lane1, clocks_func_SS.txt), at most 55.6 ps
+   PASS top clock skew core_clk: 24.1 ps between the top's registers (clocks_func_SS.txt), at most 55.6 ps
+   PASS top clock skew fabric_clk: 17.7 ps between the top's registers (clocks_func_SS.txt), at most 125.0 ps
+   PASS insertion delay: top 451.4 ps to its registers and 256.4 ps to the pin of u_lane3, lane 191.9 ps
+        from its pin, so its registers are -3.1 ps from the top's (clocks_func_SS.txt), at most 55.6 ps
+   PASS gather round trip: 7 cycles over 8 banks and every requester (at most 8, equal for every bank)
+   PASS element rate: 775 lane cycles an element (at most 900)
+
+Flat timing clamps its worst slack at zero. The worst paths across the lane
+boundary hold +16.9 ps (func, FF), +40.0 ps (func, SS), +36.7 ps (shift,
+FF) and +68.2 ps (shift, SS). With the trunk, the lanes' registers are
+clocked at a mean of 448.3 to 450.2 ps at SS against 451.4 ps for the top's.
+Every check was also seen to reject its bad case (``checks-fails``). The
+lane clock skew stays a listed miss, as at ``e3bb835`` (below).
+
+Both levels, commit ``69bc676``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The lane's abstract was the only change from ``e3bb835`` (``runs/closure.rst``,
-the last section). ``make synth layout`` was run from scratch into an empty
+the last section). The top's core clock was still the tree builder's own tree. By the make
+rules of that commit, a build from an empty folder synthesized the top around a black box, as at
+``4c5b944``. ``make synth layout`` was run from scratch into an empty
 build folder; the lane's routed DEF came out identical to the one of
 ``6f46d79``. With ``signoff/pending`` empty, the lane's whole run and then
 the cluster's::
@@ -79,7 +319,7 @@ patience 1 each tool has 30 minutes. ``runs/signoff.csv`` was not written again;
 ``6f46d79``, all within 2%.
 
 Own checks, commit ``69bc676``
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make checks checks-fails`` on a copy of the same layout (``make checks-copy-layout``)::
 
@@ -103,9 +343,6 @@ Own checks, commit ``69bc676``
 
 Every check was also seen to reject its bad case (``checks-fails``). The lane
 clock skew stays a listed miss, as at ``e3bb835`` (below).
-
-Earlier runs
-------------
 
 Lane, commit ``6f46d79``
 ~~~~~~~~~~~~~~~~~~~~~~~~

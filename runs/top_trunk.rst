@@ -172,10 +172,35 @@ failed the first trial stayed within the limit in both runs, since the scan-enab
 repaired separately.
 
 The router's own report at the route stage reads hold -5.2 ps at SS and -17.3 ps at FF on ``t2b``,
-with both corners in one session, where sign-off reads +34.2 and +12.5 ps.
+with both corners in one session, where sign-off reads +34.2 and +12.5 ps and flat timing is met.
 
 Outcome of the second trial
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trunk of ``t2b`` was taken into the design at ``636474e``. The layout made from scratch at that
-commit is the same as ``t2b``'s, and its whole sign-off runs are in ``runs/signoff.rst``.
+The trunk of ``t2b`` was taken into the design at ``636474e``. A layout made from scratch at
+``4c5b944`` (documents only since ``636474e``) had another top, because its top was synthesized
+before the lane's slow view existed, around a black box. Commit ``3d23c06`` makes the top's
+synthesis wait for the view, and the layout made from scratch there is the same as ``t2b``'s. The
+whole sign-off runs of both builds are in ``runs/signoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold SS / TT / FF (ps)
+     - flat timing
+     - lanes' registers from the top's, SS
+     - top skew, SS (own check)
+     - top SLVT share
+   * - ``t2b``, and ``3d23c06`` whole sign-off
+     - +34.2 / +23.9 / +12.5
+     - met, +18.1 ps at worst across the lane boundary
+     - -10.0 ps
+     - 31.8 ps
+     - 2.5%
+   * - ``4c5b944``, top synthesized around a black box
+     - +32.3 / +20.0 / +9.2
+     - met, +16.9 ps at worst across the lane boundary
+     - -3.1 ps
+     - 24.1 ps
+     - 7.0%

@@ -14,16 +14,16 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Status: both levels are signed off.** At commit `69bc676`, the whole
+**Status: both levels are signed off.** At commit `3d23c06`, the whole
 `signoff run` (every check, func and shift, SS, TT and FF) says
 `SIGNOFF PASS` for the lane `feo_lane` (28 checks) and then for the cluster
 `kauai_feo` (30 checks), with `signoff/pending` empty (`runs/signoff.rst`).
 Both levels were built from committed files by `make synth layout` into an
-empty build folder for those runs. Figures come from commit `69bc676` (the
-lane's timing, power and IR figures from its whole run at `6f46d79`, whose
-lane layout is identical) and the runs that the tables name. One of the
-project's own targets is missed (lane clock skew, below). The tools behind
-each step are listed in `tools/README.rst`.
+empty build folder for those runs, and the top's core clock runs on the
+trunk along the spine. Figures come from commit `3d23c06` and the runs that
+the tables name; the lane's layout and figures are the same as at `6f46d79`.
+One of the project's own targets is missed (lane clock skew, below). The
+tools behind each step are listed in `tools/README.rst`.
 
 ## Targets
 
@@ -33,19 +33,19 @@ each step are listed in `tools/README.rst`.
 | gather round trip, every bank | at most 8 cycles, equal | 7 cycles for every requester and bank | `make targets` |
 | lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +4.1 ps | lane sign-off |
 | lane hold, SS / TT / FF | slack at least 0 | +16.0 / +7.8 / +1.4 ps | lane sign-off |
-| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup met; hold +21.0 / +18.9 / +13.4 ps (SS / TT / FF) | cluster sign-off |
-| flat timing, both levels, func and shift, SS and FF | slack at least 0 | met in both modes at SS and FF; lane boundary +17.5 ps at worst | `make flat-timing` |
+| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup met; hold +34.2 / +23.9 / +12.5 ps (SS / TT / FF) | cluster sign-off |
+| flat timing, both levels, func and shift, SS and FF | slack at least 0 | met in both modes at SS and FF; lane boundary +18.1 ps at worst | `make flat-timing` |
 | port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 50.4 ps at SS | lane sign-off, clocks |
 | partition utilization | 56% | 53.9% placed, 55.9% routed | layout flow `6_place`, `9_route`; sign-off |
 | lane aspect ratio | 1:1 to 1.5:1 | 1.372 (90.342 x 123.930 um) | floorplan check |
 | channels between partitions | at most 10 um | 5.13 um | `make targets` |
-| SLVT share | at most 35% of cells | lane 18.4%, top 1.9%, cluster 16.1% | `make targets` |
+| SLVT share | at most 35% of cells | lane 18.4%, top 2.5%, cluster 16.2% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
-| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.2 mW, cluster 390.0 mW | sign-off, power |
+| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.2 mW, cluster 390.6 mW | sign-off, power |
 | DRC, LVS | no class beyond a stock block's | pass at both levels | sign-off |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | **63.7 ps, missed** | `make targets` |
-| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 33.5 ps between the top's registers; lanes' registers 27.8 ps before the top's (limit 55.6) | `make targets` |
+| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 31.8 ps between the top's registers; lanes' registers 10.0 ps before the top's | `make targets` |
 | scan shift, every chain, routed netlists | pattern through | lane 4 of 4, cluster 17 of 17 | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | cells, lane / top | planned 26,000 / 14,000 | 17,859 / 16,624 at synthesis | `runs/synthesis.rst` |
@@ -54,7 +54,7 @@ each step are listed in `tools/README.rst`.
 
 The lane clock skew is missed on purpose. The drain and response queues'
 head registers, which load on `drn_ready` and `brsp_ready`, are clocked
-about 30 ps after the rest of the lane, because their paths from those ports
+about 50 ps after the lane's mean clock arrival at SS, because their paths from those ports
 do not fit the lane's 15% port window at the mean clock (`runs/closure.rst`).
 Sign-off's own rule for port registers (within 5% of the mean arrival) is
 met with 5 ps to spare. The project's skew bound counts every register and
@@ -82,24 +82,29 @@ models, the whole RTL, the cluster testbench (twelve runs, passing in
 two-state and four-state simulation), coverage and mutants in CI,
 constraints by mode and level with the lane's port budgets, synthesis,
 floorplans, power grids, scan chains, clock trees, routing and GDS of both
-levels, the abstract and timing views of both levels (one session a
-corner), the whole sign-off of both levels, flat timing, scan shift, and the
-project's own targets but one.
+levels, the top's core clock trunk along the spine, the abstract and timing
+views of both levels (one session a corner), the whole sign-off of both
+levels, flat timing, scan shift, and the project's own targets but one.
 
 Open:
 
 - The lane clock skew target, missed on purpose (above).
-- The top's clock trunk along the spine, which the plan describes, is not
-  built. A trial trunk failed the electrical check and flat hold
-  (`runs/top_trunk.rst`); the tree builder's tree, balanced against the
-  lanes' insertion delay from their views, passes sign-off's clock checks
-  and flat timing.
+- The trunk's rule of double width and spacing is written by the router as
+  taper at the layers' own width and spacing, since ASAP7's cuts must be as
+  wide as the metal (`doc/floorplan.rst`). Sign-off holds rule nets to the
+  LEF's spacing only, so no check judges the double spacing.
+- The router's own timing of the top, with both corners in one session,
+  reads hold -5.2 ps at SS and -17.3 ps at FF after routing; sign-off, one
+  corner at a time, and flat timing find hold met (`runs/signoff.rst`).
+  Nothing repairs the top after detailed routing on the router's figures.
 - The lane passes with little to spare (setup +4.1 ps, hold +1.4 ps at FF,
   port registers 50.4 ps from the mean against 55.6 ps), so a change of
   logic or flow can reopen it. The drain and response heads meet their port
   window by useful skew and the top's hold budget, not by faster logic.
 - Surviving mutants: one of the lane's draw and four of the cluster's,
   each with the reason that no run catches it (`doc/verification.rst`).
+  The cluster's draw changes with the top's netlist: on the top of
+  `4c5b944` it held a fifth survivor, mutant 101, which no port can show.
   One catch of the cluster's draw rests on the lane's present timing.
 - The SRAMs are the kit's stand-ins, with typical-only timing and no
   layout: every figure through them is an estimate (`doc/integration.rst`).
