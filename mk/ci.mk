@@ -35,5 +35,6 @@ equiv-placed-feo_lane: gate-feo_lane
 early-feo_lane: $(LAYOUT_ROOT)/feo_lane/$(GATE_STAGE_feo_lane).odb
 	signoff run signoff/feo_lane.toml --early $(LAYOUT_ROOT)/feo_lane/$(GATE_STAGE_feo_lane).def --out $(CI_OUT)/feo_lane_early
 
-early-kauai_feo: synth-kauai_feo
+# the top's early run times the lanes by their views at every corner
+early-kauai_feo: synth-kauai_feo layout-views
 	signoff run signoff/kauai_feo.toml --early build/kauai_feo/synth/kauai_feo.v --out $(CI_OUT)/kauai_feo_early
