@@ -65,7 +65,8 @@ derivation into its log. The core is the whole die, so that the lanes abut the t
 
    * - quantity
      - plan estimate
-   * - cells after synthesis
+   * - cells after synthesis (first plan; corrected to about 18,000 as
+       synthesized and 21,300 placed, see the plan)
      - 26,000 cells, 2,860 um2
    * - grown by 1.25
      - 3,575 um2

@@ -233,8 +233,17 @@ Floorplan
 
 A lane's area is the cell area after synthesis times 1.25, for scan, the
 clock tree and repair, plus 2,796 um\ :sup:`2` of macros, over the
-utilization of 0.56. At the planned 26,000 cells of about 0.11 um\ :sup:`2`
-that is (3,575 + 2,796) / 0.56 = 11,377 um\ :sup:`2`. Every macro has its
+utilization of 0.56. At the first planned 26,000 cells of about
+0.11 um\ :sup:`2` that is (3,575 + 2,796) / 0.56 = 11,377 um\ :sup:`2`.
+
+The planned size is corrected to what the lane is: about 18,000 cells a
+lane as synthesized (17,859 at ``3d23c06``) and about 21,300 placed with
+scan, the clock tree and repair (21,332 routed at ``3d23c06``), with
+``FMA_PIPES`` at its largest value of 2. The sign-off ceiling on cells
+(36,000) is twice the corrected size. The outline fixed at the RTL freeze
+(90.342 x 123.930 um, 11,196 um\ :sup:`2`) is kept: its cells are larger
+than the first estimate's, and it stays inside the die-area goal of
+11,200 um\ :sup:`2`. Every macro has its
 signal pins on one edge (M4), so a column of macros with its pins facing
 the logic is one macro wide, and the seven macros stack 228.8 um high in
 all. The lane is therefore taller than wide: about 91 x 125 um (aspect

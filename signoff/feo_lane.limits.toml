@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 36000
 
 [timing]
 [[timing.clock]]
@@ -26,3 +26,7 @@ fakeram_256x64 = 2.5
 fakeram7_128x64 = 1.8
 fakeregfile_128x64 = 1.8
 fakeregfile_64x64 = 1.2
+
+[[goal]]
+figure = "die_area_um2"
+max = 11200

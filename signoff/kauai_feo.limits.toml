@@ -67,3 +67,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_element_cycles"
 max = 900
+
+[[goal]]
+figure = "die_area_um2"
+max = 129600

@@ -14,15 +14,17 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Status: both levels are signed off.** At commit `3d23c06`, the whole
-`signoff run` (every check, func and shift, SS, TT and FF) says
-`SIGNOFF PASS` for the lane `feo_lane` (28 checks) and then for the cluster
-`kauai_feo` (30 checks), with `signoff/pending` empty (`runs/signoff.rst`).
-Both levels were built from committed files by `make synth layout` into an
-empty build folder for those runs, and the top's core clock runs on the
-trunk along the spine. Figures come from commit `3d23c06` and the runs that
-the tables name; the lane's layout and figures are the same as at `6f46d79`.
-One of the project's own targets is missed (lane clock skew, below). The
+**Status: not signed off.** At commit `3d23c06`, the whole `signoff run`
+(every check, func and shift, SS, TT and FF) says `SIGNOFF PASS` for the
+lane `feo_lane` (28 checks) and then for the cluster `kauai_feo` (30
+checks), but the specification signs a design off only when every level
+passes and every project script passes too, and one of the project's own
+targets fails: the lane clock skew (63.7 ps against 55.6 ps). It is listed
+in `signoff/pending`. Both levels were built from committed files by
+`make synth layout` into an empty build folder for those runs
+(`runs/signoff.rst`), before the limits were updated with die-area goals
+and the corrected lane size. Figures come from commit `3d23c06` and the
+runs that the tables name. The
 tools behind each step are listed in `tools/README.rst`.
 
 ## Targets
@@ -38,6 +40,7 @@ tools behind each step are listed in `tools/README.rst`.
 | port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 50.4 ps at SS | lane sign-off, clocks |
 | partition utilization | 56% | 53.9% placed, 55.9% routed | layout flow `6_place`, `9_route`; sign-off |
 | lane aspect ratio | 1:1 to 1.5:1 | 1.372 (90.342 x 123.930 um) | floorplan check |
+| die area, lane / cluster (goals) | at most 11,200 / 129,600 um2 | 11,196 / 129,597 um2 (90.342 x 123.930, 376.758 x 343.980 um) | floorplan; sign-off from the next whole run |
 | channels between partitions | at most 10 um | 5.13 um | `make targets` |
 | SLVT share | at most 35% of cells | lane 18.4%, top 2.5%, cluster 16.2% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
@@ -48,7 +51,7 @@ tools behind each step are listed in `tools/README.rst`.
 | cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 31.8 ps between the top's registers; lanes' registers 10.0 ps before the top's | `make targets` |
 | scan shift, every chain, routed netlists | pattern through | lane 4 of 4, cluster 17 of 17 | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| cells, lane / top | planned 26,000 / 14,000 | 17,859 / 16,624 at synthesis | `runs/synthesis.rst` |
+| cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,859 / 16,624 at synthesis | `runs/synthesis.rst` |
 | coverage | 90% lines and branches | 99.75% / 99.61% (lane run) | sign-off (CI) |
 | mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 93.3% / 90% | sign-off (CI) |
 
@@ -60,9 +63,10 @@ Sign-off's own rule for port registers (within 5% of the mean arrival) is
 met with 5 ps to spare. The project's skew bound counts every register and
 stays as written, so the target is listed as missed.
 
-The planned lane size of 26,000 cells does not hold: with `FMA_PIPES` at its
-largest value of 2 the lane is 17,859 cells, and the outline is sized from
-that netlist. No logic is added to reach a size.
+The first planned lane size of 26,000 cells did not hold: with `FMA_PIPES`
+at its largest value of 2 the lane is 17,859 cells. The plan is corrected
+to about 18,000 cells a lane as synthesized and 21,300 placed
+(`doc/plan.rst`), and no logic is added to reach a size.
 
 ## RTL freeze
 
