@@ -124,6 +124,7 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 | `make ci` | the test command of CI: function checks with mutants, the lane through placement with its gate, equivalence, early sign-off of both levels, floorplan checks |
 | `make synth` | synthesis of both levels; the top is synthesized against the routed lane's slow view, so the lane is laid out first |
 | `make layout` | floorplan, power grid, scan, placement, clock tree, routing, views and GDS of both levels |
+| `make signoff` | from an empty build folder (`rm -rf build/*` first): both levels to GDS, the whole sign-off of the lane and then of the cluster, then the own checks and their failing cases; fails if any step fails, and writes a table of steps, verdicts and wall times to `build/signoff_make/summary.txt` |
 | `make checks` | scan shift, four-state reset check, flat timing, lane clocks and the targets above |
 | `make bench` / `make bench4` | the twelve testbench runs in two-state / four-state simulation |
 | `make model` | the two protocol models (outside CI) |
