@@ -82,14 +82,14 @@ module feo_seq #(
   logic [1:0]       pending_buffer [SLOTS];
   logic [2:0]       pending_last [SLOTS];
 
-  logic       current_item_valid [SLOTS][2];
+  logic [1:0] current_item_valid [SLOTS];
   logic [2:0] current_pass [SLOTS][2];
   logic [1:0] current_array [SLOTS][2];
   logic [4:0] current_line [SLOTS][2];
   logic [1:0] current_low [SLOTS][2];
   logic [1:0] current_middle [SLOTS][2];
   logic [1:0] current_high [SLOTS][2];
-  logic       pending_item_valid [SLOTS][2];
+  logic [1:0] pending_item_valid [SLOTS];
   logic [2:0] pending_pass [SLOTS][2];
   logic [1:0] pending_array [SLOTS][2];
   logic [4:0] pending_line [SLOTS][2];
@@ -466,9 +466,9 @@ module feo_seq #(
     .write_stride (decode_write_stride)
   );
 
-  logic       term_valid [SLOTS][2];
-  logic       term_first [SLOTS][2];
-  logic       term_coef_factor [SLOTS][2];
+  logic [1:0] term_valid [SLOTS];
+  logic [1:0] term_first [SLOTS];
+  logic [1:0] term_coef_factor [SLOTS];
   logic [4:0] term_coef_base [SLOTS][2];
   logic       term_coef_stride3 [SLOTS][2];
   logic [1:0] term_coef_term [SLOTS][2];

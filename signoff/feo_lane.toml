@@ -70,7 +70,3 @@ reason = "scan chains are swapped in and stitched by the layout flow"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's test_mode pin is part of its scan interface, as the plan declares it on both levels; the lane has no test logic of its own that reads it"
-
-[[retimed]]
-registers = ["u_ingress.*", "u_seq.*", "u_gather.*"]
-reason = "timing repair in layout rebuilt cones of logic ahead of these registers (the router's RSZ-9903); the equivalence check proves the routed netlist equal to the RTL"
