@@ -16,110 +16,193 @@ module feo_skid #(
   output logic [DEPTH-1:0] level
 );
 
-  // A queue that drives a lane output port holds its head in a register of its
-  // own, so that the port comes straight from a flop. The entries behind the
-  // head form a ring as below. Only the head's load enable and the indices see
-  // out_ready; the head's multiplexer is selected by registered state.
+  // A queue that drives a lane output port offers its head from an output
+  // buffer of two slots, so that the port comes from a flop through one 2:1
+  // multiplexer whose select is registered: the read slot. out_ready moves only
+  // the read slot and the count. A slot loads on the queue's own state: a free
+  // slot captures the ring's oldest entry, or the input while the ring is
+  // empty, in every cycle. The entries that wait behind the buffer form a ring
+  // as below.
   if (RING && HEAD) begin : g_head
-    localparam int RING_DEPTH = DEPTH - 1;
-    localparam int INDEX_BITS = (RING_DEPTH > 1) ? $clog2(RING_DEPTH) : 1;
+    localparam int RING_DEPTH = DEPTH - 2;
+    // a slice of at most 16 bits for each copy of the read slot, which its
+    // register drives without a buffer
+    localparam int SELECTS = (WIDTH + 15) / 16;
+    localparam int SLICE = (WIDTH + SELECTS - 1) / SELECTS;
 
-    logic                  head_valid;
-    logic [WIDTH-1:0]      head_data;
-    logic [INDEX_BITS-1:0] write_index;
-    logic [INDEX_BITS-1:0] read_index;
-    logic [RING_DEPTH-1:0] occupied;
-    logic [RING_DEPTH-1:0][WIDTH-1:0] entry;
-    logic push;
-    logic pop;
-    logic head_free;
+    logic [DEPTH-1:0]   occupied;
+    logic [SELECTS-1:0] read_slot_0;
+    logic [SELECTS-1:0] read_slot_1;
+    logic [1:0][WIDTH-1:0] slot;
+    logic [WIDTH-1:0]   candidate;
+    logic [WIDTH-1:0]   ring_data;
+    logic [DEPTH-1:0]   occupied_kept;
+    logic [DEPTH-1:0]   occupied_popped;
     logic ring_empty;
-    logic ring_push;
-    logic ring_pop;
+    logic buffer_full;
+    logic slot_free;
+    logic push;
 
-    // the ring holds entries only while the head does, so the ring's fill is
-    // the queue's fill less one
-    assign in_ready = !occupied[RING_DEPTH-1];
-    assign out_valid = head_valid;
-    assign out_data = head_data;
-    assign level = {occupied, head_valid};
+    assign in_ready = !occupied[DEPTH-1];
+    assign out_valid = occupied[0];
+    assign level = occupied;
 
     assign push = in_valid && in_ready;
-    assign pop = head_valid && out_ready;
-    assign head_free = !head_valid || pop;
-    assign ring_empty = !occupied[0];
-    assign ring_pop = head_free && !ring_empty;
-    assign ring_push = push && !(head_free && ring_empty);
+
+    // The buffer holds the oldest entries, one or two of them whenever the
+    // queue holds any, and the ring the rest.
+    assign slot_free = !buffer_full;
+    assign candidate = ring_empty ? in_data : ring_data;
+
+    // Occupancy as a thermometer code, next without a pop and with one. A pop
+    // only clears bits, so out_ready passes one gate before each register.
+    assign occupied_kept = push ? {occupied[DEPTH-2:0], 1'b1} : occupied;
+    assign occupied_popped = !out_valid ? occupied_kept : push ? occupied : {1'b0, occupied[DEPTH-1:1]};
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        head_valid <= 1'b0;
-      end else if (head_free) begin
-        head_valid <= push || !ring_empty;
-      end
-    end
-
-    // A multiplexer, not a clock gate, because out_ready arrives late in the
-    // cycle. The head takes a candidate whenever it is free, so that out_ready
-    // passes one gate before the select. A head left empty holds a stale value.
-    always_ff @(posedge clk) begin
-      if (head_free) begin
-        head_data <= ring_empty ? in_data : entry[read_index];
-      end
-    end
-
-    // ring occupancy as a thermometer code
-    if (RING_DEPTH > 1) begin : g_count
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          occupied <= '0;
-        end else if (ring_push && !ring_pop) begin
-          occupied <= {occupied[RING_DEPTH-2:0], 1'b1};
-        end else if (ring_pop && !ring_push) begin
-          occupied <= {1'b0, occupied[RING_DEPTH-1:1]};
-        end
-      end
-    end else begin : g_flag
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          occupied <= '0;
-        end else if (ring_push != ring_pop) begin
-          occupied <= ring_push;
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        write_index <= '0;
-        read_index <= '0;
+        occupied <= '0;
       end else begin
-        if (ring_push) begin
-          write_index <= (write_index == INDEX_BITS'(RING_DEPTH - 1)) ? '0 : write_index + 1'b1;
-        end
-        if (ring_pop) begin
-          read_index <= (read_index == INDEX_BITS'(RING_DEPTH - 1)) ? '0 : read_index + 1'b1;
-        end
+        occupied <= occupied_kept & (occupied_popped | {DEPTH{!out_ready}});
       end
     end
 
-    // the free entry at the write index captures the input in every cycle
-    for (genvar i = 0; i < RING_DEPTH; i++) begin : g_entry
-      logic entry_clk;
+    // The read slot in one-hot form, a pair of registers for each slice:
+    // read_slot_0 is high while slot 0 holds the head, read_slot_1 while slot 1
+    // does. Each port bit is then one AND-OR of four flops, with no inverter or
+    // buffer tree on the select. The pair turns on out_ready alone, so that
+    // out_ready passes one gate before each register; while the buffer is empty
+    // its turns do not matter, as both slots load. Synthesis's register policy
+    // keeps the equal copies apart.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_slot_0 <= '1;
+        read_slot_1 <= '0;
+      end else if (out_ready) begin
+        read_slot_0 <= ~read_slot_0;
+        read_slot_1 <= ~read_slot_1;
+      end
+    end
+
+    // An empty buffer loads both slots; one with an entry loads the other slot.
+    for (genvar i = 0; i < 2; i++) begin : g_slot
+      logic slot_clk;
+      logic other_holds_head;
       logic [WIDTH-1:0] value;
 
-      assign entry[i] = value;
+      assign slot[i] = value;
+      assign other_holds_head = (i == 0) ? read_slot_1[SELECTS-1] : read_slot_0[SELECTS-1];
 
       feo_clock_gate u_gate (
         .clk         (clk),
-        .enable      ((in_ready && write_index == INDEX_BITS'(i)) || !rst_n),
+        .enable      ((slot_free && (!occupied[0] || other_holds_head)) || !rst_n),
         .test_enable (scan_en),
-        .gclk        (entry_clk)
+        .gclk        (slot_clk)
       );
 
-      always_ff @(posedge entry_clk) begin
-        value <= in_data;
+      always_ff @(posedge slot_clk) begin
+        value <= candidate;
       end
+    end
+
+    for (genvar k = 0; k < SELECTS; k++) begin : g_select
+      localparam int LOW = k * SLICE;
+      localparam int HIGH = (LOW + SLICE < WIDTH) ? LOW + SLICE - 1 : WIDTH - 1;
+
+      assign out_data[HIGH:LOW] = ({(HIGH - LOW + 1){read_slot_0[k]}} & slot[0][HIGH:LOW])
+        | ({(HIGH - LOW + 1){read_slot_1[k]}} & slot[1][HIGH:LOW]);
+    end
+
+    if (RING_DEPTH > 0) begin : g_back
+      localparam int INDEX_BITS = (RING_DEPTH > 1) ? $clog2(RING_DEPTH) : 1;
+
+      logic [INDEX_BITS-1:0] write_index;
+      logic [INDEX_BITS-1:0] read_index;
+      logic [RING_DEPTH-1:0] waiting;
+      logic [RING_DEPTH-1:0][WIDTH-1:0] entry;
+      logic ring_push;
+      logic ring_pop;
+      logic ring_room;
+
+      assign ring_empty = !waiting[0];
+      assign ring_data = entry[read_index];
+
+      // the buffer is full when the queue holds two entries more than the ring
+      always_comb begin
+        buffer_full = occupied[1];
+        for (int w = 1; w <= RING_DEPTH; w++) begin
+          if (waiting[w-1]) begin
+            buffer_full = occupied[w+1];
+          end
+        end
+      end
+
+      // the input waits unless it goes straight to a free slot of the buffer
+      assign ring_push = push && !(slot_free && ring_empty);
+      assign ring_pop = slot_free && !ring_empty;
+      // a full ring frees its oldest entry whenever the buffer has a free slot
+      assign ring_room = !waiting[RING_DEPTH-1] || slot_free;
+
+      // ring occupancy as a thermometer code
+      if (RING_DEPTH > 1) begin : g_count
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            waiting <= '0;
+          end else if (ring_push && !ring_pop) begin
+            waiting <= {waiting[RING_DEPTH-2:0], 1'b1};
+          end else if (ring_pop && !ring_push) begin
+            waiting <= {1'b0, waiting[RING_DEPTH-1:1]};
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            write_index <= '0;
+            read_index <= '0;
+          end else begin
+            if (ring_push) begin
+              write_index <= (write_index == INDEX_BITS'(RING_DEPTH - 1)) ? '0 : write_index + 1'b1;
+            end
+            if (ring_pop) begin
+              read_index <= (read_index == INDEX_BITS'(RING_DEPTH - 1)) ? '0 : read_index + 1'b1;
+            end
+          end
+        end
+      end else begin : g_flag
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            waiting <= '0;
+          end else if (ring_push != ring_pop) begin
+            waiting <= ring_push;
+          end
+        end
+
+        assign write_index = '0;
+        assign read_index = '0;
+      end
+
+      // the free entry at the write index captures the input in every cycle
+      for (genvar i = 0; i < RING_DEPTH; i++) begin : g_entry
+        logic entry_clk;
+        logic [WIDTH-1:0] value;
+
+        assign entry[i] = value;
+
+        feo_clock_gate u_gate (
+          .clk         (clk),
+          .enable      ((ring_room && write_index == INDEX_BITS'(i)) || !rst_n),
+          .test_enable (scan_en),
+          .gclk        (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+          value <= in_data;
+        end
+      end
+    end else begin : g_no_back
+      assign ring_empty = 1'b1;
+      assign ring_data = in_data;
+      assign buffer_full = occupied[1];
     end
   // A queue that faces a lane port keeps its entries in place: the free entry
   // at the write index captures the input in every cycle, so that neither
