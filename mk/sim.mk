@@ -61,3 +61,19 @@ cases:
 	@changed=$$(git status --porcelain -- 'tests/cases/tb_*'); \
 	if [ -n "$$changed" ]; then echo "$$changed"; echo "cases: tests/cases differs from the committed files"; exit 1; fi
 	@echo "cases: tests/cases matches the model"
+
+# the queue feo_skid against a model in each of its modes, in both simulators
+.PHONY: unit-skid unit-skid-fails
+
+unit-skid:
+	SIM4="$(SIM4)" SKID_BUILD=$(abspath $(BENCH_BUILD))/skid tests/unit/run_skid.sh
+
+# the same bench on a copy whose read slot misses the pops that come without a push
+unit-skid-fails:
+	@mkdir -p $(BENCH_BUILD)/skid
+	@if SIM4="$(SIM4)" SKID_BUILD=$(abspath $(BENCH_BUILD))/skid_broken tests/unit/run_skid.sh --broken > $(BENCH_BUILD)/skid/broken.log 2>&1; then \
+	  echo "the skid bench passed a queue whose read slot misses pops"; exit 1; \
+	fi
+	@grep -q '^drain two-state: feo_skid_tb: cycle [0-9]*: out_data differs' $(BENCH_BUILD)/skid/broken.log \
+	  || { echo "the skid bench failed the broken queue for another reason"; cat $(BENCH_BUILD)/skid/broken.log; exit 1; }
+	@echo "the skid bench rejects the broken queue:"; grep ': FAIL' $(BENCH_BUILD)/skid/broken.log
