@@ -393,66 +393,6 @@ proc write_final {} {
   write_verilog [file join $folder $::design.v]
 }
 
-# Registers whose data come late through a port take their clock one buffer
-# after the rest of their leaf: a new buffer on each leaf net drives them.
-proc delay_clock_sinks {patterns master_name {stages 1}} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set groups {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set matched 0
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        set matched 1
-        break
-      }
-    }
-    if {!$matched} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isClocked] && [$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
-        dict lappend groups [[$iterm getNet] getName] $iterm
-      }
-    }
-  }
-  set count 0
-  dict for {net_name iterms} $groups {
-    set leaf [$block findNet $net_name]
-    set x 0
-    set y 0
-    foreach iterm $iterms {
-      lassign [[$iterm getInst] getLocation] ix iy
-      incr x $ix
-      incr y $iy
-    }
-    # a chain of buffers at the registers' centre, the last one driving them
-    set net $leaf
-    for {set stage 0} {$stage < $stages} {incr stage} {
-      set name delayed_[string map {[ _ ] _ . _ / _ $ _} $net_name]
-      if {$stage > 0} {
-        append name _$stage
-      }
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block ${name}_net]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
-      $buffer setPlacementStatus PLACED
-      set net $output
-    }
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr count [llength $iterms]
-  }
-  puts "clock: [dict size $groups] chains of $stages $master_name delay $count registers matching $patterns"
-}
-
-
 # Routing obstructions on the given layers along the south (pin) edge of the
 # block, and their removal once it is routed.
 proc add_pin_edge_strip {layers strip} {

@@ -53,7 +53,6 @@ foreach inst [lsort -unique [lmap iterm $macro_clocks {$iterm getInst}]] {
   puts "clock: [$inst getName] from [$parent getName] through $name"
 }
 
-delay_clock_sinks $late_clock_sinks $late_clock_buffer $late_clock_stages
 set_dont_use [get_lib_cells $repair_barred_cells]
 
 # Port budgets now count from the mean arrival at the registers. The

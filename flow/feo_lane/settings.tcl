@@ -112,25 +112,6 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set macro_clock_buffer BUFx12_ASAP7_75t_L
 
-# The drain and response queues' head registers load on drn_ready and
-# brsp_ready, which leaves them 15% of the period for a fanout of 129 and 33.
-# They are clocked later by two buffers on their leaves, which the top's hold
-# budget of 3% of the period pays for.
-set late_clock_sinks {
-  *.u_drain.g_head.head_data*
-  *.u_drain.g_head.head_valid*
-  *.u_drain.g_head.occupied*
-  *.u_drain.g_head.read_index*
-  *.u_drain.g_head.write_index*
-  *.u_response.g_head.head_data*
-  *.u_response.g_head.head_valid*
-  *.u_response.g_head.occupied*
-  *.u_response.g_head.read_index*
-  *.u_response.g_head.write_index*
-}
-set late_clock_buffer BUFx12_ASAP7_75t_L
-set late_clock_stages 2
-
 # timing repair, in ps
 # Hold is repaired to no margin before routing: padding added on estimated
 # wires costs setup on the port paths, and the route stage repairs hold again
