@@ -92,6 +92,23 @@ buffer takes a request whenever valid and ready meet, so the gap costs only
 throughput. A lane sends 54 requests an element, at most one every two
 cycles.
 
+The response and drain queues (``feo_skid`` with ``HEAD``, two and three
+entries) offer their head from an output buffer of two slots. Each bit of
+``brsp_data`` and ``drn_data`` is one AND-OR of the two slots, whose selects
+are registers: the read slot in one-hot form, a pair of registers for each
+slice of at most 16 bits. ``brsp_ready`` and ``drn_ready`` turn the read slot
+and pass one gate into the occupancy count, and reach no data register: 6
+flops behind ``brsp_ready`` and 21 behind ``drn_ready`` in the synthesized
+netlist, against 35 and 134 with the earlier head register. A slot loads on
+the queue's own state: a free slot takes the oldest entry of the ring behind
+the buffer, or the input while the ring is empty, in every cycle, and an
+empty buffer loads both slots. The drain queue's third entry waits in that
+ring. An entry pushed in cycle t is offered in cycle t + 1 when it is the
+oldest, ``level`` counts the whole queue, and ``in_ready`` is a register, as
+before. ``tests/unit/run_skid.sh`` (``make unit-skid``) checks every mode of
+``feo_skid`` against a queue model, and ``make unit-skid-fails`` checks that
+the bench rejects a copy whose read slot misses pops.
+
 Memories and address maps
 -------------------------
 
