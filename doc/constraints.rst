@@ -166,10 +166,9 @@ The minimum input delay is the top's hold budget: the top delivers no lane input
 after the lane's mean clock edge. Every lane input leaves a register in the spine through a buffer, and
 the top's sign-off checks hold at the lane pins through the lane's timing views, which carry the lane's
 own hold requirement at each pin; flat timing checks the two levels together. With a minimum of zero,
-hold repair padded the lane's port paths, and the drain and response heads, whose next value passes
-``drn_ready`` or ``brsp_ready`` to 129 and 33 multiplexers, had no room between setup and hold. The
-budget lets the flow clock those heads about 50 ps after the lane's mean arrival at SS
-(``runs/closure.rst``).
+hold repair padded the lane's port paths, which then had no room between setup and hold within the
+15% window (``runs/closure.rst``). Every lane register is clocked from the balanced tree. The ready
+inputs of the drain and response queues reach only their read slots and occupancy counts (``doc/lane.rst``).
 
 The lane's timing views must be written without the port drivers, because the view writer counts the
 clock port's driver into every arc. The drivers are skipped when the Tcl variable ``::writing_views`` is

@@ -269,7 +269,7 @@ After ``drain_start`` the bank reads word w of both accumulators and writes
 it to zero in the same cycle, for w = 0 to 127. Beat w is {accumulator 1
 word w, accumulator 0 word w}, which holds nodes 4w to 4w + 3 in value
 order, and ``drn_last`` marks beat 127. The beats enter a three-entry skid
-queue whose head is the lane's ``drn_`` port register. A read is issued only
+queue whose output buffer drives the lane's ``drn_`` ports. A read is issued only
 when the queue will have a free entry, counting the read in flight, so the
 drain runs at one beat a cycle while ``drn_ready`` stays high. ``drn_ready``
 only pops the queue. A drain must start on an idle bank, which the flush

@@ -232,12 +232,9 @@ nearest to it. The SRAM is then clocked about one leaf buffer's delay after the 
 like the registers. A leaf net cannot take the SRAM pins directly: each has 25 fF, and a leaf buffer
 with 28 registers and both pins of a register file rose to 240 ps of slew.
 
-The registers of the drain and response queues' heads, which load on ``drn_ready`` and
-``brsp_ready``, are then moved onto chains of two ``BUFx12`` beside them, two buffer delays later
-than their leaf nets. Their paths from the ports fan out to 129 and 33 multiplexers and do not fit
-the 15% port window at the mean clock; the top's hold budget of 3% of the period pays for the later
-clock (``runs/closure.rst``). Sign-off allows port registers 5% of the period (55.6 ps) from the mean
-arrival, and these stand 50.4 ps from it at SS.
+Every register of the lane is clocked from the balanced tree, with no group clocked later on
+purpose. The drain and response queues' ready inputs reach only their read slots and occupancy counts
+(``doc/lane.rst``), so their paths fit the 15% port window at the mean clock.
 
 Once the tree stands, ``::clock_tree_built`` is set and the SDC is read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold with

@@ -55,7 +55,8 @@ module feo_skid #(
     assign candidate = ring_empty ? in_data : ring_data;
 
     // Occupancy as a thermometer code, next without a pop and with one. A pop
-    // only clears bits, so out_ready passes one gate before each register.
+    // only clears bits, so out_ready meets each register through a short cone
+    // of two or three gates.
     assign occupied_kept = push ? {occupied[DEPTH-2:0], 1'b1} : occupied;
     assign occupied_popped = !out_valid ? occupied_kept : push ? occupied : {1'b0, occupied[DEPTH-1:1]};
 
@@ -71,9 +72,9 @@ module feo_skid #(
     // read_slot_0 is high while slot 0 holds the head, read_slot_1 while slot 1
     // does. Each port bit is then one AND-OR of four flops, with no inverter or
     // buffer tree on the select. The pair turns on out_ready alone, so that
-    // out_ready passes one gate before each register; while the buffer is empty
-    // its turns do not matter, as both slots load. Synthesis's register policy
-    // keeps the equal copies apart.
+    // out_ready meets each of these registers through two or three gates; while
+    // the buffer is empty its turns do not matter, as both slots load. The equal
+    // copies must not be merged by synthesis.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         read_slot_0 <= '1;

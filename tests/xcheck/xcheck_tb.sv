@@ -116,8 +116,8 @@ module xcheck_tb;
       check("lane brsp_valid", dut.brsp_valid);
       check("lane ing_ready", dut.ing_ready);
       check("lane drn_valid", dut.drn_valid);
-      // A lane's drn_last is read only with its drn_valid, and the queue's head register holds no
-      // value before its first load, so only the lanes with a beat on offer are checked.
+      // A lane's drn_last is read only with its drn_valid, and the queue's output slots hold no
+      // value before their first load, so only the lanes with a beat on offer are checked.
       check("lane drn_last", dut.drn_last & dut.drn_valid);
       check("lane sts_busy", dut.sts_busy);
       check("lane sts_clearing", dut.sts_clearing);
