@@ -61,7 +61,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -auto
 # late in the cycle. A gate's enable would have to arrive ahead of its early clock, so these keep their
 # multiplexers. So do the registers that take lane inputs directly: behind a gate their clock comes late, and
 # the hold buffers that the zero minimum port delay then needs break setup within the port budget.
-set_clock_gating -except {*.g_head.read_slot* *.g_head.held* *.g_head.occupied* *.g_ring.g_entry* u_ingress.beat_data* table_data* u_gather.response_data*}
+set_clock_gating -except {*.g_head.read_slot* *.g_head.occupied* *.g_ring.g_entry* u_ingress.beat_data* table_data* u_gather.response_data*}
 
 set_thread_count $threads
 
