@@ -12,7 +12,7 @@ BENCH_CASES = $(wildcard tests/cases/tb_*.hex)
 VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
   --x-initial unique --x-assign unique --top-module kauai_feo_tb -Itb
 
-.PHONY: bench bench4 cases
+.PHONY: bench bench4 bench-fails cases
 
 $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_BUILD)
@@ -52,6 +52,28 @@ bench4: $(BENCH_CASES)
 	  printf '%-17s %-4s %7s cycles %6s ms %s\n' $$test $$verdict "$$($(call bench_cycles,$$log))" $$wall "$$($(call bench_figure,$$log))"; \
 	done; \
 	echo "bench4: $$failed of $(words $(BENCH_TESTS)) runs failed, logs in $(BENCH_BUILD)"; \
+	test $$failed -eq 0
+
+# The flush run on cases whose register timing is moved by a cycle, one figure at a time, must fail a CYCLES
+# check. The load tail is a lower bound, so only a shorter one can be shown wrong.
+BENCH_SKEWS := BUSY_AFTER_HEADER=1 BUSY_AFTER_DRAIN=1 IDLE_BEFORE_HEADER=1 IDLE_BEFORE_HEADER=-1 BASIS_COPY_CYCLES=-1 \
+  TABLE_VALUES=-2 LOAD_TAIL_CYCLES=-5
+
+bench-fails: $(BENCH_BUILD)/obj/bench
+	@failed=0; \
+	for skew in $(BENCH_SKEWS); do \
+	  folder=$(BENCH_BUILD)/skew/$$skew; \
+	  mkdir -p $$folder; \
+	  python3 tests/gen_cases.py --out $$folder --skew $$skew flush > /dev/null || exit 1; \
+	  $(BENCH_BUILD)/obj/bench +test=flush +cases=$$folder +period_ns=$(BENCH_PERIOD_NS) > $$folder/flush.log 2>&1; \
+	  if $(call bench_verdict,$$folder/flush.log); then \
+	    echo "bench-fails: the flush run passed with $$skew"; failed=1; \
+	  elif ! grep -q '^BENCH FAIL at .*: CYCLES' $$folder/flush.log; then \
+	    echo "bench-fails: $$skew failed for another reason"; grep -m 3 'BENCH FAIL' $$folder/flush.log; failed=1; \
+	  else \
+	    printf '%-22s %s\n' $$skew "$$(grep -m 1 '^BENCH FAIL at' $$folder/flush.log | sed 's/^BENCH FAIL at [^:]*: //')"; \
+	  fi; \
+	done; \
 	test $$failed -eq 0
 
 # The cases are written in place, so any difference from the committed files shows in git.

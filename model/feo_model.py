@@ -155,3 +155,41 @@ class Cluster:
     def flush(self):
         self.drains.append(list(self.output_vector))
         self.output_vector = [POSITIVE_ZERO] * NODES
+
+
+# register block timing, in core cycles; a record's cycle is that of its header's handshake
+
+BUSY_AFTER_HEADER = 1
+BUSY_AFTER_DRAIN = 1
+IDLE_BEFORE_HEADER = 10
+BASIS_COPY_CYCLES = 9
+LOAD_TAIL_CYCLES = 7
+TABLE_VALUES = BASIS_D + 9
+ELEMENT_MIN_CYCLES = (648 + 243 + 648 + 1) // 2
+
+
+def busy_from_header(header_cycle):
+    """First cycle of STATUS.busy for a record accepted by an idle cluster."""
+    return header_cycle + BUSY_AFTER_HEADER
+
+
+def busy_to_drain_end(last_beat_cycle):
+    """Last cycle of STATUS.busy and STATUS.draining for a drain."""
+    return last_beat_cycle + BUSY_AFTER_DRAIN
+
+
+def busy_before_waiting_header(header_cycle):
+    """Last busy cycle before a vector-load or flush header that was held back."""
+    return header_cycle - IDLE_BEFORE_HEADER
+
+
+def busy_after_load(last_beat_cycle):
+    """Cycle through which a vector load keeps STATUS.busy at 1 at the least;
+    a busy lane or bank can only make it later."""
+    return last_beat_cycle + LOAD_TAIL_CYCLES
+
+
+def basis_write_busy(value_index):
+    """Cycles of STATUS.busy that one basis write adds: a complete table word
+    below the unused values makes the lanes copy the table."""
+    return BASIS_COPY_CYCLES if value_index % 2 == 1 and value_index < TABLE_VALUES else 0

@@ -24,6 +24,7 @@ check() {
 }
 
 check function make --no-print-directory ci-function
+check bench-fails make --no-print-directory bench-fails
 check synthesis-lane make --no-print-directory synth-feo_lane
 check placement-lane make --no-print-directory build/feo_lane/6_place.odb
 check gate-lane make --no-print-directory gate-feo_lane

@@ -23,6 +23,7 @@ task automatic run_workload();
     $display("FIGURE element_cycles %0d", figure);
   end
   check_elements();
+  cycles_check("CYCLES after the workload's drain");
 endtask
 
 // disjoint nodes, fast then slow stream, five records a lane
@@ -43,6 +44,7 @@ task automatic run_buffers();
   send(1);
   wait_drains(3);
   check_elements();
+  cycles_check("CYCLES after the third drain");
 endtask
 
 // nodes shared across lanes
@@ -56,6 +58,7 @@ task automatic run_shared();
   send(1);
   wait_drains(1);
   check_elements();
+  cycles_check("CYCLES after the drain");
 endtask
 
 // every lane adding to one node
@@ -67,6 +70,7 @@ task automatic run_hotspot();
   send(1);
   wait_drains(1);
   check_elements();
+  cycles_check("CYCLES after the drain");
 endtask
 
 // vector loads across banks and around the top, read back by gathers
@@ -82,6 +86,7 @@ task automatic run_vector();
   send(1);
   wait_drains(2);
   check_elements();
+  cycles_check("CYCLES after the second drain");
 endtask
 
 // vector-load payload taken at most one beat every two cycles
@@ -96,48 +101,15 @@ endtask
 // STATUS and CYCLES while a flush drains and clears the output vector, and right after
 
 task automatic check_clear();
-  longint first_start;
-  longint first_end;
-  longint second_start;
-  longint second_end;
-  logic [31:0] first;
-  logic [31:0] second;
-  logic [31:0] after;
-  logic [31:0] later;
-
   read_check(REG_STATUS, 32'h0000_0003, "STATUS while a drain clears the output vector");
-
-  // busy in every cycle between the two reads, wherever each one samples the counter
-  first_start = core_cycle;
-  read_value(REG_CYCLES, first);
-  first_end = core_cycle;
+  cycles_check_running("CYCLES early in drain 2");
   wait_core(100);
-  second_start = core_cycle;
-  read_value(REG_CYCLES, second);
-  second_end = core_cycle;
-  if (drains_closed != 2 || second - first < second_start - first_end || second - first > second_end - first_start) begin
-    fail($sformatf("CYCLES grew by %0d between reads %0d to %0d core cycles apart during drain 2 (%0d drains closed)",
-                   second - first, second_start - first_end, second_end - first_start, drains_closed));
-  end
-
-  // right after the last beat
+  cycles_check_running("CYCLES 100 cycles later in drain 2");
   wait_drains(3);
   read_check(REG_STATUS, 32'h0000_0000, "STATUS right after the drain");
-  read_value(REG_CYCLES, after);
-
-  // The specification gives STATUS no latency behind the last drain beat, so the count may run a few cycles past it.
-  if (after - second < drain_end_cycle - second_end || after - second > drain_end_cycle - second_start + STATUS_SLACK) begin
-    fail($sformatf("CYCLES grew by %0d from a read during the drain to its end, %0d to %0d core cycles later",
-                   after - second, drain_end_cycle - second_end, drain_end_cycle - second_start));
-  end
-  $display("drain 2: CYCLES grew by %0d between reads %0d to %0d cycles apart, then by %0d up to the drain's end %0d to %0d cycles on",
-           second - first, second_start - first_end, second_end - first_start, after - second, drain_end_cycle - second_end,
-           drain_end_cycle - second_start);
+  cycles_check("CYCLES right after the drain");
   wait_core(200);
-  read_value(REG_CYCLES, later);
-  if (later !== after) begin
-    fail($sformatf("CYCLES moved from %0d to %0d after the drain had ended", after, later));
-  end
+  cycles_check("CYCLES 200 cycles after the drain");
 endtask
 
 // flush under backpressure, element records right behind it
@@ -158,7 +130,7 @@ task automatic run_flush();
   hold_beat = 0;
   hold_length = 300;
   wait_core(20);
-  read_check(REG_STATUS, 32'h0000_0003, "STATUS while a drain is stalled", 32'h0000_0003);
+  read_check(REG_STATUS, 32'h0000_0003, "STATUS while a drain is stalled");
   send_wait();
   wait_drains(2);
   sink_stall = 80;
@@ -180,13 +152,12 @@ task automatic run_basis();
   send(1);
   wait_drains(2);
   check_elements();
+  cycles_check("CYCLES after the second drain");
 endtask
 
 // register map, error responses and record errors
 
 task automatic run_registers();
-  logic [31:0] cycles_before;
-  logic [31:0] cycles_after;
   logic [31:0] status;
   longint since;
   int beats;
@@ -197,10 +168,7 @@ task automatic run_registers();
   read_check(REG_CTRL, 32'h0000_0001, "CTRL after reset");
   read_check(REG_STATUS, 32'h0000_0000, "STATUS after reset");
   read_check(REG_ELEMENTS, 32'h0000_0000, "ELEMENTS after reset");
-  read_value(REG_CYCLES, cycles_before);
-  if (cycles_before > core_cycle) begin
-    fail($sformatf("CYCLES reads %0d after %0d core cycles", cycles_before, core_cycle));
-  end
+  cycles_check("CYCLES after reset");
 
   error_check(1'b0, 12'h014, "unmapped address");
   error_check(1'b1, 12'h014, "unmapped address");
@@ -297,33 +265,24 @@ task automatic run_registers();
   source_gap = 0;
 
   // CYCLES holds still while idle
-  wait_idle();
-  read_value(REG_CYCLES, cycles_before);
+  cycles_mark();
   wait_core(200);
-  read_value(REG_CYCLES, cycles_after);
-  if (cycles_after !== cycles_before) begin
-    fail($sformatf("CYCLES moved from %0d to %0d while the cluster was idle", cycles_before, cycles_after));
-  end
+  cycles_check("CYCLES 200 cycles into an idle stretch");
 
   // basis writes while busy end with ERROR and leave the table alone
-  since = core_cycle;
   headers = element_headers;
   send_start(1);
   while (element_headers < headers + 3) begin
     @(negedge core_clk);
   end
-  read_check(REG_STATUS, 32'h0000_0001, "STATUS while elements run", 32'h0000_0001);
+  read_check(REG_STATUS, 32'h0000_0001, "STATUS while elements run");
   error_check(1'b1, REG_BASIS + 12'h004, "basis write while busy");
   error_check(1'b1, REG_BASIS + 12'h000, "basis write while busy");
   error_check(1'b1, REG_BASIS + 12'h044, "basis write while busy");
   send_wait();
   wait_drains(1);
-  wait_idle();
-  read_value(REG_CYCLES, cycles_after);
-  if (cycles_after - cycles_before < DRAIN_BEATS || cycles_after - cycles_before > core_cycle - since) begin
-    fail($sformatf("CYCLES grew by %0d over a run of %0d core cycles with 8 elements and a drain", cycles_after - cycles_before, core_cycle - since));
-  end
   read_check(REG_STATUS, 32'h0000_0000, "STATUS at the end");
+  cycles_check("CYCLES after 8 elements and a drain");
   check_elements();
 endtask
 
@@ -375,6 +334,7 @@ task automatic run_core_reset();
   send_wait();
   wait_drains(3);
   check_elements();
+  cycles_check("CYCLES after the drain behind the second core reset");
 endtask
 
 // core reset while lanes wait on the crossbar for one node
@@ -394,13 +354,16 @@ task automatic run_core_reset_stall();
     core_reset_assert();
     core_reset_release(4);
     poll_ready(1'b1);
+    cycles_check("CYCLES after the clear");
     wait_core(300);
     send(1);
     wait_drains(round + 1);
+    cycles_check("CYCLES after a drain from idle");
   end
   send(1);
   wait_drains(5);
   check_elements();
+  cycles_check("CYCLES after the last drain");
 endtask
 
 // one-cycle fabric resets in mid-read while the core runs

@@ -11,7 +11,6 @@ module kauai_feo_tb;
   localparam int GROUP_DEPTH = 8;
   localparam int XFER_DEPTH = 8;
   localparam int CLEAR_CYCLES = 128;
-  localparam int STATUS_SLACK = 4;
   localparam int WATCHDOG_CYCLES = 30000;
   localparam longint RUN_LIMIT_CYCLES = 400000;
 
@@ -137,6 +136,7 @@ module kauai_feo_tb;
   // verdict
 
   string test_name = "workload";
+  string cases_folder = "tests/cases";
   int failures = 0;
   int printed_failures = 40;
   longint progress_cycle = 0;
@@ -166,7 +166,7 @@ module kauai_feo_tb;
   logic [131:0] stream_data [STREAM_DEPTH];
   logic [43:0] basis_data [BASIS_DEPTH];
   logic [63:0] drain_data [DRAIN_DEPTH];
-  logic [31:0] count_data [3];
+  logic [31:0] count_data [10];
   int segment_first [SEGMENT_DEPTH];
   int segment_last [SEGMENT_DEPTH];
   int group_first [GROUP_DEPTH];
@@ -179,7 +179,7 @@ module kauai_feo_tb;
   task automatic load_cases();
     string stem;
     int index;
-    stem = {"tests/cases/tb_", test_name};
+    stem = {cases_folder, "/tb_", test_name};
     count_data[0] = '1;
     $readmemh({stem, "_counts.hex"}, count_data);
     $readmemh({stem, "_stream.hex"}, stream_data);
@@ -188,6 +188,16 @@ module kauai_feo_tb;
     segment_total = count_data[0];
     drain_total = count_data[1];
     group_total = count_data[2];
+    busy_after_header = count_data[3];
+    busy_after_drain = count_data[4];
+    idle_before_header = count_data[5];
+    basis_copy_cycles = count_data[6];
+    element_min_cycles = count_data[7];
+    table_values = count_data[8];
+    load_tail_cycles = count_data[9];
+    if ($isunknown(count_data[9])) begin
+      fail($sformatf("the counts file of %s holds no register timing", test_name));
+    end
     if (segment_total > SEGMENT_DEPTH || group_total > GROUP_DEPTH || drain_total * NODES > DRAIN_DEPTH) begin
       fail($sformatf("case files of %s are missing or too large (%0d segments, %0d drains, %0d groups)",
                      test_name, segment_total, drain_total, group_total));
@@ -315,6 +325,8 @@ module kauai_feo_tb;
     sink_hold = 0;
     abandon_records();
     clear_pending = 1'b1;
+    header_offered = -1;
+    ledger_restart(0);
   end
 
   // the first record after a reset is offered as the reset ends
@@ -325,6 +337,94 @@ module kauai_feo_tb;
       source_offer();
     end
   end
+
+  // busy ledger
+  // Expected CYCLES, from the handshakes alone. A stretch of busy cycles opens on the cycle after a header's handshake. A
+  // drain closes it on the cycle after its last beat. Element and vector-load stretches end inside the cluster, so they stay
+  // open until a vector-load or flush header that was held back at the port shows where they ended.
+
+  int busy_after_header = 1;
+  int busy_after_drain = 1;
+  int idle_before_header = 10;
+  int basis_copy_cycles = 9;
+  int element_min_cycles = 770;
+  int table_values = 18;
+  int load_tail_cycles = 7;
+  longint ledger_base = 0;
+  longint ledger_counted = 0;
+  longint stretch_first = -1;
+  bit stretch_drain = 1'b0;
+  longint stretch_load_end = -1;
+  longint stretch_element = -1;
+  longint header_offered = -1;
+  string ledger_lost = "";
+
+  function automatic void ledger_restart(input longint base);
+    ledger_base = base;
+    ledger_counted = 0;
+    stretch_first = -1;
+    stretch_drain = 1'b0;
+    stretch_element = -1;
+    stretch_load_end = -1;
+    ledger_lost = "";
+  endfunction
+
+  function automatic void ledger_lose(input string why);
+    if (ledger_lost == "") begin
+      ledger_lost = $sformatf("%s at core cycle %0d", why, core_cycle);
+    end
+  endfunction
+
+  function automatic void ledger_close(input longint last);
+    if (last < stretch_first - 1) begin
+      fail($sformatf("a busy stretch from core cycle %0d closes at %0d, before it began", stretch_first, last));
+    end
+    ledger_counted += last - stretch_first + 1;
+    stretch_first = -1;
+  endfunction
+
+  function automatic void ledger_header(input int kind, input bit known_kind, input bit waited);
+    longint cycle;
+    cycle = core_cycle;
+    if (!known_kind) begin
+      ledger_lose("a dropped header");
+    end else if (stretch_first >= 0 && stretch_drain) begin
+      ledger_lose("a header during a drain");
+    end else if (stretch_first >= 0 && (kind == 2 || kind == 3)) begin
+      if (waited) begin
+        ledger_close(cycle - idle_before_header);
+      end else begin
+        ledger_lose($sformatf("a header of type %0d taken at once behind a busy stretch", kind));
+      end
+    end else if (stretch_first >= 0 && cycle > stretch_load_end + load_tail_cycles && cycle >= stretch_element + element_min_cycles) begin
+      ledger_lose("an element header behind a stretch that may have ended");
+    end
+    if (stretch_first < 0) begin
+      stretch_first = cycle + busy_after_header;
+      stretch_drain = kind == 3;
+    end
+    if (kind == 1) begin
+      stretch_element = cycle;
+    end
+  endfunction
+
+  function automatic void ledger_drain_end();
+    if (stretch_first < 0 || !stretch_drain) begin
+      ledger_lose("a drain outside a flush stretch");
+    end else begin
+      ledger_close(core_cycle + busy_after_drain);
+    end
+  endfunction
+
+  // CYCLES in a cycle of the open drain stretch, or once every stretch is closed
+  function automatic longint ledger_at(input longint cycle);
+    longint count;
+    count = ledger_base + ledger_counted;
+    if (stretch_first >= 0 && cycle > stretch_first) begin
+      count += cycle - stretch_first;
+    end
+    return count;
+  endfunction
 
   // stream monitor
 
@@ -367,6 +467,9 @@ module kauai_feo_tb;
     stream_beats++;
     if (record_left == 0) begin
       record_type = s_axis_tdata[3:0];
+      ledger_header(record_type, record_type == 1 || record_type == 3 || (record_type == 2 && s_axis_tdata[42:32] != 0),
+                    header_offered >= 0 && header_offered <= core_cycle - 2);
+      header_offered = -1;
       case (record_type)
         1: begin
           record_left = 44;
@@ -391,6 +494,9 @@ module kauai_feo_tb;
       endcase
     end else begin
       record_left--;
+      if (record_type == 2 && record_left == 0) begin
+        stretch_load_end = core_cycle;
+      end
       if (record_type == 1 && record_left == 0) begin
         elements_done++;
       end
@@ -467,6 +573,7 @@ module kauai_feo_tb;
     if (drain_beat == DRAIN_BEATS) begin
       drain_beat = 0;
       drain_end_cycle = core_cycle;
+      ledger_drain_end();
       drains_closed++;
       drains_checked++;
     end
@@ -499,6 +606,9 @@ module kauai_feo_tb;
         if (clear_cycles < CLEAR_CYCLES) begin
           fail($sformatf("s_axis_tready rose %0d cycles after the core reset ended, before the %0d-cycle clear", clear_cycles, CLEAR_CYCLES));
         end
+      end
+      if (s_axis_tvalid === 1'b1 && record_left == 0 && header_offered < 0) begin
+        header_offered = core_cycle;
       end
       stream_beat = s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1;
       drain_beat_now = m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1;
@@ -534,6 +644,9 @@ module kauai_feo_tb;
     xfer_wdata[index] = data;
     xfer_size[index] = size;
     xfer_trans[index] = trans;
+    if (write && addr == REG_CTRL && !data[0] && trans[1]) begin
+      ledger_lose("a write of 0 to ingress_enable");
+    end
     if (index >= xfer_count) begin
       xfer_count = index + 1;
     end
@@ -697,6 +810,12 @@ module kauai_feo_tb;
     end
     for (int index = group_first[group]; index <= group_last[group]; index++) begin
       write_check(REG_BASIS + {basis_data[index][39:32], 2'b00}, basis_data[index][31:0], "basis table load");
+      if (basis_data[index][32] && basis_data[index][39:32] < table_values && xfer_error[0] === 1'b0) begin
+        if (stretch_first >= 0) begin
+          ledger_lose("a basis write in a busy stretch");
+        end
+        ledger_counted += basis_copy_cycles;
+      end
     end
     groups_loaded++;
   endtask
@@ -710,6 +829,53 @@ module kauai_feo_tb;
       end
     end
     fail("STATUS.busy stayed set");
+  endtask
+
+  // CYCLES once every busy stretch is closed
+  task automatic cycles_check(input string what);
+    logic [31:0] count;
+    if (ledger_lost != "") begin
+      fail($sformatf("%s: no exact value, the bench lost count after %s", what, ledger_lost));
+    end else if (stretch_first >= 0) begin
+      fail($sformatf("%s: no exact value, the busy stretch from core cycle %0d is still open", what, stretch_first));
+    end else begin
+      read_value(REG_CYCLES, count);
+      if (count !== 32'(ledger_at(core_cycle))) begin
+        fail($sformatf("%s: expected %0d busy cycles, CYCLES reads %0d", what, 32'(ledger_at(core_cycle)), count));
+      end else begin
+        $display("%s: %0d busy cycles, as expected", what, count);
+      end
+    end
+  endtask
+
+  // CYCLES read while a drain runs, in whichever cycle the read samples it
+  task automatic cycles_check_running(input string what);
+    longint first;
+    longint low;
+    longint high;
+    logic [31:0] count;
+    if (ledger_lost != "" || !(stretch_first >= 0 && stretch_drain)) begin
+      fail($sformatf("%s: no exact value outside a drain (%s)", what, ledger_lost));
+      return;
+    end
+    first = core_cycle;
+    low = ledger_at(first);
+    read_value(REG_CYCLES, count);
+    high = ledger_at(core_cycle);
+    if (count < 32'(low) || count > 32'(high)) begin
+      fail($sformatf("%s: expected %0d to %0d busy cycles for a read between core cycles %0d and %0d, CYCLES reads %0d", what,
+                     low, high, first, core_cycle, count));
+    end else begin
+      $display("%s: %0d busy cycles, within %0d to %0d as expected", what, count, low, high);
+    end
+  endtask
+
+  // restarts the count from a read once the cluster is idle, after stretches whose end the bench cannot see
+  task automatic cycles_mark();
+    logic [31:0] count;
+    wait_idle();
+    read_value(REG_CYCLES, count);
+    ledger_restart(count);
   endtask
 
   task automatic poll_elements(input int target);
@@ -836,6 +1002,7 @@ module kauai_feo_tb;
     fabric_known = 1'b1;
     core_known = 1'b1;
     poll_ready(1'b0);
+    cycles_check("CYCLES after the clear");
   endtask
 
   task automatic check_elements();
@@ -881,6 +1048,7 @@ module kauai_feo_tb;
   initial begin
     int unsigned seed;
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_folder));
     void'($value$plusargs("failures=%d", printed_failures));
     if ($value$plusargs("seed=%d", seed)) begin
       source_seed = seed | 1;
