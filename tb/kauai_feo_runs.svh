@@ -69,8 +69,13 @@ task automatic run_hotspot();
   send(1);
   send(1);
   wait_drains(1);
+  cycles_check("CYCLES after the first drain");
+
+  // gathers queued at bank 7 behind a lane that waits at bank 3
+  send(1);
+  wait_drains(2);
   check_elements();
-  cycles_check("CYCLES after the drain");
+  cycles_check("CYCLES after the second drain");
 endtask
 
 // vector loads across banks and around the top, read back by gathers
@@ -360,8 +365,13 @@ task automatic run_core_reset_stall();
     wait_drains(round + 1);
     cycles_check("CYCLES after a drain from idle");
   end
+
+  // lane 4 emptied ahead of the lanes adding into the hot node
   send(1);
   wait_drains(5);
+  cycles_check("CYCLES after the drain behind lane 4's records");
+  send(1);
+  wait_drains(6);
   check_elements();
   cycles_check("CYCLES after the last drain");
 endtask

@@ -521,6 +521,27 @@ def run_hotspot(case):
     case.flush()
     case.end_segment()
 
+    # Eight elements add into one node of bank 3 and gather it, so that gathers wait there. Behind one
+    # other, one lane in three gathers two nodes of bank 3 ahead of each of bank 7 and the other two
+    # gather from bank 7 alone, so bank 7's responses queue behind a lane that waits at bank 3.
+    rng = case.rng
+    bank3 = rng.sample(range(1536, 2048), 200)
+    bank7 = rng.sample(range(3584, 4096), 420)
+    slow = bank3.pop()
+    spread = [node for node in range(NODES) if node // 512 not in (3, 7)]
+    rng.shuffle(spread)
+    for _ in range(8):
+        case.element([slow] * 27, point_factors(rng))
+    case.element(spread[:27], point_factors(rng))
+    for index in range(16):
+        if index % 3 == 0:
+            nodes = [bank7.pop() if slot % 2 == 0 else bank3.pop() for slot in range(27)]
+        else:
+            nodes = [bank7.pop() for _ in range(27)]
+        case.element(nodes, point_factors(rng))
+    case.flush()
+    case.end_segment()
+
 
 def run_vector(case):
     case.plain_basis(standard_table())
@@ -680,6 +701,22 @@ def run_core_reset_stall(case):
         case.core_reset()
         case.flush()
         case.end_segment()
+    rng = case.rng
+    # After the core reset the first 24 records go to the lanes in turn. Lane 4's three add into nodes
+    # away from the hot node's bank, the other lanes' all into the hot node, so lane 4 frees its buffers
+    # first. The records behind them hold their node beats back by 60 cycles, to land on the lane's
+    # gathered values.
+    spread = [node for node in range(NODES) if node // 512 != hot // 512]
+    rng.shuffle(spread)
+    for index in range(40):
+        if index < 24 and index % 8 != 4:
+            case.element([hot] * 27, point_factors(rng))
+        else:
+            nodes, spread = spread[:27], spread[27:]
+            case.element(nodes, point_factors(rng), pauses={1: 60} if index >= 24 else None)
+    case.flush()
+    case.end_segment()
+
     others = case.rng.sample(range(NODES), 60)
     for index in range(16):
         nodes = [hot] * 27 if index % 2 == 0 else [case.rng.choice(others) for _ in range(27)]
