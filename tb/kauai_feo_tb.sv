@@ -174,6 +174,15 @@ module kauai_feo_tb;
   int segment_total = 0;
   int drain_total = 0;
   int group_total = 0;
+
+  // register timing from the model
+  int busy_after_header = 1;
+  int busy_after_drain = 1;
+  int idle_before_header = 10;
+  int basis_copy_cycles = 9;
+  int element_min_cycles = 770;
+  int table_values = 18;
+  int load_tail_cycles = 7;
   int groups_loaded = 0;
 
   task automatic load_cases();
@@ -343,13 +352,6 @@ module kauai_feo_tb;
   // drain closes it on the cycle after its last beat. Element and vector-load stretches end inside the cluster, so they stay
   // open until a vector-load or flush header that was held back at the port shows where they ended.
 
-  int busy_after_header = 1;
-  int busy_after_drain = 1;
-  int idle_before_header = 10;
-  int basis_copy_cycles = 9;
-  int element_min_cycles = 770;
-  int table_values = 18;
-  int load_tail_cycles = 7;
   longint ledger_base = 0;
   longint ledger_counted = 0;
   longint stretch_first = -1;
