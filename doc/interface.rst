@@ -323,10 +323,9 @@ The AHB-Lite slave serves 32-bit word accesses. Byte addresses are in
      - ``STATUS``
      - R, bit 8 W1C
      - 0x00000000
-     - bit 0 ``busy`` (a record in progress, a lane, the crossbar or a bank
-       busy, or a drain running), bit 1 ``draining``, bit 2 ``clearing``
-       (the accumulator clear after a core reset), bit 8 ``record_error``
-       (sticky; a write of 1 clears it)
+     - bit 0 ``busy``, bit 1 ``draining``, bit 2 ``clearing``, bit 8
+       ``record_error`` (sticky, a write of 1 clears it), as described in
+       Busy status and cycle count. Other bits read 0.
    * - 0x00C
      - ``ELEMENTS``
      - R
@@ -336,7 +335,8 @@ The AHB-Lite slave serves 32-bit word accesses. Byte addresses are in
      - ``CYCLES``
      - R
      - 0
-     - core cycles in which ``STATUS.busy`` was 1, modulo 2\ :sup:`32`
+     - core cycles in which ``STATUS.busy`` was 1, modulo 2\ :sup:`32`,
+       as described in Busy status and cycle count
    * - 0x400 to 0x7FC
      - ``BASIS[0..255]``
      - W
@@ -362,6 +362,67 @@ of an odd value index writes the table word with the written value as its
 high half and the staging register as its low half, into every lane at once.
 Software writes the low half first. Reads of the basis window are not
 supported.
+
+Busy status and cycle count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS.busy`` is 1 in a core cycle while a record is in progress, a lane,
+the crossbar or a bank is busy, or a drain is running. ``CYCLES`` adds 1 at
+the end of every core cycle in which ``STATUS.busy`` is 1, so it gives the
+time the cluster spent on its work. A register read returns the values of
+the core cycle in which the core side samples the register, which is one
+of the cycles of the read's wait states.
+
+Cycles below are core cycles, and the cycle of a beat is the cycle of its
+handshake on the stream port. The rules are exact where the table gives one
+cycle, and bounds where it says "at least".
+
+.. list-table:: ``STATUS.busy`` and ``STATUS.draining``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - bits
+   * - header of any type accepted in cycle h while ``STATUS.busy`` is 0
+     - ``busy`` is 0 in cycle h and 1 from cycle h + 1
+   * - flush header accepted in cycle h, last drain beat in cycle L
+     - ``busy`` and ``draining`` are 1 from cycle h + 1 to cycle L + 1, and
+       ``draining`` is 0 in every other cycle
+   * - element record
+     - ``busy`` stays 1 until two cycles after the cycle in which the last
+       of its 27 sums is written into its bank, and so for at least 770
+       cycles after its header (1,539 multiply-adds on two pipes)
+   * - vector-load record, last payload beat in cycle p
+     - ``busy`` stays 1 until every lane has written the last values, and
+       at least to cycle p + 7
+   * - basis write of an odd value index from 1 to 17, which completes a
+       table word
+     - ``busy`` is 1 for 9 cycles while the lanes copy the table into their
+       registers; a write of an even index or of 18 to 255 leaves it at 0
+   * - vector-load or flush header offered in cycle h - 2 or earlier and
+       accepted in cycle h, after a busy stretch, with ``ingress_enable``
+       at 1
+     - ``busy`` is 1 in cycle h - 10 and 0 in cycles h - 9 to h, because
+       the header is accepted in the second cycle after eight idle cycles
+   * - core reset, and the accumulator clear after its release
+     - ``busy`` and ``draining`` are 0
+
+The held-back header's rule does not apply behind a drain, because
+``draining`` keeps ``busy`` at 1 after the lanes and banks have gone idle.
+After a drain, ``busy`` is 0 from cycle L + 2 until the next header is
+accepted, which is in cycle L + 2 at the earliest.
+
+``STATUS.clearing`` is 1 from the release of the core reset until the clear
+has ended. Every access in that time ends with ERROR, so a STATUS read that
+ends with OKAY always returns the bit as 0. ``CYCLES`` is 0 after a core
+reset, and the clear is not counted, so the first read that ends with OKAY
+after the clear returns 0 unless a record has been accepted.
+
+A flush sent to an idle cluster, accepted in cycle h and drained with its
+last beat in cycle L, adds exactly L - h + 1 to ``CYCLES``. Element records
+sent back to back to an idle cluster, the first header accepted in cycle a
+and a flush header waiting right behind them, add exactly L - a - 9 in all,
+with L the cycle of the drain's last beat.
 
 Resets
 ------
