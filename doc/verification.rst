@@ -83,6 +83,9 @@ its assertion.
    * - no unknown ``s_axis_tready``, ``m_axis_tvalid``, ``ahb_hreadyout`` or
        ``ahb_hresp`` once reset has acted
      - Ports
+   * - ``CYCLES`` exactly 0 after the clear at start-up, and exactly the
+       count of the busy ledger wherever a run checks it
+     - Busy status and cycle count
    * - every segment sent, every drain closed, every basis group written
      -
 
@@ -115,7 +118,9 @@ that names the generator. All data is generated from fixed seeds.
      - the lowest and highest acceptable word of one drained value, 4,096 a
        drain
    * - ``tb_RUN_counts.hex``
-     - the numbers of segments, drains and basis groups
+     - the numbers of segments, drains and basis groups, then the register
+       timing of the reference model in the order of ``TIMING_NAMES`` in
+       the generator
 
 The basis is the quadratic Lagrange basis on nodes -1, 0 and 1 and its
 derivative, at the three Gauss-Legendre points. The second table of the
@@ -147,6 +152,31 @@ shared resources: the generator forms the exact sum of the addends and
 accepts every binary32 word within (n-1) x 2\ :sup:`-24` x sum(\|x\|) +
 n x 2\ :sup:`-126` of it. It also checks that the model's own order lands in
 that range and that no node leaves the range in which the bound holds.
+
+Busy ledger
+-----------
+
+The bench works out the expected ``CYCLES`` from the stream handshakes and
+the register timing that the reference model gives in
+``model/feo_model.py`` and the generator writes into each run's counts
+file. A stretch of busy cycles opens in the cycle after a header's
+handshake. A drain closes it in the cycle after its last beat. An element or
+vector-load stretch ends inside the cluster, so it stays open until a
+vector-load or flush header that waited at the port for at least two cycles
+is accepted. The stretch then ended ten cycles before that header. A record
+that arrives while a stretch is open joins it when an element of the
+stretch is less than 770 cycles old or a vector load ended at most seven
+cycles before. Each basis write of an odd value index below 18 adds nine
+cycles. A core reset starts the ledger again from 0.
+
+The ledger gives up, and every later exact check of the run fails, after a
+dropped header, a write of 0 to ``ingress_enable``, a basis write in a busy
+stretch, a held-back header taken at once, or a record that may have met an
+idle cluster. ``registers`` starts it again from a read taken once STATUS
+shows the cluster idle. ``fabric_reset`` and ``load_pace`` make no exact
+check, because the first writes CTRL during its resets and the second ends
+on vector loads. Reads taken while a drain runs are checked against the
+count of every cycle that the read may have sampled.
 
 Runs
 ----
@@ -190,8 +220,13 @@ Runs
      - R9
    * - ``hotspot``
      - 24 elements: every other one adds all 27 results into one node, the
-       rest add five of them there. Checked against the bound.
-     - Ordering and shared resources
+       rest add five of them there. Checked against the bound. Then eight
+       elements that gather and add only one node of bank 3, one spread
+       over the other banks, and 16 that gather at bank 7, every third one
+       with two nodes of bank 3 ahead of each of bank 7, so that bank 7's
+       responses queue behind a lane that waits at bank 3. ``CYCLES`` is
+       exact after each drain.
+     - Ordering and shared resources; Busy status and cycle count
      - R4, R9
    * - ``vector``
      - 24 elements gather, then five vector loads rewrite the nodes around
@@ -211,13 +246,16 @@ Runs
      - 16 elements, a flush, 16 elements on the same nodes and a second
        flush, back to back, with 50% drain stalls, a 400-cycle stall at
        beat 900 of the first drain and a 300-cycle stall before the second.
-       STATUS reads busy and draining during the stall. Each drain holds
-       only its own elements. A third drain runs with 80% stalls. While it
-       runs, STATUS must read exactly busy and draining, and CYCLES must
-       grow by the core cycles between two reads. The first reads after its
-       last beat must find STATUS at 0 and CYCLES no more than four cycles
-       past that beat, and CYCLES must then hold still.
-     - Flush record; Drain stream
+       STATUS reads exactly busy and draining during the stall. Each drain
+       holds only its own elements. A third drain runs with 80% stalls.
+       While it runs, STATUS must read exactly busy and draining, and two
+       reads of CYCLES must each give the ledger's count in a cycle that the
+       read spans. After its last beat STATUS must read 0 and CYCLES the
+       ledger's count exactly, and 200 cycles later the same. The whole run
+       is followed by the ledger: a basis load, a vector load, elements
+       behind it, flush headers held back behind elements, and elements
+       right behind a drain.
+     - Flush record; Drain stream; Busy status and cycle count
      - R3
    * - ``basis``
      - The whole basis window, unused values carrying NaN, infinity and
@@ -235,8 +273,9 @@ Runs
        and letting a begun record finish; ``record_error`` from reserved
        types, a vector load of count 0, an early and a missing ``tlast``,
        cleared by a write of 1 alone; basis writes while busy answered
-       ERROR with the table unchanged; CYCLES still while idle and bounded
-       over a busy stretch; ELEMENTS.
+       ERROR with the table unchanged; STATUS exactly busy while elements
+       run; CYCLES 0 after reset, still over 200 idle cycles and exact over
+       8 elements and a drain; ELEMENTS.
      - Records; Registers
      -
    * - ``core_reset``
@@ -254,9 +293,14 @@ Runs
        core reset falls once ELEMENTS reads 10 to 16 and 0 to 75 cycles
        later, while the lanes queue on the crossbar for that node. The bench
        cannot see a lane's request register, so the reset points are
-       spread. A flush after each clear must drain zeros. Then 16 elements
-       check the cluster against the bound.
-     - Core reset alone
+       spread. A flush after each clear must drain zeros, CYCLES must read
+       0 after each clear and exactly the flush's busy cycles after its
+       drain. Then 40 elements start from the reset's lane order: lane 4's
+       three add into nodes away from the hot node's bank, the other 21 all
+       into the hot node, and 16 more hold their node beats back by 60
+       cycles, so that lane 4 may get two records in a row. Then 16
+       elements check the cluster against the bound.
+     - Core reset alone; Busy status and cycle count
      - R4, R7
    * - ``fabric_reset``
      - 48 elements run while nine fabric resets cut reads at points spread
@@ -290,10 +334,16 @@ The targets below are in ``mk/sim.mk``. Each run's log is written to
    * - ``make cases``
      - writes the case files again from the model into ``tests/cases`` and
        fails if they differ from the committed ones
+   * - ``make bench-fails``
+     - writes the ``flush`` run's cases with one figure of the register
+       timing moved (``gen_cases.py --skew NAME=CYCLES``) into
+       ``build/tb/skew`` and runs the bench on each with ``+cases=FOLDER``.
+       It fails unless every one fails a ``CYCLES`` check.
 
 One run is ``+test=NAME``, with ``+period_ns=P`` for the core period. A
-run also takes ``+seed=N`` for other stall patterns and ``+failures=N`` to
-print more than the first 40 failures. The design description lists the
+run also takes ``+seed=N`` for other stall patterns, ``+failures=N`` to
+print more than the first 40 failures and ``+cases=FOLDER`` for case files
+outside ``tests/cases``. The design description lists the
 runs as
 
 .. code-block:: json
@@ -309,12 +359,12 @@ folder and ``tests/cases`` as its data.
 Results
 -------
 
-All twelve runs pass in both simulators on the RTL and bench of commit
-0b4d9f5. The core cycles are the same in both, because the stall patterns
-and pauses come from the bench's own seeds and case files. The two-state
-times are the simulator's CPU seconds with the build of ``make bench``, and
-the four-state times are wall seconds, compilation included, both taken on a
-machine shared with other runs.
+All twelve runs pass in both simulators on the RTL of commit 7197f19 and
+the bench of commit 2569db6, with ``make bench`` and ``make bench4``. The
+core cycles are the same in both, because the stall patterns and pauses come
+from the bench's own seeds and case files. The times are wall seconds of
+each run, the four-state ones with compilation included, taken on a machine
+shared with other runs.
 
 .. list-table:: ``make bench`` and ``make bench4``
    :header-rows: 1
@@ -323,84 +373,122 @@ machine shared with other runs.
    * - run
      - core cycles
      - two-state
-     - CPU s
+     - wall s
      - four-state
      - wall s
    * - ``workload``
-     - 20,500
+     - 20,572
      - pass
-     - 0.75
+     - 0.66
      - pass
-     - 1.06
+     - 2.28
    * - ``buffers``
-     - 52,122
+     - 52,194
      - pass
-     - 1.53
+     - 1.46
      - pass
-     - 1.67
+     - 2.25
    * - ``shared``
-     - 9,775
+     - 9,847
      - pass
-     - 0.33
+     - 0.29
      - pass
-     - 0.68
+     - 1.41
    * - ``hotspot``
-     - 7,341
-     - pass
-     - 0.37
-     - pass
-     - 0.76
-   * - ``vector``
-     - 15,914
-     - pass
-     - 0.41
-     - pass
-     - 0.71
-   * - ``load_pace``
-     - 2,453
-     - pass
-     - 0.10
-     - pass
-     - 0.27
-   * - ``flush``
-     - 20,052
-     - pass
-     - 0.45
-     - pass
-     - 0.84
-   * - ``basis``
-     - 19,658
-     - pass
-     - 0.67
-     - pass
-     - 0.98
-   * - ``registers``
-     - 11,294
-     - pass
-     - 0.55
-     - pass
-     - 0.83
-   * - ``core_reset``
-     - 13,380
-     - pass
-     - 0.33
-     - pass
-     - 0.88
-   * - ``core_reset_stall``
-     - 22,194
-     - pass
-     - 0.79
-     - pass
-     - 0.96
-   * - ``fabric_reset``
-     - 9,661
+     - 12,014
      - pass
      - 0.32
      - pass
-     - 0.74
+     - 1.76
+   * - ``vector``
+     - 15,986
+     - pass
+     - 0.48
+     - pass
+     - 1.58
+   * - ``load_pace``
+     - 2,489
+     - pass
+     - 0.07
+     - pass
+     - 0.52
+   * - ``flush``
+     - 20,102
+     - pass
+     - 0.61
+     - pass
+     - 1.51
+   * - ``basis``
+     - 19,730
+     - pass
+     - 0.44
+     - pass
+     - 1.62
+   * - ``registers``
+     - 11,294
+     - pass
+     - 0.30
+     - pass
+     - 1.37
+   * - ``core_reset``
+     - 13,452
+     - pass
+     - 0.37
+     - pass
+     - 1.83
+   * - ``core_reset_stall``
+     - 29,325
+     - pass
+     - 1.12
+     - pass
+     - 2.68
+   * - ``fabric_reset``
+     - 9,697
+     - pass
+     - 0.27
+     - pass
+     - 1.61
 
 The workload prints ``FIGURE element_cycles 775``, from element headers 32
 and 159 accepted 12,294 cycles apart. The limit is 900.
+
+``make bench-fails`` at commit 2569db6 rejects every moved figure, each on
+the ``flush`` run's read of CYCLES after its last drain (18,971 busy
+cycles), except the short load tail, which stops the ledger early in the
+third drain.
+
+.. list-table:: ``make bench-fails``
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure moved
+     - first failure
+   * - ``BUSY_AFTER_HEADER`` + 1
+     - expected 18,965 busy cycles, CYCLES reads 18,971
+   * - ``BUSY_AFTER_DRAIN`` + 1
+     - expected 18,974, reads 18,971
+   * - ``IDLE_BEFORE_HEADER`` + 1
+     - expected 18,968, reads 18,971
+   * - ``IDLE_BEFORE_HEADER`` - 1
+     - expected 18,974, reads 18,971
+   * - ``BASIS_COPY_CYCLES`` - 1
+     - expected 18,962, reads 18,971
+   * - ``TABLE_VALUES`` - 2
+     - expected 18,962, reads 18,971
+   * - ``LOAD_TAIL_CYCLES`` - 5
+     - no exact value, an element header behind a stretch that may have
+       ended at core cycle 2,926
+
+The exact STATUS reads and the reads of CYCLES after a clear were seen to
+fail once on altered copies of the register block, built outside the
+repository and not kept, in the ``flush``, ``registers`` and
+``core_reset_stall`` runs. With ``busy`` no longer held at 0 by the clear,
+each read 128 after the clear where 0 was expected. With ``draining`` left
+out of ``busy``, each found CYCLES 6 short at its first check during or
+after a drain. With
+``clearing`` read as 1 while busy, the reads that had a mask before
+(``registers`` while elements run, ``flush`` while a drain is stalled) saw
+0x00000005 and 0x00000007.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -462,11 +550,60 @@ mutant 101, and the entries after it move up by one, so the change drawn as
 106 before is 105 now. Mutants proved equivalent or set aside as a change to
 a RAM's idle pins were replaced in every draw.
 
-The code not reached is in two places. In the gather unit, the credit update
-for a node read and a value write in the same cycle cannot occur, because
-the value write takes the basis memory port from the node read. In a bank's
-response queue the entry behind the head is never filled, because no run
-leaves three responses waiting at one bank. The gather unit's request
+The cluster was run again with ``signoff run signoff/kauai_feo.toml --only
+lock,design,bench,coverage,mutants``, once on an export of commit 7197f19
+(output ``build/fn_before``, where the lock check had nothing to compare)
+and once in the working tree at commit 2569db6, with the exact CYCLES
+checks and the directed segments (output ``build/fn``). The draw is the
+same in both. The lane was not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - figure
+     - bar
+     - cluster, 7197f19
+     - cluster, 2569db6
+   * - RTL lines reached
+     - 90%
+     - 99.81% (1,547 of 1,550)
+     - 99.94% (1,549 of 1,550)
+   * - RTL branches reached
+     - 90%
+     - 99.70% (670 of 672)
+     - 99.85% (671 of 672)
+   * - mutants caught, all modules
+     - 85%
+     - 28 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 70%
+     - 18 of 20
+     - 18 of 20
+   * - survivors
+     -
+     - 10, 14, 95, 105
+     - 14, 95, 105
+
+Mutant 10 is caught by ``core_reset_stall`` after the drain behind lane 4's
+records, where CYCLES reads 7,794 against the ledger's 7,795. Near the end of
+that stretch the last scatter-add passes from the crossbar to bank 1 while
+lane 4's adder writes its last sum, and that write-back stage is the only
+unit that keeps ``STATUS.busy`` at 1 for one cycle. Without it ``busy`` falls
+for a cycle and rises again, and the flush header behind the elements is
+accepted in the same cycle as before, so the count comes out one short.
+The same hand-over with no other unit busy would show that one-cycle 0 on
+the RTL itself, because the crossbar's busy reaches the register block
+through one register and a lane's through two. No run has shown it, since
+every exact check passes, but the bench has no stimulus aimed at it.
+
+The code not reached at commit 2569db6 is the gather unit's credit update
+for a node read and a value write in the same cycle, which cannot occur,
+because the value write takes the basis memory port from the node read. At
+commit 7197f19 the entry behind the head of a bank's response queue was not
+reached either. The bank 7 segment of ``hotspot`` now leaves three responses
+waiting at one bank and fills it. The gather unit's request
 register now sees a gather and a scatter-add staged together, in the rounds
 of the ``buffers`` run.
 
@@ -484,16 +621,6 @@ of the ``buffers`` run.
        after it, because the reset clears ``xreq_shown`` and
        ``xreq_ready_seen``. In that first cycle ``xreq_full`` is low, so the
        flag is loaded from the staged scatter-add before anything reads it.
-   * - cluster, 10
-     - lane 4's adder reports idle while its last sum is in the write-back
-       stage
-     - ``STATUS.busy`` falls one cycle early when that adder is the last
-       unit busy, so CYCLES counts one cycle less. The specification does
-       not say for how many cycles an add keeps a bank busy, so the exact
-       count at the end of a busy stretch is left open, and the bench checks
-       CYCLES only to within a few cycles. The sum is written long before a
-       flush or a vector load can start, since both wait for eight idle
-       cycles.
    * - cluster, 14
      - lane 3 reads its first accumulator for every add
      - No output changes. The extra read data is masked by the operand
@@ -519,8 +646,15 @@ of the ``buffers`` run.
        that add all their results into one node of bank 3. Adds into one
        node take a bank about three cycles each, and a gather granted at
        bank 3 waits behind at most four entries there, so the head lane
-       waits too briefly for a third lane to join.
-   * - cluster, 105 (106 before)
+       waits too briefly for a third lane to join. The directed segment of
+       ``hotspot`` (one lane in three gathering two nodes of bank 3 ahead of
+       each of bank 7, the others only from bank 7, behind eight elements
+       on one node of bank 3) reaches five at bank 7, seen with a probe in
+       a copy of the bench outside the repository. Of the sweeps tried with
+       that probe (8 to 16 elements on the node of bank 3, 0 to 8 spread
+       elements between, mixes of the three kinds of gathering element and
+       of elements adding into one node of bank 7), none went past five.
+   * - cluster, 105
      - lane 4's record receiver takes the second word of a node beat as
        written when the bank could take a vector word
      - The basis memory refuses a node beat's word only for the sequencer's
@@ -536,7 +670,13 @@ of the ``buffers`` run.
        last one picked, and a lane waiting at a header is ready while it has
        a free buffer. A lane therefore gets two records in a row, which would
        put the second one's node beats on the first one's gathered values,
-       only while the other seven lanes have all three buffers taken.
+       only while the other seven lanes have all three buffers taken. The
+       directed segment of ``core_reset_stall`` gives lane 4 elements on
+       spread nodes and the other lanes elements on one hot node, and the
+       probe saw every record go to the lanes in turn. The hot bank lets
+       some lane free a buffer about every 150 cycles, while lane 4 needs
+       about 850 cycles for an element, so another lane always has a buffer
+       free before lane 4 frees its second.
    * - cluster, 101 (draw of 1ac1261)
      - lane 6's request register loads its addend also in a cycle in which
        nothing is staged
@@ -552,11 +692,15 @@ What the bench does not check
 - Shift mode and ``test_mode``. The scan ports are held at 0, and scan
   shift is checked by the project's own scan script.
 - ``STATUS.clearing`` set. Every access during the clear is refused, so the
-  bit only ever reads 0.
-- ELEMENTS and CYCLES past 2\ :sup:`32`, and the exact value of CYCLES
-  at the end of a busy stretch. CYCLES is checked to hold still while idle,
-  to stay within the cycles of a busy stretch, to count every cycle of a
-  drain, and to stop within four cycles of a drain's last beat.
+  bit only ever reads 0, which the reads after each clear check.
+- ELEMENTS and CYCLES past 2\ :sup:`32`.
+- The end of an element or vector-load stretch on its own. The ports show
+  it only through a held-back vector-load or flush header, which moves with
+  it, so the two cycles that ``STATUS.busy`` stays 1 after the last sum is
+  written are not checked. The lower bounds of 770 cycles for an element
+  and seven cycles after a vector load's last beat are relied on, not
+  checked. ``make bench-fails`` shows only that a shorter load tail leaves
+  the ledger unable to judge.
 - A write cut by a core or a fabric reset, whose effect the specification
   leaves open. The bench cuts only reads.
 - Whether a lane's request register held a scatter-add at the reset points
