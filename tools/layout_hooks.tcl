@@ -17,16 +17,18 @@ if {$::design eq "kauai_feo"} {
   set ::hold_repair_options {-hold_missed_only}
 }
 
-# The top's own timing after routing is read with the router's last faults
-# kept: they lie against the lanes' abstracts at their pin edges, and
-# extraction would otherwise keep no parasitics at all.
-set ::extraction_options {}
-if {$::design eq "kauai_feo"} {
-  set ::extraction_options {-allow_connection_faults}
-}
-
 # timing repair on extracted wires, with rerouting of what it changes
 proc repair_routed {setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $::extraction_rules]
+}
+
+# Repair on a routed layout moves no cell that it keeps and leaves the clock
+# tree as it stands, so that only the nets of new and resized cells are
+# routed again.
+proc repair_extracted {setup_margin hold_margin} {
+  set options {-skip_cell_moves -skip_placing_again}
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin {*}$options
+  repair_timing -hold -hold_margin $hold_margin {*}$options {*}$::hold_repair_options
 }
