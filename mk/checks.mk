@@ -15,7 +15,7 @@ checks_placed = $(filter placed,$(CHECKS_STAGE))
 checks_out = $(CHECKS_BUILD)/$(CHECKS_STAGE)
 checks_def = $(if $(checks_placed),$(CHECKS_LAYOUT)/$(1)/6_place.def,$(CHECKS_LAYOUT)/$(1)/final/$(1).def)
 checks_netlist = $(if $(checks_placed),$(CHECKS_BUILD)/placed/$(1).v,$(CHECKS_LAYOUT)/$(1)/final/$(1).v)
-checks_spef = $(if $(checks_placed),$(CHECKS_BUILD)/placed/$(1).spef,$(CHECKS_LAYOUT)/$(1)/9_route.spef)
+checks_spef = $(if $(checks_placed),$(CHECKS_BUILD)/placed/$(1).spef,$(CHECKS_LAYOUT)/$(1)/final/$(1)_$(2).spef)
 checks_lane_lef = $(if $(checks_placed),$(CHECKS_LAYOUT)/feo_lane/feo_lane.lef,$(CHECKS_LAYOUT)/feo_lane/views/feo_lane.lef)
 checks_clocks = $(if $(checks_placed),ideal,propagated)
 checks_placed_inputs = $(if $(checks_placed),$(foreach level,$(1),$(CHECKS_BUILD)/placed/$(level).v))
@@ -23,13 +23,14 @@ checks_placed_inputs = $(if $(checks_placed),$(foreach level,$(1),$(CHECKS_BUILD
 # copy of the finished layout of both levels
 # A stage's .inputs file holds the hashes of what it was built from. The copy is refused while a level is
 # being run again, when the top was built on another lane, or when a flow file differs from the commit.
-checks_copy_files = final/$$level.v final/$$level.def 9_route.spef 6_place.def scan_chains.txt reports/9_route.slack.rpt \
+checks_copy_files = final/$$level.v final/$$level.def final/$${level}_*.spef 6_place.def scan_chains.txt reports/9_route.slack.rpt \
+  reports/10_eco.changes.rpt reports/final_*.slack.rpt \
   *.inputs feo_lane.lef views/feo_lane.lef
 
 checks-copy-layout:
 	@for level in feo_lane kauai_feo; do \
-	  [ build/$$level/final/$$level.gds -nt build/$$level/9_route.odb ] \
-	    && [ build/$$level/9_route.odb -nt build/$$level/1_floorplan.odb ] \
+	  [ build/$$level/final/$$level.gds -nt build/$$level/10_eco.odb ] \
+	    && [ build/$$level/10_eco.odb -nt build/$$level/1_floorplan.odb ] \
 	    || { echo "$$level: the layout is being run again"; exit 1; }; \
 	  grep -v ' build/' build/$$level/*.inputs | while IFS=: read -r stage line; do \
 	    set -- $$line; git show HEAD:$$2 2>/dev/null | sha256sum | grep -q "^$$1 " \
@@ -98,7 +99,7 @@ xcheck-fails:
 # ASAP7 has one set of extraction rules, so the slow and the fast corner read the same parasitics.
 flat_timing = FLAT_OUT=$(4) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(checks_clocks) \
   FLAT_TOP_NETLIST=$(call checks_netlist,kauai_feo) FLAT_LANE_NETLIST=$(call checks_netlist,feo_lane) \
-  FLAT_TOP_SPEF=$(call checks_spef,kauai_feo) FLAT_LANE_SPEF=$(3) \
+  FLAT_TOP_SPEF=$(call checks_spef,kauai_feo,$(2)) FLAT_LANE_SPEF=$(3) \
   sta -no_init -exit -threads $(CHECKS_THREADS) scripts/flat_timing.tcl
 
 flat-timing: $(call checks_placed_inputs,feo_lane kauai_feo)
@@ -107,7 +108,7 @@ flat-timing: $(call checks_placed_inputs,feo_lane kauai_feo)
 	for mode in $(CHECKS_MODES); do \
 	  for corner in $(CHECKS_CORNERS); do \
 	    log=$(checks_out)/flat/$${mode}_$$corner.log; \
-	    $(call flat_timing,$$mode,$$corner,$(call checks_spef,feo_lane),$(checks_out)/flat) > $$log 2>&1; \
+	    $(call flat_timing,$$mode,$$corner,$(call checks_spef,feo_lane,$$corner),$(checks_out)/flat) > $$log 2>&1; \
 	    grep -E '^(PASS|FAIL) ' $$log | sed "s/^FAIL flat timing:/FAIL flat timing $$mode $$corner:/"; \
 	    if [ $$(grep -c '^PASS ' $$log) -ne 2 ]; then failed=1; fi; \
 	  done; \
@@ -134,7 +135,7 @@ lane-clocks: $(call checks_placed_inputs,feo_lane)
 	@failed=0; \
 	for corner in $(CHECKS_CORNERS); do \
 	  log=$(checks_out)/flat/lane_func_$$corner.log; \
-	  FLAT_SCOPE=lane $(call flat_timing,func,$$corner,$(call checks_spef,feo_lane),$(checks_out)/flat) > $$log 2>&1 \
+	  FLAT_SCOPE=lane $(call flat_timing,func,$$corner,$(call checks_spef,feo_lane,$$corner),$(checks_out)/flat) > $$log 2>&1 \
 	    || { grep '^FAIL ' $$log || tail -3 $$log; failed=1; }; \
 	done; \
 	test $$failed -eq 0
@@ -143,7 +144,7 @@ lane-clocks: $(call checks_placed_inputs,feo_lane)
 targets_args = --lane-settings flow/feo_lane/settings.tcl --top-settings flow/kauai_feo/settings.tcl
 targets_clock_reports = $(foreach corner,$(CHECKS_CORNERS),$(checks_out)/flat/clocks_func_$(corner).txt)
 targets_lane_clock_reports = $(foreach corner,$(CHECKS_CORNERS),$(checks_out)/flat/clocks_lane_func_$(corner).txt)
-targets_timing_inputs = $(call checks_netlist,feo_lane) $(call checks_netlist,kauai_feo) $(call checks_spef,feo_lane)
+targets_timing_inputs = $(call checks_netlist,feo_lane) $(call checks_netlist,kauai_feo) $(foreach corner,$(CHECKS_CORNERS),$(call checks_spef,feo_lane,$(corner)))
 
 # A clock report older than the layout is timed again, so that no figure comes from an earlier layout.
 checks_fresh = for report in $(1); do for input in $(targets_timing_inputs); do \

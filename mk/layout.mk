@@ -20,7 +20,8 @@ layout_stages := \
   6_place:place:detail:5_scan_stitch \
   7_cts:cts:cts:6_place \
   8_global_route:global_route:route:7_cts \
-  9_route:route:route:8_global_route
+  9_route:route:route:8_global_route \
+  10_eco:eco:eco:9_route
 
 layout_synth_report = $(wildcard $(dir $(LAYOUT_NETLIST_$(1)))counts.txt)
 layout_constraints = $(LAYOUT_SDC_$(1)) $(filter-out $(LAYOUT_SDC_$(1)),$(wildcard constraints/$(1)_common.sdc))
@@ -39,6 +40,8 @@ layout_extra_feo_lane_9_route = $(call layout_constraints,feo_lane)
 layout_extra_kauai_feo_7_cts = $(call layout_constraints,kauai_feo) $(layout_lane_view)
 layout_extra_kauai_feo_8_global_route = $(call layout_constraints,kauai_feo) $(layout_lane_view)
 layout_extra_kauai_feo_9_route = $(call layout_constraints,kauai_feo) $(layout_lane_view)
+layout_extra_feo_lane_10_eco = $(call layout_constraints,feo_lane) $(LAYOUT_ROOT)/feo_lane/9_route.spef
+layout_extra_kauai_feo_10_eco = $(call layout_constraints,kauai_feo) $(layout_lane_view) $(LAYOUT_ROOT)/kauai_feo/9_route.spef
 
 .PHONY: layout layout-check layout-check-fails layout-pictures layout-inputs-always
 layout-inputs-always:
@@ -56,7 +59,7 @@ $(LAYOUT_ROOT)/$(1)/$(2).odb: $(LAYOUT_ROOT)/$(1)/$(2).inputs
 	@LAYOUT_BUILD=$(LAYOUT_ROOT)/$(1) LAYOUT_STEP=$(4) LAYOUT_NETLIST=$$(LAYOUT_NETLIST_$(1)) LAYOUT_SDC=$$(LAYOUT_SDC_$(1)) \
 	  LAYOUT_LANE=$(LAYOUT_ROOT)/feo_lane LAYOUT_HOOKS=$(PNR_HOOKS) $$(PNR) $$(LAYOUT_PNR_FLAGS) flow/$(1)/$(3).tcl > $(LAYOUT_ROOT)/$(1)/$(2).log 2>&1 \
 	  || { tail -30 $(LAYOUT_ROOT)/$(1)/$(2).log; exit 1; }
-	@grep -h '^[0-9]_[a-z_]*:\|^scan:\|^outline:\|^grid:' $(LAYOUT_ROOT)/$(1)/$(2).log | sed 's/^/$(1) /' || true
+	@grep -h '^[0-9]*_[a-z_]*:\|^scan:\|^outline:\|^grid:' $(LAYOUT_ROOT)/$(1)/$(2).log | sed 's/^/$(1) /' || true
 
 .PHONY: layout-$(1)-$(2)
 layout-$(1)-$(2): $(LAYOUT_ROOT)/$(1)/$(2).odb
@@ -65,12 +68,46 @@ endef
 $(foreach level,$(LAYOUT_LEVELS),$(foreach stage,$(layout_stages),\
   $(eval $(call layout_stage,$(level),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))),$(word 4,$(subst :, ,$(stage)))))))
 
+# Parasitics as sign-off extracts them, by OpenROAD from the routed DEF: the
+# router's own extraction read about 10% more capacitance on the lane. The
+# rules hold one model, so every corner reads the same extraction.
+LAYOUT_EXTRACT_THREADS ?= 4
+layout_extract = LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(LAYOUT_ROOT)/$(1) LAYOUT_LANE=$(LAYOUT_ROOT)/feo_lane LAYOUT_DEF=$(2) \
+  LAYOUT_SPEF="$(3)" $(OPENROAD) -exit -no_init -threads $(LAYOUT_EXTRACT_THREADS) flow/common/extract.tcl > $(4) 2>&1 \
+  || { tail -20 $(4); exit 1; }
+layout_final_spef = $(foreach corner,SS TT FF,$(LAYOUT_ROOT)/$(1)/final/$(1)_$(corner).spef)
+
+define layout_parasitics
+$(LAYOUT_ROOT)/$(1)/9_route.spef: $(LAYOUT_ROOT)/$(1)/9_route.odb flow/common/extract.tcl
+	@echo "$(1): 9_route parasitics"
+	@$$(call layout_extract,$(1),$(LAYOUT_ROOT)/$(1)/9_route.def,$$@,$(LAYOUT_ROOT)/$(1)/9_route.extract.log)
+
+$(LAYOUT_ROOT)/$(1)/final/$(1)_SS.spef: $(LAYOUT_ROOT)/$(1)/10_eco.odb flow/common/extract.tcl
+	@echo "$(1): final parasitics"
+	@$$(call layout_extract,$(1),$(LAYOUT_ROOT)/$(1)/final/$(1).def,$$(call layout_final_spef,$(1)),$(LAYOUT_ROOT)/$(1)/final/extract.log)
+
+$(LAYOUT_ROOT)/$(1)/final/$(1)_TT.spef $(LAYOUT_ROOT)/$(1)/final/$(1)_FF.spef: $(LAYOUT_ROOT)/$(1)/final/$(1)_SS.spef
+
+# the final layout timed one corner a session, as at sign-off
+$(LAYOUT_ROOT)/$(1)/reports/final_%.slack.rpt: $(LAYOUT_ROOT)/$(1)/final/$(1)_%.spef flow/common/timing.tcl \
+  $(call layout_constraints,$(1)) $(if $(filter kauai_feo,$(1)),$(layout_lane_view))
+	@LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(LAYOUT_ROOT)/$(1) LAYOUT_CORNER=$$* LAYOUT_SDC=$$(LAYOUT_SDC_$(1)) LAYOUT_LANE=$(LAYOUT_ROOT)/feo_lane \
+	  LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR) $(LAYOUT_PNR_FLAGS) flow/common/timing.tcl > $(LAYOUT_ROOT)/$(1)/reports/final_$$*.log 2>&1 \
+	  || { tail -20 $(LAYOUT_ROOT)/$(1)/reports/final_$$*.log; exit 1; }
+	@grep -h '^final_' $(LAYOUT_ROOT)/$(1)/reports/final_$$*.log | sed 's/^/$(1) /'
+
+.PHONY: layout-timing-$(1)
+layout-timing-$(1): $(foreach corner,SS TT FF,$(LAYOUT_ROOT)/$(1)/reports/final_$(corner).slack.rpt)
+endef
+
+$(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_parasitics,$(level))))
+
 # the lane's abstract and chain order come with its databases
 $(LAYOUT_ROOT)/feo_lane/feo_lane.lef: $(LAYOUT_ROOT)/feo_lane/6_place.odb
 $(LAYOUT_ROOT)/feo_lane/scan_chains.txt: $(LAYOUT_ROOT)/feo_lane/5_scan_stitch.odb
 
-layout-feo_lane: $(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds layout-views
-layout-kauai_feo: $(LAYOUT_ROOT)/kauai_feo/final/kauai_feo.gds layout-views-kauai_feo
+layout-feo_lane: $(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds layout-views layout-timing-feo_lane
+layout-kauai_feo: $(LAYOUT_ROOT)/kauai_feo/final/kauai_feo.gds layout-views-kauai_feo layout-timing-kauai_feo
 layout: layout-feo_lane layout-kauai_feo
 
 # floorplan and scan targets of the placed levels
@@ -101,12 +138,12 @@ layout-check-fails:
 	fi
 
 # pictures of the routed levels
-doc/images/feo_lane.png: $(LAYOUT_ROOT)/feo_lane/9_route.odb scripts/layout_picture.tcl
+doc/images/feo_lane.png: $(LAYOUT_ROOT)/feo_lane/10_eco.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_LEFS="$(layout_kit_lefs)" PICTURE_DEF=$(LAYOUT_ROOT)/feo_lane/final/feo_lane.def PICTURE_PNG=$@ PICTURE_WIDTH=400 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl > $(LAYOUT_ROOT)/feo_lane/picture.log 2>&1
 
-doc/images/kauai_feo.png: $(LAYOUT_ROOT)/kauai_feo/9_route.odb scripts/layout_picture.tcl
+doc/images/kauai_feo.png: $(LAYOUT_ROOT)/kauai_feo/10_eco.odb scripts/layout_picture.tcl
 	@mkdir -p $(@D)
 	PICTURE_LEFS="$(layout_kit_lefs) $(LAYOUT_ROOT)/feo_lane/views/feo_lane.lef" PICTURE_DEF=$(LAYOUT_ROOT)/kauai_feo/final/kauai_feo.def \
 	  PICTURE_PNG=$@ PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init scripts/layout_picture.tcl \
@@ -116,9 +153,9 @@ layout-pictures: doc/images/feo_lane.png doc/images/kauai_feo.png
 
 # the routed lane's abstract and timing views, one session a corner
 LAYOUT_VIEW_CORNERS := SS TT FF
-layout_view_inputs = $(LAYOUT_ROOT)/feo_lane/9_route.odb flow/feo_lane/views.tcl flow/feo_lane/settings.tcl flow/common/abstract_merge.py $(call layout_constraints,feo_lane)
+layout_view_inputs = $(LAYOUT_ROOT)/feo_lane/10_eco.odb flow/feo_lane/views.tcl flow/feo_lane/settings.tcl flow/common/abstract_merge.py $(call layout_constraints,feo_lane)
 
-$(LAYOUT_ROOT)/feo_lane/views/feo_lane_%.lib: $(layout_view_inputs)
+$(LAYOUT_ROOT)/feo_lane/views/feo_lane_%.lib: $(layout_view_inputs) $(LAYOUT_ROOT)/feo_lane/final/feo_lane_%.spef
 	@mkdir -p $(@D)
 	@echo "feo_lane: views $*"
 	@LAYOUT_BUILD=$(LAYOUT_ROOT)/feo_lane LAYOUT_CORNER=$* LAYOUT_SDC=$(LAYOUT_SDC_feo_lane) LAYOUT_HOOKS=$(PNR_HOOKS) \
@@ -130,7 +167,8 @@ $(LAYOUT_ROOT)/feo_lane/views/feo_lane.lef: $(LAYOUT_ROOT)/feo_lane/views/feo_la
 layout-views: $(foreach corner,$(LAYOUT_VIEW_CORNERS),$(LAYOUT_ROOT)/feo_lane/views/feo_lane_$(corner).lib)
 
 # the cluster's hand-off abstract and timing views, built on the lane's
-$(LAYOUT_ROOT)/kauai_feo/views/kauai_feo_%.lib: $(LAYOUT_ROOT)/kauai_feo/9_route.odb flow/kauai_feo/views.tcl \
+$(LAYOUT_ROOT)/kauai_feo/views/kauai_feo_%.lib: $(LAYOUT_ROOT)/kauai_feo/10_eco.odb $(LAYOUT_ROOT)/kauai_feo/final/kauai_feo_%.spef \
+  flow/kauai_feo/views.tcl \
   $(call layout_constraints,kauai_feo) $(layout_lane_view)
 	@mkdir -p $(@D)
 	@echo "kauai_feo: views $*"
@@ -147,12 +185,12 @@ layout_kit_gds = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5
 layout_gds = python3 flow/common/gds_merge.py --def $(2) --design $(1) --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
   --lef $(layout_kit_lefs) $(4) --gds $(layout_kit_gds) $(5) --allow-empty 'fake.*' --pin-datatype 251 --out $(3)
 
-$(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds: $(LAYOUT_ROOT)/feo_lane/9_route.odb flow/common/gds_merge.py
+$(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds: $(LAYOUT_ROOT)/feo_lane/10_eco.odb flow/common/gds_merge.py
 	$(call layout_gds,feo_lane,$(LAYOUT_ROOT)/feo_lane/final/feo_lane.def,$@) > $(LAYOUT_ROOT)/feo_lane/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_ROOT)/feo_lane/gds.log; exit 1; }
 	@tail -1 $(LAYOUT_ROOT)/feo_lane/gds.log
 
-$(LAYOUT_ROOT)/kauai_feo/final/kauai_feo.gds: $(LAYOUT_ROOT)/kauai_feo/9_route.odb $(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds \
+$(LAYOUT_ROOT)/kauai_feo/final/kauai_feo.gds: $(LAYOUT_ROOT)/kauai_feo/10_eco.odb $(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds \
   flow/common/gds_merge.py
 	$(call layout_gds,kauai_feo,$(LAYOUT_ROOT)/kauai_feo/final/kauai_feo.def,$@,$(LAYOUT_ROOT)/feo_lane/views/feo_lane.lef,\
 	  $(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds --blocks feo_lane) > $(LAYOUT_ROOT)/kauai_feo/gds.log 2>&1 \

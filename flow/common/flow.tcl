@@ -1,12 +1,16 @@
 set build_dir $::env(LAYOUT_BUILD)
 
 # options that a particular router adds to the standard commands, and the
-# repair on extracted wires that it may add to the route stage
+# repair on extracted wires that it may add to the route and ECO stages
 set clock_tree_options {}
 set hold_repair_options {}
-set extraction_options {}
 proc repair_routed {setup_margin hold_margin} {
   puts "9_route: the router adds no repair on extracted wires"
+}
+proc repair_extracted {setup_margin hold_margin} {
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 }
 if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
   source $::env(LAYOUT_HOOKS)
@@ -480,5 +484,149 @@ proc remove_pin_edge_strip {layers strip} {
   }
   if {$removed != [llength $layers]} {
     error "pin edge strip: removed $removed obstructions, expected [llength $layers]"
+  }
+}
+
+# the parasitics of one extraction for every corner of the session
+proc read_corner_parasitics {spef} {
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Time borrowed at the scan lockup latches leaves their setup slack a rounding
+# error below zero, so a miss must fall 0.01 ps short of the margin.
+proc timing_misses {setup_margin hold_margin} {
+  set misses {}
+  foreach corner $::corners {
+    foreach side {max min} name {setup hold} margin [list $setup_margin $hold_margin] {
+      set slack [worst_slack -$side -corner $corner]
+      if {$slack < $margin - 0.01} {
+        lappend misses [format "%s %s %.1f" $corner $name $slack]
+      }
+    }
+  }
+  with_output_to_variable limits {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  set broken [regexp -all {\(VIOLATED\)} $limits]
+  if {$broken > 0} {
+    lappend misses "$broken limits"
+  }
+  return $misses
+}
+
+# masters, places and nets of the cells, fill and taps aside
+proc layout_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isEndCap]} {
+      continue
+    }
+    dict set cells [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+# cells added, removed, resized and moved since a snapshot, and the nets that they touch
+proc layout_changes {snapshot} {
+  lassign $snapshot cells_before nets_before
+  lassign [layout_snapshot] cells_after nets_after
+  set changes [dict create added {} removed {} resized {} moved {} nets {}]
+  set touched {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      dict lappend changes added "$name [lindex $state 0]"
+      dict set touched $name 1
+      continue
+    }
+    lassign [dict get $cells_before $name] master location orient
+    if {$master ne [lindex $state 0]} {
+      dict lappend changes resized "$name $master [lindex $state 0]"
+      dict set touched $name 1
+    } elseif {$location ne [lindex $state 1] || $orient ne [lindex $state 2]} {
+      dict lappend changes moved "$name [lindex $state 0]"
+      dict set touched $name 1
+    }
+  }
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      dict lappend changes removed "$name [lindex $state 0]"
+    }
+  }
+  set nets {}
+  dict for {name pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$changed} {
+      foreach pin $pins {
+        if {[dict exists $touched [lindex [split $pin /] 0]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      lappend nets $name
+    }
+  }
+  dict set changes nets [lsort $nets]
+  return $changes
+}
+
+proc write_eco_report {stage changes} {
+  set report [open [report_file $stage.changes.rpt] w]
+  foreach kind {added removed resized moved nets} title {
+    "cells added" "cells removed" "cells resized" "cells moved" "nets rerouted"
+  } {
+    puts $report [format "%s %d" [string map {" " _} $title] [llength [dict get $changes $kind]]]
+  }
+  foreach kind {added removed resized moved nets} {
+    foreach item [dict get $changes $kind] {
+      puts $report "$kind $item"
+    }
+  }
+  close $report
+  puts [format "%s: %d cells added, %d removed, %d resized, %d moved, %d nets rerouted" $stage \
+    [llength [dict get $changes added]] [llength [dict get $changes removed]] [llength [dict get $changes resized]] \
+    [llength [dict get $changes moved]] [llength [dict get $changes nets]]]
+}
+
+# Cells that the repair kept stay where they are while the new and resized
+# ones are legalized around them.
+proc legalize_changes {snapshot} {
+  set cells_before [lindex $snapshot 0]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# wires of the nets that the ECO touched are taken up and routed again
+proc destroy_wires {nets} {
+  set block [ord::get_db_block]
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }

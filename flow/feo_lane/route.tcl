@@ -17,7 +17,7 @@ remove_pin_edge_strip $pin_edge_layers $pin_edge_strip
 foreach {layer ohms} $cut_resistance {
   [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-set spef [file join $build_dir 9_route.spef]
+set spef [file join $build_dir 9_route.repair.spef]
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $spef
 foreach corner $corners {
@@ -39,25 +39,6 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# written before extraction, which drops the router's patches
 save_stage 9_route
-write_final
 
 report_placement_figures 9_route
-
-# Extraction refuses a layout with shorts. The databases above stand; the
-# stage's timing report then says that it could not be made.
-if {[catch {extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options} message]} {
-  set summary [open [report_file 9_route.slack.rpt] w]
-  puts $summary "no timing: extraction failed: $message"
-  close $summary
-  puts "9_route: no timing, extraction failed: $message"
-} else {
-  write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
-  # port budgets count from the mean arrival on the extracted wires
-  read_constraints $::env(LAYOUT_SDC)
-  report_stage_timing 9_route
-}

@@ -139,6 +139,9 @@ set setup_margin 0
 set hold_margin 0
 set routed_setup_margin 1
 set routed_hold_margin 2
+# The ECO repairs on sign-off's extraction, to no margin.
+set eco_setup_margin 0
+set eco_hold_margin 0
 # Repairs after the tree add and resize cells in SLVT alone. Setup at SS and
 # hold at FF share the port paths, and an SLVT cell is 1.65 times as slow at
 # SS as at FF, against 1.8 for LVT and 2.0 for RVT, so its hold delay costs

@@ -4,7 +4,7 @@ source [file join $flow_dir .. common flow.tcl]
 source [file join $flow_dir .. common scan.tcl]
 source [file join $flow_dir settings.tcl]
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(LAYOUT_THREADS)] ? $::env(LAYOUT_THREADS) : 8}]
 
 # kit views
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]

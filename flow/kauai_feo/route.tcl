@@ -14,20 +14,6 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# written before extraction, which drops the router's patches
 save_stage 9_route
-write_final
 
 report_placement_figures 9_route
-
-# Extraction refuses a layout with shorts. The databases above stand; the
-# stage's timing report then says that it could not be made.
-if {[catch {extract_parasitics -ext_model_file $extraction_rules {*}$extraction_options} message]} {
-  set summary [open [report_file 9_route.slack.rpt] w]
-  puts $summary "no timing: extraction failed: $message"
-  close $summary
-  puts "9_route: no timing, extraction failed: $message"
-} else {
-  write_spef [file join $build_dir 9_route.spef]
-  report_stage_timing 9_route
-}

@@ -117,5 +117,12 @@ set hold_margin 15
 # routing: share of each layer's tracks held back in global routing
 set route_adjustments {M2 0.4 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
+# extraction: ohms a cut, as for the lane
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# timing repair after routing, in ps
+set eco_setup_margin 0
+set eco_hold_margin 0
+
 # detailed routing and fill
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

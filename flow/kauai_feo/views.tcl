@@ -5,10 +5,10 @@ set view_corner $::env(LAYOUT_CORNER)
 set corners [list [dict get {SS slow TT typical FF fast} $view_corner]]
 set ::writing_views 1
 set ::clock_tree_built 1
-open_stage 9_route
+open_stage 10_eco
+read_spef [file join $build_dir final ${design}_$view_corner.spef]
 read_constraints $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-read_spef [file join $build_dir 9_route.spef]
 
 set folder [file join $build_dir views]
 file mkdir $folder
