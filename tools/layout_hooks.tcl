@@ -25,10 +25,11 @@ proc repair_routed {setup_margin hold_margin} {
 
 # Repair on a routed layout moves no cell that it keeps and leaves the clock
 # tree as it stands, so that only the nets of new and resized cells are
-# routed again.
+# routed again. Hold is mended only where it misses: the padding of ends that
+# meet it narrowly took 415 buffers on a lane whose hold was met.
 proc repair_extracted {setup_margin hold_margin} {
   set options {-skip_cell_moves -skip_placing_again}
   repair_design
   repair_timing -setup -setup_margin $setup_margin {*}$options
-  repair_timing -hold -hold_margin $hold_margin {*}$options {*}$::hold_repair_options
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only {*}$options
 }
