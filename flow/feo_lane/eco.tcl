@@ -36,10 +36,8 @@ if {[llength $misses] == 0} {
   global_route -end_incremental
 
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-  add_pin_edge_strip $pin_edge_layers $pin_edge_strip
   detailed_route -output_drc [report_file 10_eco.drc.rpt] -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
-  remove_pin_edge_strip $pin_edge_layers $pin_edge_strip
 
   filler_placement $fill_cells
   global_connect
