@@ -196,3 +196,37 @@ $(LAYOUT_ROOT)/kauai_feo/final/kauai_feo.gds: $(LAYOUT_ROOT)/kauai_feo/10_eco.od
 	  $(LAYOUT_ROOT)/feo_lane/final/feo_lane.gds --blocks feo_lane) > $(LAYOUT_ROOT)/kauai_feo/gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_ROOT)/kauai_feo/gds.log; exit 1; }
 	@tail -1 $(LAYOUT_ROOT)/kauai_feo/gds.log
+
+# The ECO stage must mend a copy of the routed lane whose slowest paths at SS
+# were given regular-Vt cells: it reports the cells it changed, and the
+# repaired copy, extracted again, meets setup and hold at SS and FF.
+LAYOUT_ECO_CHECK ?= $(LAYOUT_ROOT)/eco_check
+LAYOUT_ECO_SCRIPT ?= flow/feo_lane/eco.tcl
+layout_eco_check = $(LAYOUT_ECO_CHECK)/feo_lane
+layout_eco_env = LAYOUT_LEVEL=feo_lane LAYOUT_BUILD=$(layout_eco_check) LAYOUT_SDC=$(LAYOUT_SDC_feo_lane) \
+  LAYOUT_LANE=$(LAYOUT_ROOT)/feo_lane LAYOUT_HOOKS=$(PNR_HOOKS)
+
+.PHONY: layout-eco-fails
+layout-eco-fails: $(LAYOUT_ROOT)/feo_lane/9_route.odb $(LAYOUT_ROOT)/feo_lane/9_route.spef
+	@rm -rf $(LAYOUT_ECO_CHECK) && mkdir -p $(layout_eco_check)/final
+	@cp $^ $(layout_eco_check)/
+	@$(layout_eco_env) $(PNR) $(LAYOUT_PNR_FLAGS) scripts/eco_plant.tcl > $(LAYOUT_ECO_CHECK)/plant.log 2>&1 \
+	  || { tail -20 $(LAYOUT_ECO_CHECK)/plant.log; exit 1; }
+	@grep '^plant: slow' $(LAYOUT_ECO_CHECK)/plant.log
+	@$(layout_eco_env) $(PNR) $(LAYOUT_PNR_FLAGS) $(LAYOUT_ECO_SCRIPT) > $(LAYOUT_ECO_CHECK)/eco.log 2>&1 \
+	  || { tail -20 $(LAYOUT_ECO_CHECK)/eco.log; exit 1; }
+	@grep '^9_route: slow setup\|^10_eco:' $(LAYOUT_ECO_CHECK)/eco.log
+	@$(call layout_extract,feo_lane,$(layout_eco_check)/final/feo_lane.def,$(foreach corner,SS TT FF,$(layout_eco_check)/final/feo_lane_$(corner).spef),$(LAYOUT_ECO_CHECK)/extract.log)
+	@for corner in SS FF; do \
+	  $(layout_eco_env) LAYOUT_CORNER=$$corner $(PNR) $(LAYOUT_PNR_FLAGS) flow/common/timing.tcl \
+	    > $(LAYOUT_ECO_CHECK)/timing_$$corner.log 2>&1 || { tail -20 $(LAYOUT_ECO_CHECK)/timing_$$corner.log; exit 1; }; \
+	done
+	@cat $(layout_eco_check)/reports/final_SS.slack.rpt $(layout_eco_check)/reports/final_FF.slack.rpt
+	@changed=$$(awk '$$1 == "cells_added" || $$1 == "cells_resized" { total += $$2 } END { print total + 0 }' \
+	  $(layout_eco_check)/reports/10_eco.changes.rpt); \
+	if [ "$$changed" -eq 0 ]; then echo "the ECO changed no cell on the planted lane"; exit 1; fi
+	@if awk '$$3 == "wns" && $$4 < 0 { missed = 1 } END { exit !missed }' \
+	    $(layout_eco_check)/reports/final_SS.slack.rpt $(layout_eco_check)/reports/final_FF.slack.rpt; then \
+	  echo "the repaired lane still misses timing"; exit 1; \
+	fi
+	@echo "the ECO mends the planted lane: $$(head -5 $(layout_eco_check)/reports/10_eco.changes.rpt | tr '\n' ' ')"
