@@ -1,6 +1,7 @@
 # checks that every landing runs: the function checks, the lane through
 # global placement with its gates, equivalence of that netlist, the early
-# sign-off of both levels and the floorplan targets
+# sign-off of both levels, the floorplan targets and the ECO stage on a
+# planted setup miss
 CI_OUT ?= build/ci
 LAYOUT_ROOT ?= build
 GATE_STAGE_feo_lane ?= 6_place

@@ -34,6 +34,7 @@ check synthesis-top make --no-print-directory synth-kauai_feo
 check early-top make --no-print-directory early-kauai_feo
 check floorplan-lane make --no-print-directory layout-check-feo_lane
 check floorplan-fails make --no-print-directory layout-check-fails
+check eco-fails make --no-print-directory layout-eco-fails
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
