@@ -571,6 +571,68 @@ have no layout and stay empty.
 .. image:: images/kauai_feo.png
    :alt: routed cluster, two rows of four lanes about the spine
 
+Timing after routing
+--------------------
+
+After detailed routing every timing figure of the flow rests on the parasitics that sign-off uses. The
+routed DEF of each level is extracted by OpenROAD (``flow/common/extract.tcl``) with the platform's
+rules file and the cut resistances of ``cut_resistance`` in the level's settings, as sign-off extracts
+the final DEF. The rules file holds one model, so one extraction serves SS, TT and FF. The router's
+own extraction read about 10% more capacitance on the lane, and its figures were not handed to the
+timer at the top at all (``runs/correlation.rst``).
+
+The parasitics are read for each corner before the constraints, because the port budgets count from
+the mean clock arrival on the extracted wires. The budgets refer to the register nearest the mean at
+every loaded corner. The final timing is therefore read one corner a session, as at sign-off, into
+``build/LEVEL/reports/final_CORNER.slack.rpt``. The ECO stage loads SS and FF together, since it
+repairs setup and hold at once. Where the router's timer chooses another reference register than
+sign-off, a port path differs by the clock path that the two registers do not share (up to 8 ps on
+the lane's outputs at FF, ``runs/correlation.rst``).
+
+ECO stage
+~~~~~~~~~
+
+Stage ``10_eco`` runs on the routed database in every build, after the route stage. It loads SS and
+FF with the extracted parasitics of ``9_route``, writes their timing to ``reports/9_route.slack.rpt``
+and looks for setup or hold below the ECO margins (``eco_setup_margin``, ``eco_hold_margin``, 0 ps at
+both levels) and for broken slew, capacitance and fanout limits. When nothing fails, the database is
+saved as it is, and the DEF of ``10_eco`` equals that of ``9_route``.
+
+Otherwise the fillers are removed and the design is repaired: ``repair_design``, then setup and hold
+repair with ``repair_extracted``, which keeps every cell that it does not change in place and mends
+hold only where it misses. New and resized cells are legalized while every other cell is locked. The
+nets of added, resized and moved cells, and every net whose pins changed, lose their wires and are
+routed again by an incremental global route and a detailed route. Fillers are placed again. The
+lane's route stage keeps its own repair on the router's extraction, with margins of 1 and 2 ps, which
+closed it. The ECO stage repairs only what still fails on sign-off's extraction.
+
+The stage lists what it changed in ``reports/10_eco.changes.rpt``, with a count of each kind first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``cells_added N``
+     - buffers and other cells that the repair inserted
+   * - ``cells_removed N``
+     - cells that the repair took out
+   * - ``cells_resized N``
+     - cells given another master, with the old and new master
+   * - ``cells_moved N``
+     - kept cells that legalization moved
+   * - ``nets_rerouted N``
+     - nets whose wires were routed again
+
+The final DEF, netlist and database (``build/LEVEL/final/``), the GDS, the SPEF of each corner
+(``build/LEVEL/final/LEVEL_SS.spef``, ``_TT``, ``_FF``) and the timing views of both levels are written
+from ``10_eco``. Each view is written in a session of its own corner, with that corner's SPEF.
+
+``make layout-eco-fails`` copies the routed lane, gives the cells of its five slowest paths at SS the
+regular-Vt master of the same size (``scripts/eco_plant.tcl``), which misses setup, and runs the ECO
+stage on the copy. It fails unless the stage changes cells and the repaired copy, extracted again,
+meets setup and hold at SS and FF.
+
 Checks
 ------
 
