@@ -88,11 +88,11 @@ $(LAYOUT_ROOT)/$(1)/final/$(1)_SS.spef: $(LAYOUT_ROOT)/$(1)/10_eco.odb flow/comm
 
 $(LAYOUT_ROOT)/$(1)/final/$(1)_TT.spef $(LAYOUT_ROOT)/$(1)/final/$(1)_FF.spef: $(LAYOUT_ROOT)/$(1)/final/$(1)_SS.spef
 
-# the final layout timed one corner a session, as at sign-off
+# the final layout timed one corner a session, by OpenROAD as at sign-off
 $(LAYOUT_ROOT)/$(1)/reports/final_%.slack.rpt: $(LAYOUT_ROOT)/$(1)/final/$(1)_%.spef flow/common/timing.tcl \
   $(call layout_constraints,$(1)) $(if $(filter kauai_feo,$(1)),$(layout_lane_view))
 	@LAYOUT_LEVEL=$(1) LAYOUT_BUILD=$(LAYOUT_ROOT)/$(1) LAYOUT_CORNER=$$* LAYOUT_SDC=$$(LAYOUT_SDC_$(1)) LAYOUT_LANE=$(LAYOUT_ROOT)/feo_lane \
-	  LAYOUT_HOOKS=$(PNR_HOOKS) $(PNR) $(LAYOUT_PNR_FLAGS) flow/common/timing.tcl > $(LAYOUT_ROOT)/$(1)/reports/final_$$*.log 2>&1 \
+	  $(OPENROAD) -exit -no_init -threads $(LAYOUT_EXTRACT_THREADS) flow/common/timing.tcl > $(LAYOUT_ROOT)/$(1)/reports/final_$$*.log 2>&1 \
 	  || { tail -20 $(LAYOUT_ROOT)/$(1)/reports/final_$$*.log; exit 1; }
 	@grep -h '^final_' $(LAYOUT_ROOT)/$(1)/reports/final_$$*.log | sed 's/^/$(1) /'
 
@@ -218,7 +218,7 @@ layout-eco-fails: $(LAYOUT_ROOT)/feo_lane/9_route.odb $(LAYOUT_ROOT)/feo_lane/9_
 	@grep '^9_route: slow setup\|^10_eco:' $(LAYOUT_ECO_CHECK)/eco.log
 	@$(call layout_extract,feo_lane,$(layout_eco_check)/final/feo_lane.def,$(foreach corner,SS TT FF,$(layout_eco_check)/final/feo_lane_$(corner).spef),$(LAYOUT_ECO_CHECK)/extract.log)
 	@for corner in SS FF; do \
-	  $(layout_eco_env) LAYOUT_CORNER=$$corner $(PNR) $(LAYOUT_PNR_FLAGS) flow/common/timing.tcl \
+	  $(layout_eco_env) LAYOUT_CORNER=$$corner $(OPENROAD) -exit -no_init -threads $(LAYOUT_EXTRACT_THREADS) flow/common/timing.tcl \
 	    > $(LAYOUT_ECO_CHECK)/timing_$$corner.log 2>&1 || { tail -20 $(LAYOUT_ECO_CHECK)/timing_$$corner.log; exit 1; }; \
 	done
 	@cat $(layout_eco_check)/reports/final_SS.slack.rpt $(layout_eco_check)/reports/final_FF.slack.rpt
