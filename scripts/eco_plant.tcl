@@ -1,8 +1,9 @@
 source [file join flow $::env(LAYOUT_LEVEL) setup.tcl]
 
-# A routed layout made to miss setup at SS: the cells of its slowest path go
-# from the fastest Vt to the regular one, whose cells have the same pins, so
-# the wires stay as they are.
+# A routed layout made to miss setup at SS: the cells of its slowest path
+# into a register go from the fastest Vt to the regular one, whose cells have
+# the same pins, so the wires stay as they are. Paths to output ports are
+# left out, since the router's timer reads them worse than sign-off.
 set corners {slow}
 set ::clock_tree_built 1
 open_stage 9_route
@@ -11,7 +12,9 @@ read_constraints $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 puts [format "plant: slow setup WNS %.1f before" [worst_slack -max]]
 
-set paths [find_timing_paths -path_delay max -group_path_count 5 -endpoint_path_count 1]
+set paths [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -data_pins]]
+# the buffers behind input ports are left alone, as the ECO stage keeps them
+set port_buffers [input_port_buffers]
 set swapped {}
 foreach point [concat {*}[lmap path $paths {get_property $path points}]] {
   set pin [get_property $point pin]
@@ -20,7 +23,7 @@ foreach point [concat {*}[lmap path $paths {get_property $path points}]] {
   }
   set inst [sta::sta_to_db_inst [$pin instance]]
   set name [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $name] || [$inst isDoNotTouch]} {
+  if {![string match *_ASAP7_75t_SL $name] || $inst in $port_buffers} {
     continue
   }
   set slower [[ord::get_db] findMaster [string range $name 0 end-2]R]
