@@ -582,12 +582,13 @@ own extraction read about 10% more capacitance on the lane, and its figures were
 timer at the top at all (``runs/correlation.rst``).
 
 The parasitics are read for each corner before the constraints, because the port budgets count from
-the mean clock arrival on the extracted wires. The budgets refer to the register nearest the mean at
-every loaded corner. The final timing is therefore read one corner a session, as at sign-off, into
-``build/LEVEL/reports/final_CORNER.slack.rpt``. The ECO stage loads SS and FF together, since it
-repairs setup and hold at once. Where the router's timer chooses another reference register than
-sign-off, a port path differs by the clock path that the two registers do not share (up to 8 ps on
-the lane's outputs at FF, ``runs/correlation.rst``).
+the mean clock arrival on the extracted wires. The final layout is timed one corner a session by
+OpenROAD (``flow/common/timing.tcl``), with the same libraries, parasitics, derates and on-chip
+variation as sign-off, into ``build/LEVEL/reports/final_CORNER.slack.rpt``. The router's timer, which
+the ECO stage uses with SS and FF loaded together, agrees with it within 2 ps everywhere but at the
+lane's output ports. There it derates the clock path to the register that the output budget refers
+to as a capture path, and reads those ports 12 to 17 ps worse than sign-off, so the ECO stage may
+repair an output path that sign-off passes, never the reverse.
 
 ECO stage
 ~~~~~~~~~
@@ -628,10 +629,11 @@ The final DEF, netlist and database (``build/LEVEL/final/``), the GDS, the SPEF 
 (``build/LEVEL/final/LEVEL_SS.spef``, ``_TT``, ``_FF``) and the timing views of both levels are written
 from ``10_eco``. Each view is written in a session of its own corner, with that corner's SPEF.
 
-``make layout-eco-fails`` copies the routed lane, gives the cells of its five slowest paths at SS the
-regular-Vt master of the same size (``scripts/eco_plant.tcl``), which misses setup, and runs the ECO
-stage on the copy. It fails unless the stage changes cells and the repaired copy, extracted again,
-meets setup and hold at SS and FF.
+``make layout-eco-fails`` copies the routed lane and gives the cells of its slowest path into a
+register, port buffers aside, the regular-Vt master of the same size (``scripts/eco_plant.tcl``),
+which misses setup at SS by about 64 ps. It then runs the ECO stage on the copy, and fails unless
+the stage changes cells and the repaired copy, extracted and timed again, meets setup and hold at SS
+and FF. CI runs it after the lane's layout.
 
 Checks
 ------
