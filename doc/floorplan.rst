@@ -579,7 +579,7 @@ routed DEF of each level is extracted by OpenROAD (``flow/common/extract.tcl``) 
 rules file and the cut resistances of ``cut_resistance`` in the level's settings, as sign-off extracts
 the final DEF. The rules file holds one model, so one extraction serves SS, TT and FF. The router's
 own extraction read about 10% more capacitance on the lane, and its figures were not handed to the
-timer at the top at all (``runs/correlation.rst``).
+timer at the top at all (run record "Flow timing against sign-off", section Causes).
 
 The parasitics are read for each corner before the constraints, because the port budgets count from
 the mean clock arrival on the extracted wires. The final layout is timed one corner a session by
