@@ -290,5 +290,8 @@ read the unrepaired copy at -63.0 ps at SS, as sign-off did.
 Not checked
 -----------
 
-Only the groups slack, electrical and clocks of sign-off were run on the new layouts. The top's
-routing, DRC, LVS and the other checks were not run on the new top. Flat timing was not run on them.
+Only the groups slack, electrical and clocks of sign-off were run on the new layouts, so the new top's
+routing, DRC, LVS and the other checks are still to run. ``make flat-timing`` at ``56ceb98`` passed
+setup and hold in both modes at SS and FF on the final netlists and the new per-corner SPEF files; it
+took 16 minutes. The ECO stage's repair was tried on the planted lane only. On the top it has only
+found nothing to repair.
