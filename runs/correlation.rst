@@ -17,8 +17,6 @@ the port budgets, which count from the mean clock arrival, moved with it::
 
     9_route: slow hold WNS -5.2, TNS -5.2
     9_route: fast hold WNS -17.3, TNS -78.0
-    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this
-    extraction; -for_timing brings it at once.
 
 Read into the timer, the router's own extraction gave +32.7 and +13.3 ps on the same layout.
 
@@ -42,7 +40,7 @@ loaded the top read +12.5 ps of hold at FF on sign-off's parasitics, as sign-off
 extracts once, with model 0 of the rules file, which holds no other model, and reads that one SPEF at
 SS, TT and FF; there is no separate extraction for the slow and the fast corner on this kit. Derates
 and clock uncertainty come from the SDC in both, clocks are propagated in both, and OpenROAD extracts
-the top without ``-allow_connection_faults``.
+the top's DEF as sign-off does, with no option that keeps a layout with faults.
 
 Fix
 ---
