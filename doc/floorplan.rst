@@ -455,8 +455,8 @@ file names each lane chain as one element; its length is in the lane's chain fil
 The scan enable reaches the top's flops and clock gates through a tree of ``BUFx12`` at a fanout of 8,
 built in chain order. At ``BUFx8`` and 16 its level nets crossed the west units with up to 221 ps of
 slew at SS in sign-off, against the limit of 200 ps. Design repair at global route keeps a slew margin
-of 10 ps, and hold is repaired there to a margin of 15 ps, because nothing repairs the top after
-detailed routing and flat timing counts the cluster's port budgets from a later mean arrival than the
+of 10 ps, and hold is repaired there to a margin of 15 ps, because the top's only repair after
+detailed routing is the ECO stage, which mends misses alone, and flat timing counts the cluster's port budgets from a later mean arrival than the
 top's own sign-off (``runs/closure.rst``).
 
 Results

@@ -107,7 +107,8 @@ set trunk_width *2
 set trunk_spacing *2
 
 # timing repair, in ps
-# The top has no repair after detailed routing. At a hold margin of 3 ps at
+# After detailed routing only the ECO stage repairs the top, and only what
+# misses on the final extraction. At a hold margin of 3 ps at
 # global route, one scan path in the crossbar read -1.5 ps at FF after routing.
 # At 8 ps, flat timing, whose port budgets count from the mean arrival over the
 # lanes' registers too, read -2.8 ps at FF on a scan input port.
