@@ -32,7 +32,8 @@ module feo_bank (
   logic [31:0] head_addend;
   logic [8:0]  head_node;
   logic [1:0]  request_level;
-  logic        request_full_next;
+  logic        ready_idle;
+  logic        ready_taken;
   logic        issue;
 
   feo_skid #(
@@ -51,8 +52,6 @@ module feo_bank (
     .out_data  (head),
     .level     (request_level)
   );
-
-  assign request_full_next = !issue && (request_level[1] || (request_level[0] && breq_valid && breq_ready));
 
   assign head_op = head[41];
   assign head_addend = head[40:9];
@@ -97,11 +96,16 @@ module feo_bank (
   end
 
   // breq_ready register, also low during the clear and after a wait
+  // Its next value without and with a request taken now comes from registered state alone, so that
+  // breq_valid passes one multiplexer before the register.
+  assign ready_idle = !(!issue && request_level[1]) && (!clearing || clear_last) && !wait_add;
+  assign ready_taken = ready_idle && !(!issue && request_level[0] && breq_ready);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       breq_ready <= 1'b0;
     end else begin
-      breq_ready <= !request_full_next && (!clearing || clear_last) && !wait_add;
+      breq_ready <= breq_valid ? ready_taken : ready_idle;
     end
   end
 
