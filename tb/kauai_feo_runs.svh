@@ -74,8 +74,18 @@ task automatic run_hotspot();
   // gathers queued at bank 7 behind a lane that waits at bank 3
   send(1);
   wait_drains(2);
-  check_elements();
   cycles_check("CYCLES after the second drain");
+
+  // the same at bank 0
+  send(1);
+  wait_drains(3);
+  cycles_check("CYCLES after the third drain");
+
+  // lone elements, the last scatter-add crossing into a bank with the rest idle
+  send(1);
+  wait_drains(4);
+  check_elements();
+  cycles_check("CYCLES after the lone elements' drain");
 endtask
 
 // vector loads across banks and around the top, read back by gathers

@@ -542,6 +542,37 @@ def run_hotspot(case):
     case.flush()
     case.end_segment()
 
+    # The same at bank 0, so that lane 0's own response queue fills behind its held response.
+    bank3 = rng.sample(range(1536, 2048), 200)
+    bank0 = rng.sample(range(0, 512), 420)
+    slow = bank3.pop()
+    spread = [node for node in range(NODES) if node // 512 not in (0, 3)]
+    rng.shuffle(spread)
+    for _ in range(8):
+        case.element([slow] * 27, point_factors(rng))
+    case.element(spread[:27], point_factors(rng))
+    for index in range(16):
+        if index % 3 == 0:
+            nodes = [bank0.pop() if slot % 2 == 0 else bank3.pop() for slot in range(27)]
+        else:
+            nodes = [bank0.pop() for _ in range(27)]
+        case.element(nodes, point_factors(rng))
+    case.flush()
+    case.end_segment()
+
+    # Lone elements, each behind a one-beat vector load that waits for idle lanes. The first 26 nodes
+    # lie in one bank and the last in another, so the final scatter-add crosses the crossbar into a
+    # bank while every other unit has gone idle.
+    for index in range(16):
+        first_bank = index % 8
+        last_bank = (first_bank + 1 + index // 8 * 4) % 8
+        nodes = rng.sample(range(512 * first_bank, 512 * first_bank + 508), 26)
+        nodes.append(rng.randrange(512 * last_bank, 512 * last_bank + 508))
+        case.vector_load(4092, [modest(rng) for _ in range(4)])
+        case.element(nodes, point_factors(rng))
+    case.flush()
+    case.end_segment()
+
 
 def run_vector(case):
     case.plain_basis(standard_table())
