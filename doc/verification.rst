@@ -224,8 +224,12 @@ Runs
        elements that gather and add only one node of bank 3, one spread
        over the other banks, and 16 that gather at bank 7, every third one
        with two nodes of bank 3 ahead of each of bank 7, so that bank 7's
-       responses queue behind a lane that waits at bank 3. ``CYCLES`` is
-       exact after each drain.
+       responses queue behind a lane that waits at bank 3. The same again at
+       bank 0, which fills lane 0's own response queue. Then 16 lone
+       elements, each behind a one-beat vector load that waits for idle
+       lanes, with 26 nodes in one bank and the last in another, so that
+       the final scatter-add crosses the crossbar into a bank while every
+       other unit has gone idle. ``CYCLES`` is exact after each drain.
      - Ordering and shared resources; Busy status and cycle count
      - R4, R9
    * - ``vector``
@@ -359,8 +363,8 @@ folder and ``tests/cases`` as its data.
 Results
 -------
 
-All twelve runs pass in both simulators on the RTL of commit 7197f19 and
-the bench of commit 2569db6, with ``make bench`` and ``make bench4``. The
+All twelve runs pass in both simulators at commit b1eb299, with ``make
+bench`` and ``make bench4``. The
 core cycles are the same in both, because the stall patterns and pauses come
 from the bench's own seeds and case files. The times are wall seconds of
 each run, the four-state ones with compilation included, taken on a machine
@@ -379,80 +383,80 @@ shared with other runs.
    * - ``workload``
      - 20,572
      - pass
-     - 0.66
+     - 1.08
      - pass
-     - 2.28
+     - 1.27
    * - ``buffers``
      - 52,194
      - pass
-     - 1.46
+     - 1.67
      - pass
-     - 2.25
+     - 1.61
    * - ``shared``
      - 9,847
      - pass
-     - 0.29
+     - 0.44
      - pass
-     - 1.41
+     - 0.70
    * - ``hotspot``
-     - 12,014
+     - 37,395
      - pass
-     - 0.32
+     - 1.13
      - pass
-     - 1.76
+     - 1.21
    * - ``vector``
      - 15,986
      - pass
-     - 0.48
+     - 0.63
      - pass
-     - 1.58
+     - 0.93
    * - ``load_pace``
      - 2,489
      - pass
-     - 0.07
+     - 0.10
      - pass
-     - 0.52
+     - 0.31
    * - ``flush``
      - 20,102
      - pass
-     - 0.61
+     - 0.50
      - pass
-     - 1.51
+     - 0.85
    * - ``basis``
      - 19,730
      - pass
-     - 0.44
+     - 0.84
      - pass
-     - 1.62
+     - 0.79
    * - ``registers``
      - 11,294
      - pass
-     - 0.30
+     - 0.52
      - pass
-     - 1.37
+     - 0.73
    * - ``core_reset``
      - 13,452
      - pass
-     - 0.37
+     - 0.86
      - pass
-     - 1.83
+     - 0.89
    * - ``core_reset_stall``
      - 29,325
      - pass
-     - 1.12
+     - 1.50
      - pass
-     - 2.68
+     - 1.51
    * - ``fabric_reset``
      - 9,697
      - pass
-     - 0.27
+     - 0.52
      - pass
-     - 1.61
+     - 1.21
 
 The workload prints ``FIGURE element_cycles 775``, from element headers 32
 and 159 accepted 12,294 cycles apart. The limit is 900.
 
-``make bench-fails`` at commit 2569db6 rejects every moved figure, each on
+``make bench-fails`` at commit b1eb299 rejects every moved figure, each on
 the ``flush`` run's read of CYCLES after its last drain (18,971 busy
 cycles), except the short load tail, which stops the ledger early in the
 third drain.
@@ -586,6 +590,54 @@ same in both. The lane was not run again.
      - 10, 14, 95, 105
      - 14, 95, 105
 
+The lane was run with ``signoff run signoff/feo_lane.toml --only
+lock,design,bench,coverage,mutants -j 4``, at commit 583f5ce with the
+response and drain queues built as an output buffer of two slots (output
+``build/fn_lane``), and at commit b1eb299 with the bank 0 and lone element
+segments of ``hotspot`` (output ``build/fn_lane2``). The draw and every
+verdict are the same in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 27 27
+
+   * - figure
+     - bar
+     - lane, 583f5ce
+     - lane, b1eb299
+   * - RTL lines reached
+     - 90%
+     - 99.92% (1,177 of 1,178)
+     - 99.92% (1,177 of 1,178)
+   * - RTL branches reached
+     - 90%
+     - 99.80% (509 of 510)
+     - 99.80% (509 of 510)
+   * - mutants caught, all modules
+     - 85%
+     - 29 of 30
+     - 29 of 30
+   * - mutants caught, control logic
+     - 70%
+     - 20 of 20
+     - 20 of 20
+   * - survivors
+     -
+     - mutant 0
+     - mutant 0
+
+Sign-off puts the mutated lane in all eight lane instances, so control
+mutant 99, the response queue's ``slot_free`` stuck at 1, is caught by the
+bank 7 segment of ``hotspot``. The change loads the second slot from the
+memory's read data while both slots hold a response, and the memory model
+leaves that data undefined once the read is over. A draw that mutates lane 0 alone, as the
+cluster's draw does, needs lane 0's own queue to fill, and the crossbar
+holds ``brsp_ready`` low only while the lane at the head of the bank's
+grant list waits at another bank. The bank 0 segment does that. On a copy
+of the RTL built outside the repository, with the change in lane 0's
+response queue only, ``hotspot`` fails with 40 wrong values in its third
+drain and every other run passes.
+
 Mutant 10 is caught by ``core_reset_stall`` after the drain behind lane 4's
 records, where CYCLES reads 7,794 against the ledger's 7,795. Near the end of
 that stretch the last scatter-add passes from the crossbar to bank 1 while
@@ -593,17 +645,26 @@ lane 4's adder writes its last sum, and that write-back stage is the only
 unit that keeps ``STATUS.busy`` at 1 for one cycle. Without it ``busy`` falls
 for a cycle and rises again, and the flush header behind the elements is
 accepted in the same cycle as before, so the count comes out one short.
-The same hand-over with no other unit busy would show that one-cycle 0 on
-the RTL itself, because the crossbar's busy reaches the register block
-through one register and a lane's through two. No run has shown it, since
-every exact check passes, but the bench has no stimulus aimed at it.
+The crossbar's busy reaches the register block through one register and a
+lane's through two, so in the cycle after a scatter-add passes from the
+crossbar into a bank, neither that add nor its requester keeps ``busy`` at
+1. A lone element's last scatter-add is covered by the write-back stage of
+the add before it. A lane sends its scatter-adds five cycles apart and a
+bank stays busy for five cycles after it takes one, so the cover has no
+cycle to spare. The lone elements of ``hotspot`` aim at this hand-over. They
+go to the lanes in turn, two to each, with the last node in another bank
+than the other 26, and the exact CYCLES check after their drain passes in
+both simulators at commit b1eb299. On a copy of the RTL built outside the repository with the
+write-back stage left out of the bank's busy, that check read 16 cycles
+short, one for each lone element.
 
 The code not reached at commit 2569db6 is the gather unit's credit update
 for a node read and a value write in the same cycle, which cannot occur,
 because the value write takes the basis memory port from the node read. At
 commit 7197f19 the entry behind the head of a bank's response queue was not
 reached either. The bank 7 segment of ``hotspot`` now leaves three responses
-waiting at one bank and fills it. The gather unit's request
+waiting at one bank and fills it, and the bank 0 segment does the same for
+lane 0's own queue. The gather unit's request
 register now sees a gather and a scatter-add staged together, in the rounds
 of the ``buffers`` run.
 
