@@ -558,36 +558,45 @@ The cluster was run again with ``signoff run signoff/kauai_feo.toml --only
 lock,design,bench,coverage,mutants``, once on an export of commit 7197f19
 (output ``build/fn_before``, where the lock check had nothing to compare)
 and once in the working tree at commit 2569db6, with the exact CYCLES
-checks and the directed segments (output ``build/fn``). The draw is the
-same in both. The lane was not run again.
+checks and the directed segments (output ``build/fn``). It was run a third
+time at commit b1eb299, with the output buffers of the lane's queues and the
+bank 0 and lone element segments of ``hotspot``, with ``-j 4`` and the same
+output folder. Mutants 10, 14, 95 and 105 are the same changes in all
+three draws.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 27 27
+   :widths: 28 10 21 21 20
 
    * - figure
      - bar
      - cluster, 7197f19
      - cluster, 2569db6
+     - cluster, b1eb299
    * - RTL lines reached
      - 90%
      - 99.81% (1,547 of 1,550)
      - 99.94% (1,549 of 1,550)
+     - 99.94% (1,548 of 1,549)
    * - RTL branches reached
      - 90%
      - 99.70% (670 of 672)
      - 99.85% (671 of 672)
+     - 99.85% (667 of 668)
    * - mutants caught, all modules
      - 85%
      - 28 of 30
+     - 29 of 30
      - 29 of 30
    * - mutants caught, control logic
      - 70%
      - 18 of 20
      - 18 of 20
+     - 18 of 20
    * - survivors
      -
      - 10, 14, 95, 105
+     - 14, 95, 105
      - 14, 95, 105
 
 The lane was run with ``signoff run signoff/feo_lane.toml --only
@@ -630,21 +639,21 @@ Sign-off puts the mutated lane in all eight lane instances, so control
 mutant 99, the response queue's ``slot_free`` stuck at 1, is caught by the
 bank 7 segment of ``hotspot``. The change loads the second slot from the
 memory's read data while both slots hold a response, and the memory model
-leaves that data undefined once the read is over. A draw that mutates lane 0 alone, as the
-cluster's draw does, needs lane 0's own queue to fill, and the crossbar
-holds ``brsp_ready`` low only while the lane at the head of the bank's
-grant list waits at another bank. The bank 0 segment does that. On a copy
-of the RTL built outside the repository, with the change in lane 0's
+leaves that data undefined once the read is over. A mutant in lane 0 alone,
+as the cluster's draw places them, needs lane 0's own queue to fill, and the
+crossbar holds ``brsp_ready`` low only while the lane at the head of the
+bank's grant list waits at another bank. The bank 0 segment does that. On a
+copy of the RTL built outside the repository, with the change in lane 0's
 response queue only, ``hotspot`` fails with 40 wrong values in its third
 drain and every other run passes.
 
 Mutant 10 is caught by ``core_reset_stall`` after the drain behind lane 4's
-records, where CYCLES reads 7,794 against the ledger's 7,795. Near the end of
-that stretch the last scatter-add passes from the crossbar to bank 1 while
-lane 4's adder writes its last sum, and that write-back stage is the only
-unit that keeps ``STATUS.busy`` at 1 for one cycle. Without it ``busy`` falls
-for a cycle and rises again, and the flush header behind the elements is
-accepted in the same cycle as before, so the count comes out one short.
+records, where CYCLES reads 7,794 against the ledger's 7,795. Near the end
+of that stretch the last scatter-add passes from the crossbar to bank 1
+while lane 4's adder writes its last sum, and that write-back stage is the
+only unit that keeps ``STATUS.busy`` at 1 for one cycle. Without it ``busy``
+falls for a cycle and rises again, and the flush header behind the elements
+is accepted in the same cycle as before, so the count comes out one short.
 The crossbar's busy reaches the register block through one register and a
 lane's through two, so in the cycle after a scatter-add passes from the
 crossbar into a bank, neither that add nor its requester keeps ``busy`` at
@@ -654,19 +663,23 @@ bank stays busy for five cycles after it takes one, so the cover has no
 cycle to spare. The lone elements of ``hotspot`` aim at this hand-over. They
 go to the lanes in turn, two to each, with the last node in another bank
 than the other 26, and the exact CYCLES check after their drain passes in
-both simulators at commit b1eb299. On a copy of the RTL built outside the repository with the
-write-back stage left out of the bank's busy, that check read 16 cycles
-short, one for each lone element.
+both simulators at commit b1eb299. On a copy of the RTL built outside the
+repository with the write-back stage left out of the bank's busy, that check
+read 16 cycles short, one for each lone element. With it left out of lane
+4's bank alone, as mutant 10 does, the check read 2 short, for the two lone
+elements whose first 26 nodes lie in bank 4, so ``hotspot`` now catches
+mutant 10 as well. The cluster's draw of commit b1eb299 lists it as caught
+by ``core_reset_stall``, which still fails on it.
 
-The code not reached at commit 2569db6 is the gather unit's credit update
-for a node read and a value write in the same cycle, which cannot occur,
-because the value write takes the basis memory port from the node read. At
-commit 7197f19 the entry behind the head of a bank's response queue was not
-reached either. The bank 7 segment of ``hotspot`` now leaves three responses
-waiting at one bank and fills it, and the bank 0 segment does the same for
-lane 0's own queue. The gather unit's request
-register now sees a gather and a scatter-add staged together, in the rounds
-of the ``buffers`` run.
+The code not reached at commits 2569db6 and b1eb299, at both levels, is the
+gather unit's credit update for a node read and a value write in the same
+cycle, which cannot occur, because the value write takes the basis memory
+port from the node read. At commit 7197f19 the entry behind the head of a
+bank's response queue was not reached either. The bank 7 segment of
+``hotspot`` now leaves three responses waiting at one bank and fills it, and
+the bank 0 segment does the same for lane 0's own queue. The gather unit's
+request register now sees a gather and a scatter-add staged together, in the
+rounds of the ``buffers`` run.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
