@@ -66,6 +66,9 @@ set_clock_gating -except {*.g_head.read_slot* *.g_head.occupied* *.g_ring.g_entr
 set_thread_count $threads
 
 read_sdc -read_dir /opt/signoff $sdc
+# The port budgets count from a register at the tree's mean arrival, so the tree delays ports no more than
+# registers. A zero latency keeps synthesis from counting the tree against outputs and for inputs.
+set_clock_latency 0 [all_clocks]
 synthesize -effort high -stages $folder/stages
 
 # netlist and reports
