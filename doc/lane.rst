@@ -96,9 +96,9 @@ The response and drain queues (``feo_skid`` with ``HEAD``, two and three
 entries) offer their head from an output buffer of two slots. Each bit of
 ``brsp_data`` and ``drn_data`` is one AND-OR of the two slots, whose selects
 are registers: the read slot in one-hot form, a pair of registers for each
-slice of at most 16 bits. ``brsp_ready`` and ``drn_ready`` turn the read slot
+slice of at most 20 bits. ``brsp_ready`` and ``drn_ready`` turn the read slot
 and the occupancy count through two or three gates, and reach no data
-register or clock gate: 6 flops behind ``brsp_ready`` and 21 behind ``drn_ready`` in the synthesized
+register or clock gate: 6 flops behind ``brsp_ready`` and 17 behind ``drn_ready`` in the synthesized
 netlist, against 35 and 134 with the earlier head register. A slot loads on
 the queue's own state: a free slot takes the oldest entry of the ring behind
 the buffer, or the input while the ring is empty, in every cycle, and an

@@ -25,9 +25,9 @@ module feo_skid #(
   // as below.
   if (RING && HEAD) begin : g_head
     localparam int RING_DEPTH = DEPTH - 2;
-    // a slice of at most 16 bits for each copy of the read slot, which its
+    // a slice of at most 20 bits for each copy of the read slot, which its
     // register drives without a buffer
-    localparam int SELECTS = (WIDTH + 15) / 16;
+    localparam int SELECTS = (WIDTH + 19) / 20;
     localparam int SLICE = (WIDTH + SELECTS - 1) / SELECTS;
 
     logic [DEPTH-1:0]   occupied;
