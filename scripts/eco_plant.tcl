@@ -14,7 +14,7 @@ puts [format "plant: slow setup WNS %.1f before" [worst_slack -max]]
 
 set paths [find_timing_paths -path_delay max -group_path_count 1 -to [all_registers -data_pins]]
 # the buffers behind input ports are left alone, as the ECO stage keeps them
-set port_buffers [input_port_buffers]
+set port_buffers [port_buffer_cells]
 set swapped {}
 foreach point [concat {*}[lmap path $paths {get_property $path points}]] {
   set pin [get_property $point pin]

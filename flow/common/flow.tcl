@@ -302,20 +302,54 @@ proc report_stage_timing {stage} {
   close $summary
 }
 
-# the buffers that input ports drive
-proc input_port_buffers {} {
+# the buffers that input ports drive, and those that drive output ports
+proc port_buffer_cells {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ni {INPUT OUTPUT}} {
       continue
     }
-    foreach iterm [[$bterm getNet] getITerms] {
+    foreach iterm [$net getITerms] {
       if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lappend found [$iterm getInst]
       }
     }
   }
   return $found
+}
+
+# the output ports whose driver is neither a register nor a buffer
+proc outputs_on_logic {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![regexp {^(S?DFF|SDF|DHL|DLL|ICG)} $master]} {
+          lappend found $bterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Outputs that logic drives (the queues' slot multiplexers) get a buffer, as
+# inputs do. Outputs straight from a register need none.
+proc buffer_logic_outputs {master} {
+  set count 0
+  foreach bterm [outputs_on_logic] {
+    set name port_[string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $master \
+      -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  puts "ports: $count outputs on logic take a buffer"
 }
 
 # Setup repair takes out a buffer behind an input port where that pays. Each
@@ -337,6 +371,7 @@ proc restore_port_buffers {master clock_port} {
     incr count
   }
   puts "ports: $count inputs take a buffer again"
+  buffer_logic_outputs $master
 }
 
 # nets at the end of the clock tree that reach registers, with no clock gate above them

@@ -22,7 +22,7 @@ if {[llength $misses] == 0} {
   set before [layout_snapshot]
   global_route -start_incremental
   # the port buffers stay, as in the route stage
-  set port_buffers [input_port_buffers]
+  set port_buffers [port_buffer_cells]
   foreach inst $port_buffers {
     $inst setDoNotTouch 1
   }

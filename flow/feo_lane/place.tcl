@@ -14,6 +14,7 @@ switch $::env(LAYOUT_STEP) {
 
     # every input that switches meets a buffer before its register
     buffer_ports -inputs
+    buffer_logic_outputs $port_buffer
     repair_design
     global_connect
 

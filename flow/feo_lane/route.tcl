@@ -24,9 +24,9 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 read_constraints $::env(LAYOUT_SDC)
-# Setup repair on routed wires would take out a buffer that an input port
-# drives, hold buffers among them, and leave the port on bare logic.
-set port_buffers [input_port_buffers]
+# Setup repair on routed wires would take out a buffer at a port,
+# hold buffers among them, and leave the port on bare logic.
+set port_buffers [port_buffer_cells]
 foreach inst $port_buffers {
   $inst setDoNotTouch 1
 }
