@@ -147,3 +147,107 @@ recorded in ``runs/``, or says that it is still open.
      - serious
      - Element buffers at word bases 0, 82 and 164.
      - bench runs ``workload`` and ``buffers`` (bit-exact)
+
+Closure findings
+----------------
+
+Findings C1 to C6 were raised on the layouts that first passed sign-off at
+``3d23c06``, where the lane clock skew target was missed and several passes
+rested on useful skew, an equivalence exception and a flow whose timing
+disagreed with sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - ``drn_ready`` and ``brsp_ready`` reached 134 and 35 flops, most of
+       them multiplexer selects of the queue heads, through a buffer tree.
+       The 169 head registers were clocked about 50 ps after the lane's mean
+       arrival to fit the 15% port window, so the lane clock skew was
+       63.7 ps against 55.6 ps, with setup +4.1 ps and hold +1.4 ps at FF.
+     - serious
+     - The response and drain queues offer their head from a two-slot
+       output buffer whose read slot and count alone see the ready input
+       (17 and 6 flops). The late clock group is gone. ``breq_valid`` passes
+       one multiplexer before ``breq_ready``, and synthesis times the ports
+       against the mean arrival (clock latency zero).
+     - ``make unit-skid`` and ``make unit-skid-fails``; the bench; ``make
+       lane-clocks`` and ``make targets`` (lane clock skew 24.6 ps against 55.6 ps, run at ``206597d``); lane sign-off
+       (setup +2.3 ps at SS, hold +6.4 ps at FF, port registers 10.1 ps from the mean; ``runs/lane_queues.rst``)
+   * - C2
+     - The lane's ``[[retimed]]`` entry named ``u_ingress``, ``u_seq`` and
+       ``u_gather`` although no stage moves registers. Without it the rtl
+       check found 106 registers and 74 macro inputs differing on a layout
+       built from the same RTL.
+     - serious
+     - The cause was five one-bit, two-dimensional unpacked arrays of the
+       sequencer (``pending_item_valid``, ``current_item_valid``,
+       ``term_valid``, ``term_first``, ``term_coef_factor``), whose bits the
+       check paired with other bits by name. Declared as a two-bit vector
+       per slot, every register pairs, and the entry is removed.
+     - sign-off ``rtl`` (6 of 6 items, no entry), ``equiv``
+   * - C3
+     - The router's timing of the routed top read hold -5.2 ps at SS and
+       -17.3 ps at FF, while sign-off read +34.2 and +12.5 ps.
+     - serious
+     - The route stage extracted parasitics but never read them back, so
+       the top was timed without wires, and the router's own extraction
+       gives the lane 9.8% more capacitance than sign-off's. The flow now
+       extracts as sign-off does and times the final layout one corner a
+       session.
+     - ``runs/correlation.rst`` (flow against sign-off, each corner and
+       level)
+   * - C4
+     - Nothing acted after detailed routing.
+     - moderate
+     - Stage ``10_eco`` at both levels repairs setup, hold, slew,
+       capacitance and fanout on the extracted routed layout, routes what
+       changed and reports every change. The final files and views come
+       from it.
+     - ``make layout-eco-fails`` (a planted setup miss of -63.6 ps is
+       mended); the ECO report of every build
+   * - C5
+     - The exact CYCLES count at the end of a busy stretch was left open,
+       and STATUS and CYCLES during the clear were untested, so cluster
+       mutant 10 survived.
+     - moderate
+     - ``doc/interface.rst`` states busy and CYCLES cycle by cycle, the
+       model gives the figures, and the bench checks CYCLES exactly after
+       every drain and the clear. Directed segments aim at survivors 95 and
+       105.
+     - ``make bench``, ``make bench-fails``; mutants (cluster 29 of 30 and 18 of 20, survivors 14, 95 and 105, at ``b1eb299``; ``doc/verification.rst``)
+   * - C6
+     - No single command built both levels and ran every sign-off and own
+       check.
+     - moderate
+     - ``make signoff``.
+     - ``runs/signoff.rst`` (the run at ``7985bc8``)
+
+The output-buffer change of C1 was read before it landed by a reviewer who
+had no part in it, who tried to break it at each port under backpressure,
+with each reset alone in mid-traffic, and under scan. The reading was backed
+by an unbounded proof of the new queue against the old one and against a
+queue model, with reset, valid, data and ready free in every cycle, for the
+shapes 4x2, 33x2, 4x3, 20x3, 5x5 and 1x4 (the 129x3 shape did not finish
+and was stopped), and by four-state runs from random start states. No
+functional defect was found: ordering, occupancy, ``level``, ``in_ready``,
+latency, reset and scan behaviour equal the old queue's. Three defects were
+found and mended before the change landed: notes on the late head group left
+in ``doc/constraints.rst`` and ``doc/floorplan.rst``, a claim that the ready
+input passes one gate (it passes two or three), and a clock-gating exception
+that matched nothing. Two observations stand. After a shift without a reset,
+the read slot copies may disagree, so functional use after scan needs a
+reset, as before. The module has no internal assertion on the one-hot read
+slot.
+
+The remaining exception entries were read again against the netlist as
+built. The lane's ``[[inserted]]`` scan ports and its unread ``test_mode``,
+and the cluster's scan ports, unread ``ahb_htrans[0]``, lockup latches and
+three crossing entries each hold as their reasons state, and sign-off's
+``structure`` and ``crossings`` checks pass with them.
