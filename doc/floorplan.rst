@@ -462,11 +462,13 @@ top's own sign-off (``runs/closure.rst``).
 Results
 -------
 
-The figures below come from ``make synth layout`` from scratch at commit ``3d23c06``, with the
-functional constraints of each level. The lane's are the same as at ``eb9d13e``. Up to ``6_place`` timing is at the slow corner with ideal clocks; from ``7_cts`` on it
-is at SS and FF with propagated clocks, on parasitics estimated from placement or global routes, and
-extracted after detailed routing. They are the layout flow's own figures, rest on the SRAMs' typical
-views and are estimates; sign-off's are in ``runs/signoff.rst``.
+The figures below come from ``make signoff`` from an empty build folder at commit ``7985bc8``, with
+the functional constraints of each level. Up to ``6_place`` timing is at the slow corner with ideal
+clocks; from ``7_cts`` to ``10_eco`` it is the router's, at SS and FF with propagated clocks, on
+parasitics estimated from placement or global routes and extracted after detailed routing. The
+``final`` column is OpenROAD's timing of the final layout on sign-off's extraction, one corner a
+session, which equals sign-off's (``runs/correlation.rst``). All rest on the SRAMs' typical views and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -475,35 +477,34 @@ views and are estimates; sign-off's are in ``runs/signoff.rst``.
      - lane
      - cluster top
    * - die
-     - 90.342 x 123.930 um (frozen)
+     - 90.342 x 123.930 um (frozen; the formula now gives 90.396 um)
      - 376.758 x 343.980 um
    * - cells after synthesis
-     - 17,859 (2,770.1 um2)
-     - 16,624 (2,408.0 um2)
-   * - core area, (2,770.1 x 1.25 + 2,795.6) / 0.56
-     - 11,175.4 um2, 11,196.1 um2 after snapping
+     - 17,951 (2,778.7 um2)
+     - 16,190 (2,390.4 um2)
+   * - core area, (2,778.7 x 1.25 + 2,795.6) / 0.56
+     - 11,194.6 um2, 11,196.1 um2 after snapping
      -
    * - cells placed, utilization
-     - 19,388 (3,198.0 um2), 53.9%
-     - 24,753 (3,530.9 um2)
+     - 19,676 (3,228.8 um2), 54.2%
+     - 24,375 (3,516.1 um2)
    * - channels, spine
      -
      - 5.130 um, 96 um
    * - scan chains
-     - 4 of 1,081 to 1,085 flops
-     - 16 core chains of 2,420 to 2,438 flops with the lanes, a fabric chain of 104
+     - 4 of 1,085 to 1,089 flops
+     - 16 core chains of 2,428 to 2,446 flops with the lanes, a fabric chain of 104
    * - setup WNS at ``6_place``
-     - -27.9 ps
+     - -16.4 ps
      - 0.0 ps
-   * - clock tree latency, skew (SS), ``core_clk``
-     - 195.2 to 205.6 ps, 10.4 ps
-     - top registers 440.2 to 472.0 ps, 31.8 ps; lane clock pins 253.9 to 255.7 ps (routed, from flat
-       timing)
+   * - lane clock skew at SS (``make targets``)
+     - 24.6 ps, registers 195.3 ps from the lane's pin
+     - top registers 28.6 ps apart; lane registers 19.8 ps after the top's
    * - static IR drop at ``6_place``, VDD and VSS
-     - 0.197%, 0.308% (limit 0.5%)
+     - 0.190%, 0.336% (limit 0.5%)
      - 1.368%, 1.070% (limit 2.0%)
 
-Each level at its later stages, SS and FF:
+Each level at its later stages:
 
 .. list-table::
    :header-rows: 1
@@ -512,37 +513,43 @@ Each level at its later stages, SS and FF:
      - ``7_cts``
      - ``8_global_route``
      - ``9_route``
-   * - lane setup WNS, TNS at SS
-     - -4.8 ps, -155 ps
-     - -7.9 ps, -464 ps
-     - -4.6 ps, -83 ps
+     - ``10_eco``, final
+   * - lane setup WNS at SS
+     - -7.7 ps
+     - -9.2 ps
+     - -0.8 ps
+     - no change; final +2.3 ps (TT +40.3, FF +59.6)
    * - lane hold WNS at SS, FF
-     - 7.7 ps, 0.3 ps
-     - 11.7 ps, 0.2 ps
-     - 14.9 ps, 2.0 ps
+     - 5.7 ps, 0.8 ps
+     - 11.4 ps, 0.7 ps
+     - 13.6 ps, 6.4 ps
+     - final 13.4 ps, 6.4 ps (TT 11.0)
    * - lane cells, utilization
-     - 20,796, 55.5%
-     - 21,332, 55.9%
-     - 21,332, 55.9%, no DRC fault
+     - 21,126, 55.8%
+     - 21,665, 56.2%
+     - 22,095, 56.5%
+     - 22,095, 56.5%
    * - top setup WNS at SS, FF
      - 0.0 ps, 0.0 ps
      - 0.0 ps, 0.0 ps
      - 0.0 ps, 0.0 ps
+     - nothing fails; final 0.0 ps
    * - top hold WNS at SS, FF
-     - 28.6 ps, 15.0 ps
-     - 28.3 ps, 15.0 ps
-     - -5.2 ps, -17.3 ps
-   * - top cells, router faults left
-     - 25,205
-     - 27,428
-     - 27,428, no fault
+     - 35.6 ps, 15.0 ps
+     - 33.5 ps, 15.0 ps
+     - 34.5 ps, 8.2 ps
+     - final 34.6 ps, 8.3 ps (TT 23.1)
+   * - top cells
+     - 24,608
+     - 26,612
+     - 26,612
+     - 26,612
 
-The lane's figures after routing are the router's timing on its own extraction; sign-off reads the
-lane with setup +4.1 ps and hold +1.4 ps (``runs/signoff.rst``). The router's own timing of the top
-reads both corners in one session, and its hold misses after routing (-5.2 ps at SS, -17.3 ps at FF)
-are seen neither by sign-off, which loads one corner at a time and reads +34.2 and +12.5 ps, nor by
-flat timing. The top's core clock runs on the
-trunk described under Clock above.
+At the lane's ECO stage the router's timer read -0.8 ps on a path that sign-off's extraction and
+timer read +2.3 ps, and its repair found no change worth making, so the routed layout stands. The
+top's setup figure of 0.0 ps is the scan lockup latches' borrowed time. The routed lane is 0.5 points
+over the 56% that the outline was sized for: placement buffers the 215 outputs that logic or an
+inverter drives.
 
 Routing, views and GDS
 ~~~~~~~~~~~~~~~~~~~~~~
