@@ -7,7 +7,90 @@ commit named below. ``runs/signoff.csv`` holds the figures that the last
 runs recorded (``--record``), which the check ``record`` compares later
 runs with.
 
-Commit ``3d23c06``: both levels signed off, core clock on the trunk
+Commit ``7985bc8``: ``make signoff`` from an empty build folder
+----------------------------------------------------------------
+
+``make signoff`` ran at ``7985bc8`` into an empty build folder on this
+machine (15 cores, 47 GB). It built both levels to GDS with the ECO stage,
+ran the lane's whole sign-off and then the cluster's, and then the own
+checks and their failing cases. ``signoff/pending`` was empty, and the
+limits were the locked ones with the die-area goals. The layout equals the
+one built at ``206597d`` (same inputs, same DEFs), whose runs are in
+``runs/lane_queues.rst``. ``build/signoff_make/summary.txt``::
+
+   commit 7985bc8, build folder empty at start: yes
+   build          pass     358 s
+   lane           pass     360 s  SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   cluster        pass    1121 s  SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks         pass    1088 s
+   checks-fails   pass      35 s
+   total 2962 s
+
+Lines of the cluster's run::
+
+   PASS  rtl          6 of 6 items passed, 110 s
+   PASS  crossings    5 of 5 items passed, 399 s
+   PASS  electrical   19 of 19 items passed, 493 s
+   PASS  slack        39 of 39 items passed, 493 s
+   PASS  mutants      2 of 2 items passed, 532 s
+   PASS  ir           2 of 2 items passed, 741 s
+   PASS  clocks       16 of 16 items passed, 744 s
+   PASS  drc          3 of 3 items passed, 1010 s
+           note: the deck ran on 266 of the die's 1330 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 1115 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - cluster
+   * - setup at SS / TT / FF (func)
+     - +2.3 / +40.3 / +59.6 ps
+     - met (0.0 ps: lockup latches borrow)
+   * - hold at SS / TT / FF (func)
+     - +13.4 / +11.0 / +6.4 ps
+     - +34.6 / +23.1 / +8.3 ps
+   * - port registers from the mean arrival at SS
+     - 10.1 ps (727 registers, at most 55.6)
+     - 
+   * - cells at synthesis, placed
+     - 17,951, 22,095
+     - 16,190 top, 26,612 placed at the top
+   * - cell area, utilization
+     - 3,489.0 um2, 56.5%
+     - 3,714.5 um2 at the top
+   * - die area (goal)
+     - 11,196 um2 (at most 11,200)
+     - 129,597 um2 (at most 129,600)
+   * - wire
+     - 136,842 um
+     - 538,920 um
+   * - power, workload at TT
+     - 48.7 mW
+     - 394.0 mW
+   * - static IR drop
+     - 0.40% (limit 0.5%)
+     - 0.39% (limit 2.0%)
+   * - coverage, lines and branches
+     - 99.92% / 99.80%
+     - 99.94% / 99.85%
+   * - mutants, all and control
+     - 29 of 30, 20 of 20 (survivor 0)
+     - 29 of 30, 18 of 20 (survivors 14, 95, 105)
+   * - DRC windows drawn
+     - 36 of 130
+     - 266 of 1,330 (``runs/drc_coverage.rst``)
+
+The survivors are explained in ``doc/verification.rst``. ``runs/signoff.csv``
+was written from the runs on the layout of ``206597d`` by
+``scripts/record_figures.py``; the record check compares with it.
+
+Commit ``3d23c06``: both levels passed, core clock on the trunk
 -------------------------------------------------------------------
 
 The top's core clock runs on the trunk along the spine since ``636474e``

@@ -14,18 +14,14 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Status: not signed off.** At commit `3d23c06`, the whole `signoff run`
-(every check, func and shift, SS, TT and FF) says `SIGNOFF PASS` for the
-lane `feo_lane` (28 checks) and then for the cluster `kauai_feo` (30
-checks), but the specification signs a design off only when every level
-passes and every project script passes too, and one of the project's own
-targets fails: the lane clock skew (63.7 ps against 55.6 ps). It is listed
-in `signoff/pending`. Both levels were built from committed files by
-`make synth layout` into an empty build folder for those runs
-(`runs/signoff.rst`), before the limits were updated with die-area goals
-and the corrected lane size. Figures come from commit `3d23c06` and the
-runs that the tables name. The
-tools behind each step are listed in `tools/README.rst`.
+**Status: signed off.** At commit `7985bc8`, one `make signoff` from an
+empty build folder built both levels to GDS (the ECO stage included), and
+the whole `signoff run` (every check, func and shift, SS, TT and FF) said
+`SIGNOFF PASS` for the lane `feo_lane` and then for the cluster `kauai_feo`,
+die-area goals included. Every project script then passed, the lane clock
+skew included, and `signoff/pending` is empty (`runs/signoff.rst`). Figures
+come from that run unless a row names another. The tools behind each step
+are listed in `tools/README.rst`.
 
 ## Targets
 
@@ -33,35 +29,32 @@ tools behind each step are listed in `tools/README.rst`.
 |---|---|---|---|
 | element rate, two FMA pipes | at most 900 cycles | 775 cycles | bench run `workload`, both whole sign-off runs |
 | gather round trip, every bank | at most 8 cycles, equal | 7 cycles for every requester and bank | `make targets` |
-| lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +4.1 ps | lane sign-off |
-| lane hold, SS / TT / FF | slack at least 0 | +16.0 / +7.8 / +1.4 ps | lane sign-off |
-| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup met; hold +34.2 / +23.9 / +12.5 ps (SS / TT / FF) | cluster sign-off |
-| flat timing, both levels, func and shift, SS and FF | slack at least 0 | met in both modes at SS and FF; lane boundary +18.1 ps at worst | `make flat-timing` |
-| port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 50.4 ps at SS | lane sign-off, clocks |
-| partition utilization | 56% | 53.9% placed, 55.9% routed | layout flow `6_place`, `9_route`; sign-off |
+| lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +2.3 ps (TT +40.3, FF +59.6) | lane sign-off |
+| lane hold, SS / TT / FF | slack at least 0 | +13.4 / +11.0 / +6.4 ps | lane sign-off |
+| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup met; hold +34.6 / +23.1 / +8.3 ps (SS / TT / FF) | cluster sign-off |
+| flat timing, both levels, func and shift, SS and FF | slack at least 0 | met in both modes at SS and FF; lane boundary +21.9 ps at worst | `make flat-timing` |
+| port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 10.1 ps at SS | lane sign-off, clocks |
+| partition utilization | 56% | 54.2% placed, 56.5% routed | layout flow `6_place`, `10_eco`; `make targets` |
 | lane aspect ratio | 1:1 to 1.5:1 | 1.372 (90.342 x 123.930 um) | floorplan check |
-| die area, lane / cluster (goals) | at most 11,200 / 129,600 um2 | 11,196 / 129,597 um2 (90.342 x 123.930, 376.758 x 343.980 um) | floorplan; sign-off from the next whole run |
+| die area, lane / cluster (goals) | at most 11,200 / 129,600 um2 | 11,196 / 129,597 um2 (90.342 x 123.930, 376.758 x 343.980 um) | sign-off, goals |
 | channels between partitions | at most 10 um | 5.13 um | `make targets` |
-| SLVT share | at most 35% of cells | lane 18.4%, top 2.5%, cluster 16.2% | `make targets` |
+| SLVT share | at most 35% of cells | lane 22.2%, top 1.8%, cluster 19.5% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
-| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.2 mW, cluster 390.6 mW | sign-off, power |
+| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 394.0 mW | sign-off, power |
 | DRC, LVS | no class beyond a stock block's | pass at both levels | sign-off |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
-| lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | **63.7 ps, missed** | `make targets` |
-| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 31.8 ps between the top's registers; lanes' registers 10.0 ps before the top's | `make targets` |
+| lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
+| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.6 ps between the top's registers; lanes' registers 19.8 ps after the top's | `make targets` |
 | scan shift, every chain, routed netlists | pattern through | lane 4 of 4, cluster 17 of 17 | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,859 / 16,624 at synthesis | `runs/synthesis.rst` |
-| coverage | 90% lines and branches | 99.75% / 99.61% (lane run) | sign-off (CI) |
-| mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 93.3% / 90% | sign-off (CI) |
+| cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,951 / 16,190 at synthesis | sign-off, size |
+| coverage | 90% lines and branches | 99.94% / 99.85% (cluster run) | sign-off |
+| mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 96.7% / 90% | sign-off |
 
-The lane clock skew is missed on purpose. The drain and response queues'
-head registers, which load on `drn_ready` and `brsp_ready`, are clocked
-about 50 ps after the lane's mean clock arrival at SS, because their paths from those ports
-do not fit the lane's 15% port window at the mean clock (`runs/closure.rst`).
-Sign-off's own rule for port registers (within 5% of the mean arrival) is
-met with 5 ps to spare. The project's skew bound counts every register and
-stays as written, so the target is listed as missed.
+Every lane register hangs on the balanced tree. The drain and response
+queues offer their head from a two-slot output buffer, so `drn_ready` and
+`brsp_ready` reach 17 and 6 flops instead of 134 and 35, and the deliberate
+late clock group of earlier layouts is gone (`runs/lane_queues.rst`).
 
 The first planned lane size of 26,000 cells did not hold: with `FMA_PIPES`
 at its largest value of 2 the lane is 17,859 cells. The plan is corrected
@@ -77,39 +70,40 @@ south edge between the macro columns and the blockages that
 `doc/floorplan.rst` gives. With the 96 um spine that the top's global route
 asked for, the die is 376.758 x 343.980 um. An RTL change from here on needs
 a reason from a report, a review or a failing test, named in its commit.
-The closure after the freeze changed constraints and layout only.
+Since the freeze the RTL changed for the closure findings of
+`doc/design_review.rst` only: the sequencer's per-slot flags (`8d29dce`,
+C2), the output queues (`246e079`, `2b4859f`, C1) and the bank's
+`breq_ready` (`a8d04fa`, C1); each commit names its finding.
 
 ## Closed and open
 
 Closed: the interface specification and reference model, the protocol
 models, the whole RTL, the cluster testbench (twelve runs, passing in
-two-state and four-state simulation), coverage and mutants in CI,
-constraints by mode and level with the lane's port budgets, synthesis,
-floorplans, power grids, scan chains, clock trees, routing and GDS of both
-levels, the top's core clock trunk along the spine, the abstract and timing
-views of both levels (one session a corner), the whole sign-off of both
-levels, flat timing, scan shift, and the project's own targets but one.
+two-state and four-state simulation, CYCLES and STATUS checked exactly),
+coverage and mutants, constraints by mode and level with the lane's port
+budgets, synthesis, floorplans, power grids, scan chains, clock trees,
+routing, the ECO stage and GDS of both levels, the top's core clock trunk
+along the spine, the abstract and timing views of both levels (one session
+a corner), flow timing that agrees with sign-off (`runs/correlation.rst`),
+the whole sign-off of both levels, flat timing, scan shift, and every one of
+the project's own targets.
 
 Open:
 
-- The lane clock skew target, missed on purpose (above).
+- The lane's setup margin at SS is thin (+2.3 ps, `drn_ready` to the drain
+  queue's read slot copies), so a change of logic or flow can reopen it.
 - The trunk's rule of double width and spacing is written by the router as
   taper at the layers' own width and spacing, since ASAP7's cuts must be as
   wide as the metal (`doc/floorplan.rst`). Sign-off holds rule nets to the
   LEF's spacing only, so no check judges the double spacing.
-- The router's own timing of the top, with both corners in one session,
-  reads hold -5.2 ps at SS and -17.3 ps at FF after routing; sign-off, one
-  corner at a time, and flat timing find hold met (`runs/signoff.rst`).
-  Nothing repairs the top after detailed routing on the router's figures.
-- The lane passes with little to spare (setup +4.1 ps, hold +1.4 ps at FF,
-  port registers 50.4 ps from the mean against 55.6 ps), so a change of
-  logic or flow can reopen it. The drain and response heads meet their port
-  window by useful skew and the top's hold budget, not by faster logic.
-- Surviving mutants: one of the lane's draw and four of the cluster's,
-  each with the reason that no run catches it (`doc/verification.rst`).
-  The cluster's draw changes with the top's netlist: on the top of
-  `4c5b944` it held a fifth survivor, mutant 101, which no port can show.
-  One catch of the cluster's draw rests on the lane's present timing.
+- The router's own timer reads the lane's output ports 12 to 17 ps worse
+  than sign-off, so the ECO stage may repair an output path that sign-off
+  passes; the final timing of each stage is taken by OpenROAD, one corner a
+  session (`runs/correlation.rst`).
+- Surviving mutants: the lane's mutant 0 and the cluster's 14, 95 and 105,
+  each with the reason that no run catches it and the directed stimuli
+  tried (`doc/verification.rst`). STATUS.busy holds across the hand-over of
+  a final scatter-add into a bank with no cycle to spare.
 - The SRAMs are the kit's stand-ins, with typical-only timing and no
   layout: every figure through them is an estimate (`doc/integration.rst`).
 
