@@ -29,8 +29,8 @@ proc attempt {view file body} {
     result 0 $view $file "missing"
     return 0
   }
-  if {[catch {uplevel 1 $body} text]} {
-    result 0 $view $file [lindex [split $text \n] 0]
+  if {[catch {uplevel 1 $body} text] == 1} {
+    result 0 $view $file "error [lindex [split $text \n] 0]"
     return 0
   }
   return [result 1 $view $file $text]
@@ -129,14 +129,26 @@ if {"parasitics" in $parts} {
     }
     attempt "parasitics $corner" $file {
       read_spef -corner $corner $file
-      set report [with_output_to_variable report_parasitic_annotation]
-      if {![regexp {Found (\d+) unannotated drivers} $report -> missing]} {
+      # Drivers of nets that reach nothing (unused adder outputs) carry no parasitics, and are not counted.
+      with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+      if {![regexp {Found (\d+) unannotated drivers} $report -> listed]} {
         error "annotation report not understood"
       }
-      if {$missing > 0} {
-        error "$missing drivers without parasitics"
+      set missing 0
+      foreach line [lrange [split $report \n] 1 end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} {
+          continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ne "" && ([llength [get_pins -of_objects $net]] > 1 || [llength [get_ports -quiet -of_objects $net]] > 0)} {
+          incr missing
+        }
       }
-      return "every driver annotated"
+      if {$missing > 0} {
+        error "$missing of $listed unannotated drivers have loads"
+      }
+      format "every loaded driver annotated (%d unloaded without)" $listed
     }
   }
 }
