@@ -1,0 +1,195 @@
+"""Record which DRC windows a sign-off run drew, and the union over seeds of one layout.
+
+Sign-off cuts the die into a grid of squares of about 10 um and runs the deck on a draw of them,
+which --seed changes. Each window is written with every shape that touches the square widened by
+0.6 um, whole. The square of a window is found again as the one whose widened box touches the most
+of its shapes; the nearest tap cell, which is added to every window, may lie outside it.
+"""
+
+import argparse
+import hashlib
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+import klayout.db as db
+import numpy as np
+
+WINDOW_UM, MARGIN_UM = 10.0, 0.6
+SHAPES_PER_LAYER = 20000
+NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+
+
+def grid(gds, top):
+    layout = db.Layout()
+    layout.read(str(gds))
+    box = layout.cell(top).dbbox()
+    columns, lines = math.ceil(box.width() / WINDOW_UM), math.ceil(box.height() / WINDOW_UM)
+    return np.linspace(box.left, box.right, columns + 1), np.linspace(box.bottom, box.top, lines + 1)
+
+
+def shapes(path):
+    layout = db.Layout()
+    layout.read(str(path))
+    top = layout.top_cell()
+    boxes = []
+    for index in layout.layer_indexes():
+        found = [shape.dbbox() for shape in top.shapes(index).each()]
+        step = max(1, len(found) // SHAPES_PER_LAYER)
+        boxes += [(b.left, b.bottom, b.right, b.top) for b in found[::step]]
+    return np.array(boxes, dtype=float).reshape(-1, 4)
+
+
+def locate(boxes, xs, ys):
+    """(column, line, share of shapes touching, runner-up share) of the best square."""
+    if len(boxes) == 0:
+        return None
+    left, right = xs[:-1] - MARGIN_UM, xs[1:] + MARGIN_UM
+    bottom, top = ys[:-1] - MARGIN_UM, ys[1:] + MARGIN_UM
+    across = ((boxes[:, 0][None, :] <= right[:, None]) & (boxes[:, 2][None, :] >= left[:, None])).astype(np.float32)
+    up = ((boxes[:, 1][None, :] <= top[:, None]) & (boxes[:, 3][None, :] >= bottom[:, None])).astype(np.float32)
+    counts = across @ up.T
+    order = np.argsort(counts, axis=None)[::-1]
+    column, line = np.unravel_index(order[0], counts.shape)
+    second = counts.flat[order[1]] if len(order) > 1 else 0
+    return int(column), int(line), float(counts[column, line] / len(boxes)), float(second / len(boxes))
+
+
+def markers(path):
+    found = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 5:
+            sys.exit(f"{path}:{number}: marker not understood: {line[:80]}")
+        found.append((words[0], *map(float, words[1:])))
+    return found
+
+
+def record(args):
+    report_path = args.run / "report.json"
+    if not report_path.exists():
+        sys.exit(f"FAIL drc coverage: no report in {args.run}")
+    report = json.loads(report_path.read_text())
+    check = report.get("checks", {}).get("drc")
+    if check is None:
+        sys.exit(f"FAIL drc coverage: the run in {args.run} holds no drc check")
+    gds_key = f"build/{args.level}/final/{args.level}.gds"
+    layout_hash = report.get("inputs", {}).get(gds_key)
+    if layout_hash is None:
+        sys.exit(f"FAIL drc coverage: the report names no hash of {gds_key}")
+    note = next((m for m in map(NOTE.search, check.get("notes", [])) if m), None)
+
+    xs, ys = grid(args.gds, args.level)
+    total = (len(xs) - 1) * (len(ys) - 1)
+    if note and int(note.group(2)) != total:
+        sys.exit(f"FAIL drc coverage: sign-off counts {note.group(2)} windows, the grid here {total}")
+    files = sorted((args.run / "drc").glob("window*.gds"), key=lambda p: int(p.stem[6:]))
+    drawn = int(note.group(1)) if note else total
+    if len(files) != drawn:
+        sys.exit(f"FAIL drc coverage: {len(files)} window files in {args.run}/drc, sign-off drew {drawn}")
+
+    judged = {item["name"][5:] for item in check["items"] if item["name"].startswith("rule/") and item["status"] != "pass"}
+    found = markers(args.run / "drc" / "violations.txt")
+    windows, faults = [], []
+    for path in files:
+        place = locate(shapes(path), xs, ys)
+        if place is None or place[2] < 0.95 or place[3] >= place[2]:
+            faults.append(f"{path.name}: no single square holds its shapes ({place})")
+            continue
+        column, line, share, _ = place
+        box = (xs[column], ys[line], xs[column + 1], ys[line + 1])
+        inside = [m for m in found if m[1] <= box[2] and m[3] >= box[0] and m[2] <= box[3] and m[4] >= box[1]]
+        windows.append({"file": path.name, "column": column, "line": line, "box": [round(v, 3) for v in box],
+                        "share": round(share, 4), "stock_markers": sum(m[0] not in judged for m in inside),
+                        "judged_markers": sum(m[0] in judged for m in inside),
+                        "judged_rules": sorted({m[0] for m in inside if m[0] in judged})})
+    squares = [(w["column"], w["line"]) for w in windows]
+    if len(set(squares)) != len(squares):
+        faults.append("two windows were placed on one square")
+
+    entry = {"level": args.level, "seed": args.seed, "commit": args.commit, "layout": layout_hash,
+             "run": str(args.run), "status": check["status"], "seconds": check.get("seconds"),
+             "columns": len(xs) - 1, "lines": len(ys) - 1, "total": total,
+             "grid": [[round(x, 3) for x in xs], [round(y, 3) for y in ys]], "judged_rules": sorted(judged),
+             "stock_markers": check.get("figures", {}).get("drc_stock_markers", {}).get("value"),
+             "windows": windows, "faults": faults}
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / f"seed{args.seed}.json").write_text(json.dumps(entry, indent=1) + "\n")
+    for fault in faults:
+        print(f"FAIL drc coverage seed {args.seed}: {fault}")
+    print(f"drc coverage seed {args.seed}: {len(windows)} of {total} windows located, drc {check['status']}, "
+          f"{sum(w['judged_markers'] for w in windows)} judged markers")
+    return 1 if faults else 0
+
+
+def spans(numbers):
+    numbers, runs = sorted(numbers), []
+    for number in numbers:
+        if runs and number == runs[-1][1] + 1:
+            runs[-1][1] = number
+        else:
+            runs.append([number, number])
+    return ", ".join(f"{a}" if a == b else f"{a}-{b}" for a, b in runs)
+
+
+def summary(args):
+    layout_hash = hashlib.sha256(args.gds.read_bytes()).hexdigest()
+    entries = [json.loads(p.read_text()) for p in sorted(args.out.glob("seed*.json"))]
+    current = sorted((e for e in entries if e["layout"] == layout_hash), key=lambda e: e["seed"])
+    stale = [e["seed"] for e in entries if e["layout"] != layout_hash]
+    if not current:
+        print(f"FAIL drc coverage: no seed recorded on the current layout of {args.level}")
+        return 1
+    columns, lines, total = current[0]["columns"], current[0]["lines"], current[0]["total"]
+    ys = current[0]["grid"][1]
+    covered, failed, rows = set(), [], []
+    for entry in current:
+        squares = {(w["column"], w["line"]) for w in entry["windows"]}
+        new = squares - covered
+        covered |= squares
+        judged = sum(w["judged_markers"] for w in entry["windows"])
+        rows.append((entry["seed"], len(squares), len(new), len(covered), entry["status"], judged,
+                     entry["stock_markers"], entry["seconds"], entry["commit"]))
+        if entry["status"] != "pass" or entry["faults"] or judged:
+            failed.append(entry["seed"])
+    missing = sorted(set(np.ndindex(columns, lines)) - covered)
+    text = [f"{args.level}: layout {layout_hash[:12]}, {columns} x {lines} windows of about {WINDOW_UM:g} um",
+            "seed  drawn  new  union  drc   judged  stock   seconds  commit"]
+    text += [f"{s:<5} {d:<6} {n:<4} {u:<6} {st:<5} {j:<7} {k!s:<7} {sec!s:<8} {c}" for s, d, n, u, st, j, k, sec, c in rows]
+    text.append(f"covered: {len(covered)} of {total} windows ({100 * len(covered) / total:.1f}%)")
+    for line in range(lines):
+        gaps = [column for column, at in missing if at == line]
+        if gaps:
+            text.append(f"not drawn, line {line} (y {ys[line]:.1f} to {ys[line + 1]:.1f} um): columns {spans(gaps)}")
+    if stale:
+        text.append(f"seeds of another layout, left out: {', '.join(map(str, sorted(stale)))}")
+    (args.out / "coverage.txt").write_text("\n".join(text) + "\n")
+    print("\n".join(text))
+    for seed in failed:
+        print(f"FAIL drc coverage: seed {seed} found judged markers or could not be placed")
+    if failed:
+        return 1
+    return 0 if len(covered) < total or not args.until_complete else 3
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    commands = parser.add_subparsers(dest="command", required=True)
+    one = commands.add_parser("record")
+    one.add_argument("--seed", type=int, required=True)
+    one.add_argument("--run", type=Path, required=True)
+    one.add_argument("--commit", required=True)
+    every = commands.add_parser("summary")
+    every.add_argument("--until-complete", action="store_true", help="exit 3 once every window is covered")
+    for command in (one, every):
+        command.add_argument("--level", required=True)
+        command.add_argument("--gds", type=Path, required=True)
+        command.add_argument("--out", type=Path, required=True)
+    args = parser.parse_args()
+    sys.exit(record(args) if args.command == "record" else summary(args))
+
+
+if __name__ == "__main__":
+    main()
