@@ -1,109 +1,345 @@
 Kauai-FEO integration notes
 ===========================
 
-The cluster ``kauai_feo`` is handed over as a hardened block: its GDS, its abstract and timing views,
-its netlist and parasitics, and its constraints. The eight lanes inside it are hardened once
-(``feo_lane``) and placed as copies, so the cluster's netlist instantiates ``feo_lane`` eight times and
-the lane's own views come with it. The ports and their behaviour are specified in :doc:`interface`.
+The cluster ``kauai_feo`` is handed over as a hardened block of 376.758 x 343.980 um. It contains eight
+copies of one hardened lane, ``feo_lane``, in two rows of four on either side of a 96 um spine, and its
+netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
+and their behaviour are specified in the Kauai-FEO interface specification.
 
-Views
------
+Figures in the tables below come from the whole sign-off runs of both levels at commit ``3d23c06``
+and from ``make flat-timing`` and ``make targets`` on the same build, as recorded in Sign-off runs,
+section Commit ``3d23c06``. The tables marked as generated are written by
+``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
+the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
 
-.. list-table::
-   :header-rows: 1
+   python3 scripts/integration_tables.py --commit COMMIT
 
-   * - view
-     - cluster
-     - lane
-   * - GDS
-     - ``build/kauai_feo/final/kauai_feo.gds``
-     - ``build/feo_lane/final/feo_lane.gds``
-   * - abstract (LEF)
-     - ``build/kauai_feo/views/kauai_feo.lef``
-     - ``build/feo_lane/views/feo_lane.lef``
-   * - timing views, SS, TT and FF
-     - ``build/kauai_feo/views/kauai_feo_{SS,TT,FF}.lib``
-     - ``build/feo_lane/views/feo_lane_{SS,TT,FF}.lib``
-   * - netlist
-     - ``build/kauai_feo/final/kauai_feo.v``
-     - ``build/feo_lane/final/feo_lane.v``
-   * - parasitics
-     - ``build/kauai_feo/9_route.spef``
-     - ``build/feo_lane/9_route.spef``
-   * - constraints
-     - ``constraints/kauai_feo_func.sdc``, ``constraints/kauai_feo_shift.sdc``
-     - ``constraints/feo_lane_func.sdc``, ``constraints/feo_lane_shift.sdc``
+Hand-off files
+--------------
 
-``make layout`` builds all of them. Each timing view is written in a session with that corner alone,
-from the SDC without its driving cells. The SRAM macros (``fakeram_256x64``, ``fakeram7_128x64``,
-``fakeregfile_128x64``, ``fakeregfile_64x64``) have no layout in the kit, so the GDS holds an empty cell
-for each, and their Liberty views are typical only: every figure that passes through an SRAM is an
-estimate until the real memories replace them. The parasitics are the router's own extraction; sign-off
-extracts afresh.
-
-Physical
---------
-
-The die is 376.758 x 343.980 um. Every signal port is on the west edge, beside the spine, on M4. The
-cluster routes signals on M2 to M7 and carries its supply on M8 and M9 straps (1.6 um wide, pitches of
-12 and 8 um). It expects VDD and VSS bumps of 16 um on a 40 um grid over the die, alternating by net,
-which sign-off's IR run feeds as its sources. Nothing above M9 is used.
-
-Clocks and budgets
-------------------
-
-``core_clk`` (1.111 ns) and ``fabric_clk`` (2.5 ns) are asynchronous. In shift mode both run at 10 ns.
-Port budgets count from the mean clock arrival at the cluster's registers, as sign-off defines them, so
-the parent must deliver its clocks with the cluster's insertion delay in mind (whole sign-off at ``3d23c06``):
+``make handoff`` builds the final database of both levels and writes the files below into
+``build/handoff/feo_lane/`` and ``build/handoff/kauai_feo/``. Nothing of it is committed. Each folder
+holds a ``manifest.txt`` with the commit that built the layout and a hash of every file. No manifest is
+written when a stage was built from flow files other than those of that commit (``HANDOFF_COMMIT``, by
+default ``HEAD``).
 
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - mean arrival at the registers, SS
-     - TT
-     - FF
-   * - ``core_clk``
-     - 430.5 ps
-     - 322.0 ps
-     - 260.0 ps
-   * - ``fabric_clk``
-     - 97.4 ps
-     - 72.5 ps
-     - 58.5 ps
+   * - file
+     - content
+     - written from
+   * - ``LEVEL.gds``
+     - layout, the SRAM macros as empty cells
+     - ``build/LEVEL/final/LEVEL.gds``
+   * - ``LEVEL.lef``
+     - abstract
+     - ``build/LEVEL/views/LEVEL.lef``
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing views, one corner each
+     - ``build/LEVEL/views/``
+   * - ``LEVEL.v``
+     - routed netlist
+     - ``build/LEVEL/final/LEVEL.v``
+   * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
+     - parasitics of the final layout
+     - ``build/LEVEL/final/``
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints of each mode, port delays resolved against the final layout
+     - ``constraints/LEVEL_MODE.sdc`` on the final DEF and parasitics
+   * - ``feo_lane_ports.csv``
+     - the lane's port budgets as the top must meet them
+     - the lane's sign-off configuration and the two SDC files above
 
-.. list-table::
+The constraints are written by the router from the final DEF with all three corners loaded. Each port
+delay then names its reference register (``-reference_pin``), so the files need neither the project's
+other constraint files nor the sign-off command's helper. The reference pins lie inside the level, so
+the files apply with the netlist, not with the abstract and timing views alone.
+
+Each timing view is written in a session with that corner alone, from the SDC without its driving
+cells, because the view writer counts the clock port's driver into every arc. The lane's abstract joins
+two abstracts: obstructions merged and bloated everywhere, and as drawn within 2 um of the pin edge, on
+M2 to M6. The cluster's abstract is written the same way, one corner a session, but it holds the
+merged and bloated obstructions alone: no drawn strip is kept along its west edge, where its ports
+are. A parent router may then leave shorts at those ports, as the top's router did at the lane's pin
+edge before the lane's abstract was joined.
+
+``make handoff-load`` opens each folder in a fresh router session, as an integrator would: the abstract
+with the kit's technology LEF, each Liberty file on its own corner, the netlist linked against the kit
+and the lane's views, each corner's parasitics, and each mode's constraints. It prints one line a view
+and fails when any view does not load. A driver whose net reaches nothing (an unused adder output) has
+no parasitics and is not counted. ``make handoff-load-fails`` gives it the lane's views with the typical
+Liberty cut off halfway and must see that view alone fail.
+
+Lane
+----
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The lane is 90.342 x 123.930 um. Every signal pin is on the south edge in the lane's own coordinates,
+which faces the spine, on M3 and M5, and the clock pin is on M5 near the centre of the edge. The
+supplies are M6 straps across the lane (0.576 um wide, 5.4 um pitch), which the abstract also shows on
+M1 and M2 at its rails. Positions are pin centres measured from the lane's lower left corner.
+
+.. include:: tables/lane_pins.inc
+
+Placement in the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lanes stand on a pitch of 95.472 um (the lane width, a 5 um channel, rounded to the 0.144 um track
+grid). The upper row is placed as drawn and the lower row mirrored about the x axis, so both pin edges
+face the spine.
+
+.. include:: tables/lane_instances.inc
+
+.. list-table:: Blockages and keep-outs around each lane
+   :header-rows: 1
+
+   * - item
+     - extent
+     - purpose
+   * - routing obstruction, M1 to M6
+     - the lane's outline less a 0.6 um strip along its pin edge
+     - the top routes over the lanes on M7 alone and reaches the pins through the strip
+   * - row keep-out
+     - 1.0 um around each lane
+     - no rows and no cells beside a lane
+   * - hard placement blockage
+     - both lane rows with their channels (y 0 to 123.930 um and 219.930 to 343.980 um)
+     - the top's cells are placed in the spine alone
+   * - lane's own strip, M4 and M6
+     - 0.6 um along the pin edge, kept free of lane signals
+     - room for the top's wires to the pins
+
+Port budgets
+~~~~~~~~~~~~
+
+Every lane port is registered inside the lane. Delays count from the lane's mean clock arrival at its
+registers. The lane keeps 15% of the ``func`` period between a port register and its pin, and the top
+gets 85%. The minimum input delay is the top's hold budget, which the lane counts on: the top delivers
+no lane input earlier than 33.3 ps after the lane's mean clock edge. The lane's drain and response heads
+are clocked about 50 ps late on purpose and rely on this budget. Each budget applies with a BUFx4
+driver and 4 fF of load. ``feo_lane_ports.csv`` lists them by port.
+
+.. list-table:: Lane port budgets, ``core_clk``
+   :header-rows: 1
+
+   * - mode
+     - period
+     - input, min (top's hold budget)
+     - input, max
+     - output, min
+     - output, max
+   * - ``func``
+     - 1,111 ps
+     - 33.3 ps (3%)
+     - 944.4 ps (85%)
+     - 0
+     - 944.4 ps (85%)
+   * - ``shift``
+     - 10,000 ps
+     - 33.3 ps
+     - 3,000 ps
+     - 0
+     - 3,000 ps
+
+The top meets these budgets in the cluster's sign-off through the lanes' timing views, and flat timing
+checks both levels together (Timing across the lane boundary, below).
+
+Cluster
+-------
+
+Pins
+~~~~
+
+Every cluster port is on the west die edge beside the spine (y 123.930 to 219.930 um), on M4, which
+carries no straps. ``core_clk`` is near the spine's centre line. The parent must bring its wires to the
+west edge between y 125 and 202 um.
+
+.. include:: tables/cluster_pins.inc
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean arrival of the port's clock at the cluster's registers, so the parent
+must deliver its clocks with the cluster's insertion delay in mind (Clocks, below).
+
+.. list-table:: Cluster port budgets, input and output delay outside the cluster (max, min)
    :header-rows: 1
 
    * - ports
-     - input and output delay outside the cluster, func (max, min)
-     - shift
+     - clock
+     - ``func``
+     - ``shift``
+     - driver, load
    * - ``s_axis_*``, ``m_axis_*``
+     - ``core_clk``
      - 450 ps, 0
      - 3,000 ps, 0
+     - BUFx4, 4 fF
    * - ``ahb_*``
+     - ``fabric_clk``
      - 1,250 ps, 0
      - 3,000 ps, 0
-   * - ``scan_in``, ``scan_out`` (func budget for the paths that functional mode times)
-     - 333 ps (core chains), 750 ps (fabric chain), 0
+     - BUFx2, 10 fF (BUFx4, 4 fF in ``shift``)
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - ``core_clk``
+     - 333 ps, 0
      - 3,000 ps, 0
+     - BUFx4, 4 fF
+   * - ``scan_in[16]``, ``scan_out[16]``
+     - ``fabric_clk``
+     - 750 ps, 0
+     - 3,000 ps, 0
+     - BUFx4, 4 fF
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - own clock
+     - asserted asynchronously, released through synchronizers
+     - constant
+     - BUFx4
+   * - ``scan_en``, ``test_mode``
+     - none
+     - held at 0
+     - held at 1
+     - BUFx4
 
-Inside the cluster each lane's ports have their own budget, which the top meets and flat timing checks
-(:doc:`constraints`).
+Clocks
+------
 
-Resets and test
----------------
+``core_clk`` (1.111 ns) and ``fabric_clk`` (2.5 ns) are asynchronous, and both run at 10 ns in
+``shift``. The lane has one clock pin, ``core_clk``. The table gives the mean arrival at the registers
+from the clock pin, which is the insertion delay a parent must allow for, and the port register that
+lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
+registers are clocked at a mean of 445.7 to 447.5 ps from the cluster's ``core_clk`` at SS, against
+455.7 ps for the top's registers (``make targets``, commit ``3d23c06``).
 
-``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released through synchronizers
-inside the cluster (see :doc:`interface`). ``scan_en`` and ``test_mode`` must be held low in functional
-operation. In shift mode, 16 core chains of 2,420 to 2,438 flops shift on ``core_clk`` and one fabric
-chain of 104 flops on ``fabric_clk``. Some chains invert, because the kit's scan flop has only an
-inverted output; ``build/kauai_feo/scan_chains.txt`` and the lane's chain file give the order and
-``scripts/scan_shift.py`` the polarity.
+.. include:: tables/clocks.inc
 
 Power
 -----
 
-Sign-off's power for the bench's workload is 390.6 mW for the cluster and 48.2 mW for a lane (TT,
-with the SRAMs at the estimates of the limits files). The static IR drop is 0.39% at the cluster and
-0.40% in a lane (``runs/signoff.rst``, at ``3d23c06`` and ``6f46d79``).
+.. list-table:: Supply pins and straps
+   :header-rows: 1
+
+   * - level
+     - supply pins
+     - straps
+     - IR drop limit
+   * - lane
+     - VDD and VSS straps on M6, 0.576 um wide on a 5.4 um pitch, across the lane
+     - M1 and M2 rails (0.018 um, 0.54 um pitch), M5 straps of 0.216 um on a 2.7 um pitch
+     - 0.5% of 0.7 V
+   * - cluster
+     - VDD and VSS straps on M9, 1.6 um wide on an 8 um pitch, fed at 16 um bumps on a 40 um grid,
+       alternating by net
+     - rails and M5 (0.12 um, 2.7 um), M6 (0.288 um, 6 um) in the spine, M7 (0.544 um, 6 um), M8
+       (1.6 um, 12 um)
+     - 2.0% of 0.7 V
+
+The lanes' M6 pins and the cluster's M8 straps both run east to west, so the cluster joins them through
+via stacks on its M7 straps. Nothing above M9 is used. The drops below are sign-off's static analysis
+with ideal supplies at the pins, using the workload's power at TT (390.6 mW for the cluster, of which
+48.2 mW for each lane, with the SRAMs at the estimates of the limits files).
+
+.. include:: tables/ir.inc
+
+Scan and mode pins
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - length (flops)
+     - lockup latches
+     - order file
+   * - lane
+     - 4, ``scan_in[3:0]`` to ``scan_out[3:0]`` on ``core_clk``
+     - 1,081 to 1,085
+     - none
+     - ``build/feo_lane/scan_chains.txt``
+   * - cluster
+     - 16 on ``core_clk``, ``scan_in[15:0]`` to ``scan_out[15:0]``
+     - 2,420 to 2,438, of which 258 to 274 in the top and two lane chains
+     - 64 (``DLLx1``), where a chain enters or leaves a lane
+     - ``build/kauai_feo/scan_chains.txt``
+   * - cluster
+     - 1 on ``fabric_clk``, ``scan_in[16]`` to ``scan_out[16]``
+     - 104
+     - none
+     - ``build/kauai_feo/scan_chains.txt``
+
+Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column ``c / 4`` and of the
+lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
+order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
+output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
+``3d23c06``.
+
+.. list-table:: Mode pins
+   :header-rows: 1
+
+   * - pin
+     - ``func``
+     - ``shift``
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+
+Timing across the lane boundary
+-------------------------------
+
+Sign-off times the cluster with each lane as its timing view. ``make flat-timing`` times the routed
+netlists of both levels flat, with both levels' parasitics, at SS and FF in each mode. The setup
+figure of 0 on the views is a lockup latch that borrows time from the next one, which the view timing
+clamps at zero. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
+across the boundary, where every figure is positive.
+
+.. include:: tables/timing.inc
+
+Performance
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - measured
+     - limit
+     - run
+   * - gather round trip, each of banks 0 to 7
+     - 7 cycles from every requester
+     - 8
+     - round-trip bench of ``make targets``, commit ``3d23c06``
+   * - element rate
+     - 775 lane cycles an element
+     - 900
+     - workload bench in sign-off's ``bench`` check, whole run at ``3d23c06``
+
+Estimates and open items
+------------------------
+
+The SRAM macros (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_128x64``,
+``fakeregfile_64x64``) have no layout in the kit and typical timing views only. The GDS holds an empty
+cell for each, LVS takes them as black boxes, and every figure that passes through one is an estimate:
+the lane's timing at SS and FF on paths to and from the macros (derated by 10% in place of 5%), the
+lane's timing views and so the cluster's timing on them, the power (40.4 mW of a lane's 48.2 mW), and
+the IR drop that this power sets.
+
+Not checked, or checked in part:
+
+* DRC ran on a draw of windows: 36 of the lane's 130 and 266 of the cluster's 1,330 in sign-off. Further
+  draws and the windows never drawn are recorded in DRC coverage runs.
+* The per-corner parasitics of the final layout do not exist yet at ``3d23c06``. The router's one
+  extraction (``9_route.spef``) stands for all three corners, because the kit has one set of
+  extraction rules. The constraints and the load check were tried on it, not on final files.
+* Flat timing ran at SS and FF only, not at TT.
+* The lane's clock skew across all its registers is 63.7 ps against 55.6 ps, a listed miss in the
+  project's own targets. The drain and response heads are clocked late on purpose. The port registers
+  alone are within the limit (table Clocks).
+* The cluster's abstract has no drawn strip at its ports (Hand-off files). It was not tried in a parent.
+* Power and IR drop were analysed statically for one workload at TT. No dynamic drop was analysed.
