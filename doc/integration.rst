@@ -61,8 +61,10 @@ cells, because the view writer counts the clock port's driver into every arc. Th
 two abstracts: obstructions merged and bloated everywhere, and as drawn within 2 um of the pin edge, on
 M2 to M6. The cluster's abstract is written the same way, one corner a session, but it holds the
 merged and bloated obstructions alone: no drawn strip is kept along its west edge, where its ports
-are. A parent router may then leave shorts at those ports, as the top's router did at the lane's pin
-edge before the lane's abstract was joined.
+are. In the abstract at ``3d23c06`` every one of the 388 port shapes on M4 overlaps a merged M4
+obstruction. A parent router may then leave shorts or opens at those ports, as the top's router left
+shorts at the lane's pin edge before the lane's abstract was joined. The cluster's abstract needs the
+same join along its west edge before a parent is routed on it.
 
 ``make handoff-load`` opens each folder in a fresh router session, as an integrator would: the abstract
 with the kit's technology LEF, each Liberty file on its own corner, the netlist linked against the kit
@@ -341,5 +343,5 @@ Not checked, or checked in part:
 * The lane's clock skew across all its registers is 63.7 ps against 55.6 ps, a listed miss in the
   project's own targets. The drain and response heads are clocked late on purpose. The port registers
   alone are within the limit (table Clocks).
-* The cluster's abstract has no drawn strip at its ports (Hand-off files). It was not tried in a parent.
+* The cluster's abstract has its obstructions over its ports (Hand-off files). It was not tried in a parent.
 * Power and IR drop were analysed statically for one workload at TT. No dynamic drop was analysed.
