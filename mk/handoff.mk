@@ -14,6 +14,12 @@ handoff_files = $(addprefix $(HANDOFF_ROOT)/$(1)/$(1),.gds .lef .v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)) \
   $(if $(filter feo_lane,$(1)),$(HANDOFF_ROOT)/feo_lane/feo_lane_ports.csv)
 
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
 define handoff_level
 $(HANDOFF_ROOT)/$(1)/$(1).gds: $(call handoff_final,$(1)).gds
 	@mkdir -p $$(@D)
@@ -27,13 +33,12 @@ $(HANDOFF_ROOT)/$(1)/$(1).lef: $(LAYOUT_ROOT)/$(1)/views/$(1).lef
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_ROOT)/$(1)/$(1)_%.lib: $(LAYOUT_ROOT)/$(1)/views/$(1)_%.lib
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/$(1)_$(corner).lib): $(HANDOFF_ROOT)/$(1)/$(1)_%.lib: $(LAYOUT_ROOT)/$(1)/views/$(1)_%.lib
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-$(HANDOFF_ROOT)/$(1)/$(1)_%.spef: $(call handoff_spef,$(1),%)
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# explicit for each corner, so that make names the final file that is missing
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_ROOT)/$(1)/$(1)_$(corner).spef,$(call handoff_spef,$(1),$(corner)))))
 
 # Each mode's constraints with the port budgets resolved against the final layout's clock arrival.
 $(HANDOFF_ROOT)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(call handoff_final,$(1)).def \
