@@ -81,7 +81,7 @@ $(HANDOFF_ROOT)/feo_lane/feo_lane_ports.csv: signoff/feo_lane.toml signoff/feo_l
 	python3 scripts/handoff_ports.py --config signoff/feo_lane.toml --out $@ \
 	  --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_ROOT)/feo_lane/feo_lane_$(mode).sdc)
 
-.PHONY: handoff handoff-load handoff-load-fails
+.PHONY: handoff handoff-load handoff-load-fails handoff-ports-fails
 handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
 handoff-load: $(foreach level,$(HANDOFF_LEVELS),handoff-load-$(level))
 
@@ -99,3 +99,15 @@ handoff-load-fails: $(LAYOUT_ROOT)/feo_lane/views/feo_lane.lef $(foreach corner,
 	  && [ $$(grep -c '^FAIL load' $(HANDOFF_ROOT)/cases/truncated.log) -eq 1 ] \
 	  || { echo "handoff load failed the truncated Liberty for another reason"; tail -5 $(HANDOFF_ROOT)/cases/truncated.log; exit 1; }
 	@echo "handoff load rejects the truncated Liberty:"; grep '^FAIL load' $(HANDOFF_ROOT)/cases/truncated.log
+
+# a configuration whose hold budget differs from the one in the lane's constraints
+handoff-ports-fails: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ROOT)/feo_lane/feo_lane_$(mode).sdc)
+	@mkdir -p $(HANDOFF_ROOT)/cases
+	@if python3 scripts/handoff_ports.py --config tests/cases/handoff_ports_bad.toml --out $(HANDOFF_ROOT)/cases/ports_bad.csv \
+	    --sdc $(foreach mode,$(HANDOFF_MODES),$(mode)=$(HANDOFF_ROOT)/feo_lane/feo_lane_$(mode).sdc) > $(HANDOFF_ROOT)/cases/ports_bad.log 2>&1; then \
+	  echo "port budgets passed a configuration that the constraints contradict"; exit 1; \
+	fi
+	@grep -q '^FAIL port budgets: func: .* input delay (0.03333, 0.94435) ns against (0.0555, 0.9444) ns' $(HANDOFF_ROOT)/cases/ports_bad.log \
+	  || { echo "port budgets failed the bad configuration for another reason"; head -5 $(HANDOFF_ROOT)/cases/ports_bad.log; exit 1; }
+	@echo "port budgets reject the bad configuration:"; head -2 $(HANDOFF_ROOT)/cases/ports_bad.log; \
+	  echo "... $$(grep -c '^FAIL' $(HANDOFF_ROOT)/cases/ports_bad.log) ports in all"

@@ -24,7 +24,7 @@ def configuration(path):
     config = tomllib.loads(path.read_text())
     included = config.get("include")
     if included:
-        base = tomllib.loads((path.parent.parent / included).read_text())
+        base = tomllib.loads(Path(included).read_text())
         for key, value in base.get("timing", {}).items():
             config.setdefault("timing", {}).setdefault(key, value)
     return config
