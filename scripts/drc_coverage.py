@@ -162,7 +162,7 @@ def summary(args):
     for line in range(lines):
         gaps = [column for column, at in missing if at == line]
         if gaps:
-            text.append(f"not drawn, line {line} (y {ys[line]:.1f} to {ys[line + 1]:.1f} um): columns {spans(gaps)}")
+            text.append(f"not drawn, line {line} (y {max(ys[line], 0):.1f} to {ys[line + 1]:.1f} um): columns {spans(gaps)}")
     if stale:
         text.append(f"seeds of another layout, left out: {', '.join(map(str, sorted(stale)))}")
     (args.out / "coverage.txt").write_text("\n".join(text) + "\n")
