@@ -21,24 +21,12 @@ $(1): $(2)
 endef
 
 define handoff_level
-$(HANDOFF_ROOT)/$(1)/$(1).gds: $(call handoff_final,$(1)).gds
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF_ROOT)/$(1)/$(1).v: $(call handoff_final,$(1)).v
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(HANDOFF_ROOT)/$(1)/$(1).lef: $(LAYOUT_ROOT)/$(1)/views/$(1).lef
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ROOT)/$(1)/$(1)_$(corner).lib): $(HANDOFF_ROOT)/$(1)/$(1)_%.lib: $(LAYOUT_ROOT)/$(1)/views/$(1)_%.lib
-	@mkdir -p $$(@D)
-	cp $$< $$@
-
-# explicit for each corner, so that make names the final file that is missing
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_ROOT)/$(1)/$(1)_$(corner).spef,$(call handoff_spef,$(1),$(corner)))))
+$(call handoff_copy,$(HANDOFF_ROOT)/$(1)/$(1).gds,$(call handoff_final,$(1)).gds)
+$(call handoff_copy,$(HANDOFF_ROOT)/$(1)/$(1).v,$(call handoff_final,$(1)).v)
+$(call handoff_copy,$(HANDOFF_ROOT)/$(1)/$(1).lef,$(LAYOUT_ROOT)/$(1)/views/$(1).lef)
+$(foreach corner,$(HANDOFF_CORNERS),
+$(call handoff_copy,$(HANDOFF_ROOT)/$(1)/$(1)_$(corner).lib,$(LAYOUT_ROOT)/$(1)/views/$(1)_$(corner).lib)
+$(call handoff_copy,$(HANDOFF_ROOT)/$(1)/$(1)_$(corner).spef,$(call handoff_spef,$(1),$(corner))))
 
 # Each mode's constraints with the port budgets resolved against the final layout's clock arrival.
 $(HANDOFF_ROOT)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc $(call handoff_final,$(1)).def \
