@@ -25,7 +25,7 @@ drc-coverage:
 	  start=$$(date +%s); \
 	  signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $$seed -j $(DRC_CORES) --out $(call drc_run,$$seed) \
 	    > $(call drc_run,$$seed).log 2>&1; \
-	  echo "seed $$seed: $$(tail -1 $(call drc_run,$$seed).log), $$(( $$(date +%s) - start )) s"; \
+	  echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(call drc_run,$$seed).log || echo 'no drc result'), $$(( $$(date +%s) - start )) s"; \
 	  $(drc_coverage) record --level $(DRC_LEVEL) --seed $$seed --run $(call drc_run,$$seed) --commit $(DRC_LAYOUT_COMMIT) \
 	    --gds $(drc_gds) --out $(drc_records) || exit 1; \
 	  $(drc_coverage) summary --level $(DRC_LEVEL) --gds $(drc_gds) --out $(drc_records) --until-complete > /dev/null; \

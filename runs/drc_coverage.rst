@@ -1,0 +1,165 @@
+DRC coverage runs
+=================
+
+Sign-off's DRC on ASAP7 runs the flow's deck on a draw of windows of about 10 um. A die of over 36
+windows is checked on 36 of them or a fifth, whichever is more, and ``--seed`` draws others. The lane's
+die has 10 x 13 = 130 windows, of which each run draws 36, and the cluster's 38 x 35 = 1,330, of which
+each run draws 266. Each window's GDS holds every shape near its square whole, so no cut edge reads as a
+fault. The layout here is the one built at commit ``3d23c06``, whose whole sign-off runs are seed 0.
+
+``make drc-coverage`` runs ``signoff run signoff/LEVEL.toml --only drc --seed N -j 4`` for each seed of
+``DRC_SEEDS``, one at a time, into ``build/drc_seedN`` (the lane's into ``build/drc_lane_seedN``). It
+checks before each seed that at least 12 GB of memory are available, and skips a seed already recorded
+on the same GDS. ``scripts/drc_coverage.py`` places each drawn window on the die's grid, as the square
+that touches the most of its shapes, and records the windows and the markers in them in
+``build/drc_coverage/LEVEL/seedN.json``. The union over the seeds of the current GDS, and the windows
+never drawn, go to ``coverage.txt``. The loop stops once every window is covered. The committed sign-off
+configuration is used as it is. To rerun on a new layout::
+
+   make drc-coverage-record DRC_LEVEL=kauai_feo DRC_SEED=0 DRC_RUN=build/signoff/kauai_feo DRC_LAYOUT_COMMIT=COMMIT
+   make drc-coverage DRC_LEVEL=kauai_feo DRC_SEEDS="1 2 3" DRC_LAYOUT_COMMIT=COMMIT
+   make drc-coverage DRC_LEVEL=feo_lane DRC_SEEDS="1 2 3 4" DRC_LAYOUT_COMMIT=COMMIT
+
+``make drc-coverage-fails`` records the whole sign-off run with its report turned into a failure on one
+rule and one marker inside its first window, and must see the summary fail on it.
+
+Results, layout of ``3d23c06``
+------------------------------
+
+Every run passed, with no marker in a judged rule. The stock markers are those of the rules that stock
+blocks break too, which sign-off counts and does not judge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - seed
+     - windows drawn
+     - new
+     - covered
+     - stock markers
+     - drc time
+   * - cluster
+     - 0 (whole sign-off)
+     - 266
+     - 266
+     - 266 (20.0%)
+     - 296,749
+     - 1,113 s
+   * - cluster
+     - 1
+     - 266
+     - 137
+     - 403 (30.3%)
+     - 304,892
+     - 2,316 s
+   * - lane
+     - 0 (whole sign-off)
+     - 36
+     - 36
+     - 36 (27.7%)
+     - 32,540
+     - 354 s
+   * - lane
+     - 1
+     - 36
+     - 20
+     - 56 (43.1%)
+     - 32,793
+     - 339 s
+   * - lane
+     - 2
+     - 36
+     - 12
+     - 68 (52.3%)
+     - 31,572
+     - 351 s
+   * - lane
+     - 3
+     - 36
+     - 9
+     - 77 (59.2%)
+     - 32,170
+     - 350 s
+   * - lane
+     - 4
+     - 36
+     - 5
+     - 82 (63.1%)
+     - 31,206
+     - 287 s
+
+The cluster's seed 1 took 38 min 39 s of wall time on four cores, with the machine loaded by other
+work (load average up to 14), against 18.5 min for the same group inside the whole run. Its largest
+process held 4.2 GB, and the machine's available memory stayed between 22 and 41 GB. A lane seed took
+about 6 minutes.
+
+The draw is not uniform. Seed 1 of the cluster drew 129 windows that seed 0 had drawn, where a uniform
+draw of a fifth would repeat about 53, and the lane's new windows fell from 20 to 5 a seed. Windows with
+few signal wires are seldom drawn. In the lane the windows never drawn are mostly columns 0, 1, 8 and
+9, over the SRAM macro columns, so full coverage cannot be reached by a handful of seeds on either level.
+
+Windows not drawn
+-----------------
+
+Lines count up from the die's lower edge and columns from its west edge, in windows of the grid.
+Lane, 48 of 130 windows not drawn after seeds 0 to 4::
+
+   not drawn, line 0 (y 0.0 to 9.5 um): columns 0-1, 9
+   not drawn, line 1 (y 9.5 to 19.1 um): columns 0-1, 9
+   not drawn, line 2 (y 19.1 to 28.6 um): columns 0-1, 3-4
+   not drawn, line 3 (y 28.6 to 38.1 um): columns 0-1, 9
+   not drawn, line 4 (y 38.1 to 47.7 um): columns 0-2, 4, 8-9
+   not drawn, line 5 (y 47.7 to 57.2 um): columns 0-1, 8-9
+   not drawn, line 6 (y 57.2 to 66.7 um): columns 0-1, 8-9
+   not drawn, line 7 (y 66.7 to 76.3 um): columns 0-1, 8-9
+   not drawn, line 8 (y 76.3 to 85.8 um): columns 0-1, 7-9
+   not drawn, line 9 (y 85.8 to 95.3 um): columns 0-1, 8-9
+   not drawn, line 10 (y 95.3 to 104.9 um): columns 0
+   not drawn, line 11 (y 104.9 to 114.4 um): columns 0-1
+   not drawn, line 12 (y 114.4 to 124.0 um): columns 0-2, 8-9
+
+Cluster, 927 of 1,330 windows not drawn after seeds 0 and 1::
+
+   not drawn, line 0 (y 0.0 to 9.8 um): columns 0, 2, 4, 7-30, 32-33, 35, 37
+   not drawn, line 1 (y 9.8 to 19.6 um): columns 0-2, 4-10, 12-14, 17-21, 23-30, 32-37
+   not drawn, line 2 (y 19.6 to 29.5 um): columns 0, 2-10, 12-16, 18-29, 31, 33-37
+   not drawn, line 3 (y 29.5 to 39.3 um): columns 0-2, 4-16, 18-21, 23-26, 28-29, 31-33, 35-37
+   not drawn, line 4 (y 39.3 to 49.1 um): columns 0-2, 5-11, 13-14, 17, 19-25, 27-29, 31-34, 37
+   not drawn, line 5 (y 49.1 to 59.0 um): columns 0-5, 9-10, 12-16, 19-23, 25-26, 28-32, 34-35, 37
+   not drawn, line 6 (y 59.0 to 68.8 um): columns 0, 2-3, 5-10, 12-18, 20-31, 33-37
+   not drawn, line 7 (y 68.8 to 78.6 um): columns 2-4, 6-11, 13-17, 19-21, 23, 25-29, 31-37
+   not drawn, line 8 (y 78.6 to 88.4 um): columns 0-3, 5, 8-9, 11-22, 24-25, 28, 30-32, 34-37
+   not drawn, line 9 (y 88.4 to 98.3 um): columns 0-1, 3-4, 6-7, 9-13, 15-18, 21-34, 36-37
+   not drawn, line 10 (y 98.3 to 108.1 um): columns 0-6, 8-12, 14-20, 22, 24-37
+   not drawn, line 11 (y 108.1 to 117.9 um): columns 0-6, 9-10, 12-14, 17-22, 25-27, 30-37
+   not drawn, line 12 (y 117.9 to 127.8 um): columns 1-2, 18, 25, 36-37
+   not drawn, line 13 (y 127.8 to 137.6 um): columns 1-2, 4-7, 10, 12, 15-16, 20-22, 24, 31-32, 34
+   not drawn, line 14 (y 137.6 to 147.4 um): columns 1, 3, 5, 7-12, 14-15, 19-21, 23-24, 26-33, 35, 37
+   not drawn, line 15 (y 147.4 to 157.2 um): columns 10, 27, 31, 33, 36-37
+   not drawn, line 16 (y 157.2 to 167.1 um): columns 1, 4, 9-11, 13, 23-24, 27-29, 31-37
+   not drawn, line 17 (y 167.1 to 176.9 um): columns 3, 6-12, 14, 23-24, 26, 28-37
+   not drawn, line 18 (y 176.9 to 186.7 um): columns 1-6, 8-14, 22-23, 26, 28-37
+   not drawn, line 19 (y 186.7 to 196.6 um): columns 2-9, 11, 13-14, 22-23, 26-27, 30-32, 34-37
+   not drawn, line 20 (y 196.6 to 206.4 um): columns 2-4, 6-14, 22, 24-30, 33-35, 37
+   not drawn, line 21 (y 206.4 to 216.2 um): columns 1-2, 11, 30, 33, 35, 37
+   not drawn, line 22 (y 216.2 to 226.0 um): columns 1, 10, 19, 27, 30, 32, 35, 37
+   not drawn, line 23 (y 226.0 to 235.9 um): columns 0-10, 12, 14, 16-17, 19, 21-23, 25-34, 36-37
+   not drawn, line 24 (y 235.9 to 245.7 um): columns 0-4, 6-11, 13-14, 16-28, 31-32, 34-37
+   not drawn, line 25 (y 245.7 to 255.5 um): columns 0-2, 4, 6, 8-17, 19-25, 27-31, 34-37
+   not drawn, line 26 (y 255.5 to 265.4 um): columns 0-7, 9-11, 13-20, 22-27, 29-37
+   not drawn, line 27 (y 265.4 to 275.2 um): columns 0-22, 24-27, 29-30, 32-35, 37
+   not drawn, line 28 (y 275.2 to 285.0 um): columns 0-8, 10-12, 15-19, 23-24, 26-27, 29-32, 35-37
+   not drawn, line 29 (y 285.0 to 294.8 um): columns 0-2, 4-6, 8-16, 18-24, 29-37
+   not drawn, line 30 (y 294.8 to 304.7 um): columns 0-3, 6-14, 16, 18-20, 23-32, 36-37
+   not drawn, line 31 (y 304.7 to 314.5 um): columns 0, 2-3, 5-11, 14-19, 21-32, 34-37
+   not drawn, line 32 (y 314.5 to 324.3 um): columns 0-4, 6-11, 13-21, 25, 27-29, 31-33, 37
+   not drawn, line 33 (y 324.3 to 334.2 um): columns 0-2, 4-7, 10-14, 18-31, 34-35, 37
+   not drawn, line 34 (y 334.2 to 344.0 um): columns 0-10, 12-34, 36-37
+
+Not run
+-------
+
+No further cluster seed was run: at about 39 minutes a seed on the loaded machine, a second one did not
+fit the time. No window of either level was drawn by every seed needed to cover it, so the list above
+is what remains unchecked by DRC at ``3d23c06``.
