@@ -334,8 +334,9 @@ the IR drop that this power sets.
 
 Not checked, or checked in part:
 
-* DRC ran on a draw of windows: 36 of the lane's 130 and 266 of the cluster's 1,330 in sign-off. Further
-  draws and the windows never drawn are recorded in DRC coverage runs.
+* DRC ran on a draw of windows: 36 of the lane's 130 and 266 of the cluster's 1,330 in sign-off. With
+  further seeds, 82 of the lane's windows and 403 of the cluster's were checked at ``3d23c06``, all
+  clean. The windows never drawn are listed in DRC coverage runs.
 * The per-corner parasitics of the final layout do not exist yet at ``3d23c06``. The router's one
   extraction (``9_route.spef``) stands for all three corners, because the kit has one set of
   extraction rules. The constraints and the load check were tried on it, not on final files.
