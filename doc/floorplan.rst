@@ -232,12 +232,9 @@ nearest to it. The SRAM is then clocked about one leaf buffer's delay after the 
 like the registers. A leaf net cannot take the SRAM pins directly: each has 25 fF, and a leaf buffer
 with 28 registers and both pins of a register file rose to 240 ps of slew.
 
-The registers of the drain and response queues' heads, which load on ``drn_ready`` and
-``brsp_ready``, are then moved onto chains of two ``BUFx12`` beside them, two buffer delays later
-than their leaf nets. Their paths from the ports fan out to 129 and 33 multiplexers and do not fit
-the 15% port window at the mean clock; the top's hold budget of 3% of the period pays for the later
-clock (``runs/closure.rst``). Sign-off allows port registers 5% of the period (55.6 ps) from the mean
-arrival, and these stand 50.4 ps from it at SS.
+Every register of the lane is clocked from the balanced tree, with no group clocked later on
+purpose. The drain and response queues' ready inputs reach only their read slots and occupancy counts
+(``doc/lane.rst``), so their paths fit the 15% port window at the mean clock.
 
 Once the tree stands, ``::clock_tree_built`` is set and the SDC is read again, so that the port
 budgets count from the mean clock arrival at the registers. Setup is repaired first, then hold with
@@ -458,18 +455,20 @@ file names each lane chain as one element; its length is in the lane's chain fil
 The scan enable reaches the top's flops and clock gates through a tree of ``BUFx12`` at a fanout of 8,
 built in chain order. At ``BUFx8`` and 16 its level nets crossed the west units with up to 221 ps of
 slew at SS in sign-off, against the limit of 200 ps. Design repair at global route keeps a slew margin
-of 10 ps, and hold is repaired there to a margin of 15 ps, because nothing repairs the top after
-detailed routing and flat timing counts the cluster's port budgets from a later mean arrival than the
+of 10 ps, and hold is repaired there to a margin of 15 ps, because the top's only repair after
+detailed routing is the ECO stage, which mends misses alone, and flat timing counts the cluster's port budgets from a later mean arrival than the
 top's own sign-off (``runs/closure.rst``).
 
 Results
 -------
 
-The figures below come from ``make synth layout`` from scratch at commit ``3d23c06``, with the
-functional constraints of each level. The lane's are the same as at ``eb9d13e``. Up to ``6_place`` timing is at the slow corner with ideal clocks; from ``7_cts`` on it
-is at SS and FF with propagated clocks, on parasitics estimated from placement or global routes, and
-extracted after detailed routing. They are the layout flow's own figures, rest on the SRAMs' typical
-views and are estimates; sign-off's are in ``runs/signoff.rst``.
+The figures below come from ``make signoff`` from an empty build folder at commit ``7985bc8``, with
+the functional constraints of each level. Up to ``6_place`` timing is at the slow corner with ideal
+clocks; from ``7_cts`` to ``10_eco`` it is the router's, at SS and FF with propagated clocks, on
+parasitics estimated from placement or global routes and extracted after detailed routing. The
+``final`` column is OpenROAD's timing of the final layout on sign-off's extraction, one corner a
+session, which equals sign-off's (``runs/correlation.rst``). All rest on the SRAMs' typical views and
+are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -478,35 +477,34 @@ views and are estimates; sign-off's are in ``runs/signoff.rst``.
      - lane
      - cluster top
    * - die
-     - 90.342 x 123.930 um (frozen)
+     - 90.342 x 123.930 um (frozen; the formula now gives 90.396 um)
      - 376.758 x 343.980 um
    * - cells after synthesis
-     - 17,859 (2,770.1 um2)
-     - 16,624 (2,408.0 um2)
-   * - core area, (2,770.1 x 1.25 + 2,795.6) / 0.56
-     - 11,175.4 um2, 11,196.1 um2 after snapping
+     - 17,951 (2,778.7 um2)
+     - 16,190 (2,390.4 um2)
+   * - core area, (2,778.7 x 1.25 + 2,795.6) / 0.56
+     - 11,194.6 um2, 11,196.1 um2 after snapping
      -
    * - cells placed, utilization
-     - 19,388 (3,198.0 um2), 53.9%
-     - 24,753 (3,530.9 um2)
+     - 19,676 (3,228.8 um2), 54.2%
+     - 24,375 (3,516.1 um2)
    * - channels, spine
      -
      - 5.130 um, 96 um
    * - scan chains
-     - 4 of 1,081 to 1,085 flops
-     - 16 core chains of 2,420 to 2,438 flops with the lanes, a fabric chain of 104
+     - 4 of 1,085 to 1,089 flops
+     - 16 core chains of 2,428 to 2,446 flops with the lanes, a fabric chain of 104
    * - setup WNS at ``6_place``
-     - -27.9 ps
+     - -16.4 ps
      - 0.0 ps
-   * - clock tree latency, skew (SS), ``core_clk``
-     - 195.2 to 205.6 ps, 10.4 ps
-     - top registers 440.2 to 472.0 ps, 31.8 ps; lane clock pins 253.9 to 255.7 ps (routed, from flat
-       timing)
+   * - lane clock skew at SS (``make targets``)
+     - 24.6 ps, registers 195.3 ps from the lane's pin
+     - top registers 28.6 ps apart; lane registers 19.8 ps after the top's
    * - static IR drop at ``6_place``, VDD and VSS
-     - 0.197%, 0.308% (limit 0.5%)
+     - 0.190%, 0.336% (limit 0.5%)
      - 1.368%, 1.070% (limit 2.0%)
 
-Each level at its later stages, SS and FF:
+Each level at its later stages:
 
 .. list-table::
    :header-rows: 1
@@ -515,37 +513,43 @@ Each level at its later stages, SS and FF:
      - ``7_cts``
      - ``8_global_route``
      - ``9_route``
-   * - lane setup WNS, TNS at SS
-     - -4.8 ps, -155 ps
-     - -7.9 ps, -464 ps
-     - -4.6 ps, -83 ps
+     - ``10_eco``, final
+   * - lane setup WNS at SS
+     - -7.7 ps
+     - -9.2 ps
+     - -0.8 ps
+     - no change; final +2.3 ps (TT +40.3, FF +59.6)
    * - lane hold WNS at SS, FF
-     - 7.7 ps, 0.3 ps
-     - 11.7 ps, 0.2 ps
-     - 14.9 ps, 2.0 ps
+     - 5.7 ps, 0.8 ps
+     - 11.4 ps, 0.7 ps
+     - 13.6 ps, 6.4 ps
+     - final 13.4 ps, 6.4 ps (TT 11.0)
    * - lane cells, utilization
-     - 20,796, 55.5%
-     - 21,332, 55.9%
-     - 21,332, 55.9%, no DRC fault
+     - 21,126, 55.8%
+     - 21,665, 56.2%
+     - 22,095, 56.5%
+     - 22,095, 56.5%
    * - top setup WNS at SS, FF
      - 0.0 ps, 0.0 ps
      - 0.0 ps, 0.0 ps
      - 0.0 ps, 0.0 ps
+     - nothing fails; final 0.0 ps
    * - top hold WNS at SS, FF
-     - 28.6 ps, 15.0 ps
-     - 28.3 ps, 15.0 ps
-     - -5.2 ps, -17.3 ps
-   * - top cells, router faults left
-     - 25,205
-     - 27,428
-     - 27,428, no fault
+     - 35.6 ps, 15.0 ps
+     - 33.5 ps, 15.0 ps
+     - 34.5 ps, 8.2 ps
+     - final 34.6 ps, 8.3 ps (TT 23.1)
+   * - top cells
+     - 24,608
+     - 26,612
+     - 26,612
+     - 26,612
 
-The lane's figures after routing are the router's timing on its own extraction; sign-off reads the
-lane with setup +4.1 ps and hold +1.4 ps (``runs/signoff.rst``). The router's own timing of the top
-reads both corners in one session, and its hold misses after routing (-5.2 ps at SS, -17.3 ps at FF)
-are seen neither by sign-off, which loads one corner at a time and reads +34.2 and +12.5 ps, nor by
-flat timing. The top's core clock runs on the
-trunk described under Clock above.
+At the lane's ECO stage the router's timer read -0.8 ps on a path that sign-off's extraction and
+timer read +2.3 ps, and its repair found no change worth making, so the routed layout stands. The
+top's setup figure of 0.0 ps is the scan lockup latches' borrowed time. The routed lane is 0.5 points
+over the 56% that the outline was sized for: placement buffers the 215 outputs that logic or an
+inverter drives.
 
 Routing, views and GDS
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -570,6 +574,70 @@ have no layout and stay empty.
 
 .. image:: images/kauai_feo.png
    :alt: routed cluster, two rows of four lanes about the spine
+
+Timing after routing
+--------------------
+
+After detailed routing every timing figure of the flow rests on the parasitics that sign-off uses. The
+routed DEF of each level is extracted by OpenROAD (``flow/common/extract.tcl``) with the platform's
+rules file and the cut resistances of ``cut_resistance`` in the level's settings, as sign-off extracts
+the final DEF. The rules file holds one model, so one extraction serves SS, TT and FF. The router's
+own extraction read about 10% more capacitance on the lane, and its figures were not handed to the
+timer at the top at all (run record "Flow timing against sign-off", section Causes).
+
+The parasitics are read for each corner before the constraints, because the port budgets count from
+the mean clock arrival on the extracted wires. The final layout is timed one corner a session by
+OpenROAD (``flow/common/timing.tcl``), with the same libraries, parasitics, derates and on-chip
+variation as sign-off, into ``build/LEVEL/reports/final_CORNER.slack.rpt``. The router's timer, which
+the ECO stage uses with SS and FF loaded together, agrees with it within 2 ps everywhere but at the
+lane's output ports. There it derates the clock path to the register that the output budget refers
+to as a capture path, and reads those ports 12 to 17 ps worse than sign-off, so the ECO stage may
+repair an output path that sign-off passes, never the reverse.
+
+ECO stage
+~~~~~~~~~
+
+Stage ``10_eco`` runs on the routed database in every build, after the route stage. It loads SS and
+FF with the extracted parasitics of ``9_route``, writes their timing to ``reports/9_route.slack.rpt``
+and looks for setup or hold below the ECO margins (``eco_setup_margin``, ``eco_hold_margin``, 0 ps at
+both levels) and for broken slew, capacitance and fanout limits. When nothing fails, the database is
+saved as it is, and the DEF of ``10_eco`` equals that of ``9_route``.
+
+Otherwise the fillers are removed and the design is repaired: ``repair_design``, then setup and hold
+repair with ``repair_extracted``, which keeps every cell that it does not change in place and mends
+hold only where it misses. New and resized cells are legalized while every other cell is locked. The
+nets of added, resized and moved cells, and every net whose pins changed, lose their wires and are
+routed again by an incremental global route and a detailed route. Fillers are placed again. The
+lane's route stage keeps its own repair on the router's extraction, with margins of 1 and 2 ps, which
+closed it. The ECO stage repairs only what still fails on sign-off's extraction.
+
+The stage lists what it changed in ``reports/10_eco.changes.rpt``, with a count of each kind first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``cells_added N``
+     - buffers and other cells that the repair inserted
+   * - ``cells_removed N``
+     - cells that the repair took out
+   * - ``cells_resized N``
+     - cells given another master, with the old and new master
+   * - ``cells_moved N``
+     - kept cells that legalization moved
+   * - ``nets_rerouted N``
+     - nets whose wires were routed again
+
+The final DEF, netlist and database (``build/LEVEL/final/``), the GDS, the SPEF of each corner
+(``build/LEVEL/final/LEVEL_SS.spef``, ``_TT``, ``_FF``) and the timing views of both levels are written
+from ``10_eco``. Each view is written in a session of its own corner, with that corner's SPEF.
+
+``make layout-eco-fails`` copies the routed lane and gives the cells of its slowest path into a
+register, port buffers aside, the regular-Vt master of the same size (``scripts/eco_plant.tcl``),
+which misses setup at SS by about 64 ps. It then runs the ECO stage on the copy, and fails unless
+the stage changes cells and the repaired copy, extracted and timed again, meets setup and hold at SS
+and FF. CI runs it after the lane's layout.
 
 Checks
 ------

@@ -12,7 +12,7 @@ BENCH_CASES = $(wildcard tests/cases/tb_*.hex)
 VERILATOR_BENCH_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-ZERODLY \
   --x-initial unique --x-assign unique --top-module kauai_feo_tb -Itb
 
-.PHONY: bench bench4 cases
+.PHONY: bench bench4 bench-fails cases
 
 $(BENCH_BUILD)/obj/bench: $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_INCLUDES)
 	@mkdir -p $(BENCH_BUILD)
@@ -54,6 +54,28 @@ bench4: $(BENCH_CASES)
 	echo "bench4: $$failed of $(words $(BENCH_TESTS)) runs failed, logs in $(BENCH_BUILD)"; \
 	test $$failed -eq 0
 
+# The flush run on cases whose register timing is moved by a cycle, one figure at a time, must fail a CYCLES
+# check. The load tail is a lower bound, so only a shorter one can be shown wrong.
+BENCH_SKEWS := BUSY_AFTER_HEADER=1 BUSY_AFTER_DRAIN=1 IDLE_BEFORE_HEADER=1 IDLE_BEFORE_HEADER=-1 BASIS_COPY_CYCLES=-1 \
+  TABLE_VALUES=-2 LOAD_TAIL_CYCLES=-5
+
+bench-fails: $(BENCH_BUILD)/obj/bench
+	@failed=0; \
+	for skew in $(BENCH_SKEWS); do \
+	  folder=$(BENCH_BUILD)/skew/$$skew; \
+	  mkdir -p $$folder; \
+	  python3 tests/gen_cases.py --out $$folder --skew $$skew flush > /dev/null || exit 1; \
+	  $(BENCH_BUILD)/obj/bench +test=flush +cases=$$folder +period_ns=$(BENCH_PERIOD_NS) > $$folder/flush.log 2>&1; \
+	  if $(call bench_verdict,$$folder/flush.log); then \
+	    echo "bench-fails: the flush run passed with $$skew"; failed=1; \
+	  elif ! grep -q '^BENCH FAIL at .*: CYCLES' $$folder/flush.log; then \
+	    echo "bench-fails: $$skew failed for another reason"; grep -m 3 'BENCH FAIL' $$folder/flush.log; failed=1; \
+	  else \
+	    printf '%-22s %s\n' $$skew "$$(grep -m 1 '^BENCH FAIL at' $$folder/flush.log | sed 's/^BENCH FAIL at [^:]*: //')"; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
 # The cases are written in place, so any difference from the committed files shows in git.
 cases:
 	rm -f tests/cases/tb_*.hex
@@ -61,3 +83,19 @@ cases:
 	@changed=$$(git status --porcelain -- 'tests/cases/tb_*'); \
 	if [ -n "$$changed" ]; then echo "$$changed"; echo "cases: tests/cases differs from the committed files"; exit 1; fi
 	@echo "cases: tests/cases matches the model"
+
+# the queue feo_skid against a model in each of its modes, in both simulators
+.PHONY: unit-skid unit-skid-fails
+
+unit-skid:
+	SIM4="$(SIM4)" SKID_BUILD=$(abspath $(BENCH_BUILD))/skid tests/unit/run_skid.sh
+
+# the same bench on a copy whose read slot misses the pops that come without a push
+unit-skid-fails:
+	@mkdir -p $(BENCH_BUILD)/skid
+	@if SIM4="$(SIM4)" SKID_BUILD=$(abspath $(BENCH_BUILD))/skid_broken tests/unit/run_skid.sh --broken > $(BENCH_BUILD)/skid/broken.log 2>&1; then \
+	  echo "the skid bench passed a queue whose read slot misses pops"; exit 1; \
+	fi
+	@grep -q '^drain two-state: feo_skid_tb: cycle [0-9]*: out_data differs' $(BENCH_BUILD)/skid/broken.log \
+	  || { echo "the skid bench failed the broken queue for another reason"; cat $(BENCH_BUILD)/skid/broken.log; exit 1; }
+	@echo "the skid bench rejects the broken queue:"; grep ': FAIL' $(BENCH_BUILD)/skid/broken.log

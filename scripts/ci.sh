@@ -24,6 +24,9 @@ check() {
 }
 
 check function make --no-print-directory ci-function
+check bench-fails make --no-print-directory bench-fails
+check unit-queues make --no-print-directory unit-skid
+check unit-queues-fails make --no-print-directory unit-skid-fails
 check synthesis-lane make --no-print-directory synth-feo_lane
 check placement-lane make --no-print-directory build/feo_lane/6_place.odb
 check gate-lane make --no-print-directory gate-feo_lane
@@ -34,6 +37,7 @@ check synthesis-top make --no-print-directory synth-kauai_feo
 check early-top make --no-print-directory early-kauai_feo
 check floorplan-lane make --no-print-directory layout-check-feo_lane
 check floorplan-fails make --no-print-directory layout-check-fails
+check eco-fails make --no-print-directory layout-eco-fails
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed: ${failures[*]}"
