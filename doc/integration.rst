@@ -6,9 +6,9 @@ copies of one hardened lane, ``feo_lane``, in two rows of four on either side of
 netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
 and their behaviour are specified in the Kauai-FEO interface specification.
 
-Figures in the tables below come from the whole sign-off runs of both levels at commit ``3d23c06``
-and from ``make flat-timing`` and ``make targets`` on the same build, as recorded in Sign-off runs,
-section Commit ``3d23c06``. The tables marked as generated are written by
+Figures in the tables below come from ``make signoff`` at commit ``7985bc8`` (the whole sign-off runs
+of both levels, ``make flat-timing`` and ``make targets`` on the same build from an empty folder), as
+recorded in Sign-off runs, section Commit ``7985bc8``. The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
 the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
 
@@ -213,8 +213,8 @@ Clocks
 ``shift``. The lane has one clock pin, ``core_clk``. The table gives the mean arrival at the registers
 from the clock pin, which is the insertion delay a parent must allow for, and the port register that
 lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
-registers are clocked at a mean of 445.7 to 447.5 ps from the cluster's ``core_clk`` at SS, against
-455.7 ps for the top's registers (``make targets``, commit ``3d23c06``).
+registers are clocked at a mean of 458.0 to 465.8 ps from the cluster's ``core_clk`` at SS, against
+446.0 ps for the top's registers (``make targets``, commit ``7985bc8``).
 
 .. include:: tables/clocks.inc
 
@@ -277,7 +277,7 @@ Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column
 lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
 order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
 output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
-``3d23c06``.
+``7985bc8``.
 
 .. list-table:: Mode pins
    :header-rows: 1
@@ -316,11 +316,11 @@ Performance
    * - gather round trip, each of banks 0 to 7
      - 7 cycles from every requester
      - 8
-     - round-trip bench of ``make targets``, commit ``3d23c06``
+     - round-trip bench of ``make targets``, commit ``7985bc8``
    * - element rate
      - 775 lane cycles an element
      - 900
-     - workload bench in sign-off's ``bench`` check, whole run at ``3d23c06``
+     - workload bench in sign-off's ``bench`` check, whole run at ``7985bc8``
 
 Estimates and open items
 ------------------------
@@ -329,20 +329,19 @@ The SRAM macros (``fakeram_256x64``, ``fakeram7_128x64``, ``fakeregfile_128x64``
 ``fakeregfile_64x64``) have no layout in the kit and typical timing views only. The GDS holds an empty
 cell for each, LVS takes them as black boxes, and every figure that passes through one is an estimate:
 the lane's timing at SS and FF on paths to and from the macros (derated by 10% in place of 5%), the
-lane's timing views and so the cluster's timing on them, the power (40.4 mW of a lane's 48.2 mW), and
+lane's timing views and so the cluster's timing on them, the power (40.4 mW of a lane's 48.7 mW), and
 the IR drop that this power sets.
 
 Not checked, or checked in part:
 
 * DRC ran on a draw of windows: 36 of the lane's 130 and 266 of the cluster's 1,330 in sign-off. With
-  further seeds, 82 of the lane's windows and 403 of the cluster's were checked at ``3d23c06``, all
-  clean. The windows never drawn are listed in DRC coverage runs.
-* The per-corner parasitics of the final layout do not exist yet at ``3d23c06``. The router's one
-  extraction (``9_route.spef``) stands for all three corners, because the kit has one set of
-  extraction rules. The constraints and the load check were tried on it, not on final files.
+  further seeds, 82 of the lane's windows and 403 of the cluster's were checked on the layout of
+  ``3d23c06``, all clean; on the final layout of ``7985bc8`` only sign-off's own draw (36 and 266) ran.
+  The windows never drawn are listed in DRC coverage runs.
+* The hand-off files were gathered by ``make handoff`` from the build of ``7985bc8`` and each loaded
+  once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster).
+  The per-corner SPEF files are one extraction each, because the kit has one set of extraction rules.
 * Flat timing ran at SS and FF only, not at TT.
-* The lane's clock skew across all its registers is 63.7 ps against 55.6 ps, a listed miss in the
-  project's own targets. The drain and response heads are clocked late on purpose. The port registers
-  alone are within the limit (table Clocks).
+* The lane's setup margin at SS is +2.3 ps (``drn_ready`` to the drain queue's read slot copies).
 * The cluster's abstract has its obstructions over its ports (Hand-off files). It was not tried in a parent.
 * Power and IR drop were analysed statically for one workload at TT. No dynamic drop was analysed.

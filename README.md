@@ -119,16 +119,20 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 | `make synth` | synthesis of both levels; the top is synthesized against the routed lane's slow view, so the lane is laid out first |
 | `make layout` | floorplan, power grid, scan, placement, clock tree, routing, views and GDS of both levels |
 | `make signoff` | from an empty build folder (`rm -rf build/*` first): both levels to GDS, the whole sign-off of the lane and then of the cluster, then the own checks and their failing cases; fails if any step fails, and writes a table of steps, verdicts and wall times to `build/signoff_make/summary.txt` |
+| `make handoff` / `make handoff-load` | the hand-off files of both levels, and their load check (`handoff-load-fails`, `handoff-ports-fails` show the checks reject bad inputs) |
 | `make checks` | scan shift, four-state reset check, flat timing, lane clocks and the targets above |
 | `make bench` / `make bench4` | the twelve testbench runs in two-state / four-state simulation |
 | `make model` | the two protocol models (outside CI) |
 | `signoff run signoff/NAME.toml` | sign-off of one level |
 
-Build products go to `build/`, which may be a link to a cache folder. The
-hand-off views are in `build/feo_lane/final/` and `build/feo_lane/views/`
-(GDS, DEF, netlist, LEF, Liberty at SS, TT and FF), `build/kauai_feo/final/`
-(GDS, DEF, netlist), the routed SPEF of each level beside its databases, and
-the SDCs in `constraints/`.
+Build products go to `build/`, which may be a link to a cache folder.
+`make handoff` gathers the hand-off of each level into `build/handoff/LEVEL/`
+from the final (ECO) database: GDS, LEF abstract, Liberty at SS, TT and FF,
+the routed netlist, SPEF per corner, the SDC of each mode, and for the lane
+its port budgets (`feo_lane_ports.csv`). `make handoff-load` loads every view
+once in a fresh router session, and `doc/integration.rst` is the
+integrator's reference. `make drc-coverage` runs sign-off's DRC on further
+seeds and records the windows drawn (`runs/drc_coverage.rst`).
 
 ## Documents
 
