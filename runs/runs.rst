@@ -225,6 +225,51 @@ typical-only views and are estimates.
      - none; SIGNOFF PASS
      - 3,800
 
+   * - ``246e079``, lane with the two-slot output queues and no late clock group (``runs/lane_queues.rst``)
+     - lane
+     - final timing
+     - -6.7
+     - -6.7
+     - +4.2 (FF)
+     - none
+     - none
+     - 3,418.9
+   * - ``54f4aff`` with ``2b4859f`` (trial), synthesis at latency zero, slices of 20 bits
+     - lane
+     - final timing
+     - +7.8
+     - 0
+     - +4.6 (FF)
+     - none
+     - sign-off electrical failed: 161 outputs on logic
+     - 3,417.4
+   * - ``206597d``, output buffers; whole sign-off (``runs/lane_queues.rst``)
+     - lane
+     - sign-off
+     - +2.3
+     - 0
+     - +6.4 (FF)
+     - none
+     - none; SIGNOFF PASS
+     - 3,489.0
+   * - ``7985bc8``, ``make signoff`` from an empty build folder (``runs/signoff.rst``)
+     - lane
+     - sign-off
+     - +2.3
+     - 0
+     - +6.4 (FF)
+     - none
+     - none; SIGNOFF PASS
+     - 3,489.0
+   * - ``7985bc8``, ``make signoff`` from an empty build folder (``runs/signoff.rst``)
+     - top
+     - sign-off
+     - 0.0 (met)
+     - 0
+     - +8.3 (FF)
+     - not recorded
+     - none; SIGNOFF PASS
+     - 3,714.5
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain
 and response queue entries (-113 and -86 ps), and ``breq_valid`` reached the
