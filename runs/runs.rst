@@ -270,6 +270,7 @@ typical-only views and are estimates.
      - not recorded
      - none; SIGNOFF PASS
      - 3,714.5
+
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain
 and response queue entries (-113 and -86 ps), and ``breq_valid`` reached the
