@@ -13,8 +13,10 @@ Commit ``7985bc8``: ``make signoff`` from an empty build folder
 ``make signoff`` ran at ``7985bc8`` into an empty build folder on this
 machine (15 cores, 47 GB). It built both levels to GDS with the ECO stage,
 ran the lane's whole sign-off and then the cluster's, and then the own
-checks and their failing cases. ``signoff/pending`` was empty, and the
-limits were the locked ones with the die-area goals. The layout equals the
+checks and their failing cases. ``signoff/pending`` held one row, the lane
+clock skew of the project's own targets, which names no sign-off check; the
+run's ``make targets`` found the skew met (24.6 ps), and the row was then
+removed. The limits were the locked ones with the die-area goals. The layout equals the
 one built at ``206597d`` (same inputs, same DEFs), whose runs are in
 ``runs/lane_queues.rst``. ``build/signoff_make/summary.txt``::
 
