@@ -88,6 +88,11 @@ Lines of the cluster's run::
      - 36 of 130
      - 266 of 1,330 (``runs/drc_coverage.rst``)
 
+On the same build, ``signoff run --release`` (the release bars, nothing
+open) then passed on both levels: ``SIGNOFF PASS feo_lane: 29 passed`` in
+5 min 39 s and ``SIGNOFF PASS kauai_feo: 30 passed`` in 19 min. This is
+release 1.0.
+
 The survivors are explained in ``doc/verification.rst``. ``runs/signoff.csv``
 was written from the runs on the layout of ``206597d`` by
 ``scripts/record_figures.py``; the record check compares with it.

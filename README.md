@@ -14,6 +14,10 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
+**Release 1.0.** The design of commit `7985bc8` is release 1.0: later
+commits of this release change documents and records only, and build the
+same layout. `signoff run --release` passed on both levels of that build.
+
 **Status: signed off.** At commit `7985bc8`, one `make signoff` from an
 empty build folder built both levels to GDS (the ECO stage included), and
 the whole `signoff run` (every check, func and shift, SS, TT and FF) said
