@@ -61,7 +61,8 @@ queues offer their head from a two-slot output buffer, so `drn_ready` and
 late clock group of earlier layouts is gone (`runs/lane_queues.rst`).
 
 The first planned lane size of 26,000 cells did not hold: with `FMA_PIPES`
-at its largest value of 2 the lane is 17,859 cells. The plan is corrected
+at its largest value of 2 the lane is 17,951 cells at synthesis and 22,095
+placed (`7985bc8`). The plan is corrected
 to about 18,000 cells a lane as synthesized and 21,300 placed
 (`doc/plan.rst`), and no logic is added to reach a size.
 
@@ -119,7 +120,7 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: function checks with mutants, the lane through placement with its gate, equivalence, early sign-off of both levels, floorplan checks |
+| `make ci` | the test command of CI: function checks with mutants, the bench and queue checks with their failing cases, the lane through placement with its gate, equivalence, early sign-off of both levels, floorplan checks, and the ECO stage on a planted miss |
 | `make synth` | synthesis of both levels; the top is synthesized against the routed lane's slow view, so the lane is laid out first |
 | `make layout` | floorplan, power grid, scan, placement, clock tree, routing, views and GDS of both levels |
 | `make signoff` | from an empty build folder (`rm -rf build/*` first): both levels to GDS, the whole sign-off of the lane and then of the cluster, then the own checks and their failing cases; fails if any step fails, and writes a table of steps, verdicts and wall times to `build/signoff_make/summary.txt` |
