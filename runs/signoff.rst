@@ -93,6 +93,11 @@ open) then passed on both levels: ``SIGNOFF PASS feo_lane: 29 passed`` in
 5 min 39 s and ``SIGNOFF PASS kauai_feo: 30 passed`` in 19 min. This is
 release 1.0.
 
+CI (``.ci/run``) on a clean clone of ``c752ca9``, with an empty home and
+no build folder, passed 15 of 15 steps in 11 min 36 s. The lane's routing
+and views ahead of the top's synthesis take about 2 minutes of it; the
+function checks with mutants take 6.
+
 The survivors are explained in ``doc/verification.rst``. ``runs/signoff.csv``
 was written from the runs on the layout of ``206597d`` by
 ``scripts/record_figures.py``; the record check compares with it.
