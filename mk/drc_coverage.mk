@@ -67,3 +67,41 @@ drc-coverage-fails:
 	@grep -q '^FAIL drc coverage: seed 0 found judged markers' $(drc_case)/summary.log \
 	  || { echo "drc coverage failed the case for another reason"; cat $(drc_case)/record.log $(drc_case)/summary.log; exit 1; }
 	@echo "drc coverage rejects the failed run:"; grep '^FAIL' $(drc_case)/summary.log
+
+# The flow's deck on each window that no recorded seed drew, cut out of the GDS (scripts/drc_clips.py),
+# with DRC_CONTROL windows that seeds drew checked as well, to set beside sign-off's counts.
+DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_CONTROL ?= 6
+drc_clips = build/drc_clips/$(DRC_LEVEL)
+drc_clips_check = python3 scripts/drc_clips.py --level $(DRC_LEVEL) --records $(drc_records) --deck $(DRC_DECK) \
+  --jobs $(DRC_CORES)
+
+.PHONY: drc-clips drc-clips-fails
+
+drc-clips:
+	@test -f $(drc_gds) || { echo "FAIL drc clips: no $(drc_gds)"; exit 1; }
+	@rm -rf $(drc_clips)
+	@$(drc_clips_check) --gds $(drc_gds) --layout $$(sha256sum $(drc_gds) | cut -c1-64) --control $(DRC_CONTROL) \
+	  --out $(drc_clips)
+
+# A copy of the GDS with an M2 wire 10 nm wide (the rule asks 18) planted in the first window that no
+# seed drew: the check must fail on that window with an M2 width marker.
+drc_clips_case = build/drc_clips/cases/$(DRC_LEVEL)
+drc-clips-fails:
+	@test -f $(drc_clips)/summary.txt || { echo "drc-clips-fails needs make drc-clips first"; exit 1; }
+	@rm -rf $(drc_clips_case) && mkdir -p $(drc_clips_case)
+	@window=$$(awk '$$3 == "undrawn" {print $$1 "," $$2; exit}' $(drc_clips)/summary.txt); \
+	test -n "$$window" || { echo "drc-clips-fails: no undrawn window in $(drc_clips)/summary.txt"; exit 1; }; \
+	python3 -c 'import json, glob, sys; import klayout.db as db; \
+	  column, line = map(int, sys.argv[3].split(",")); \
+	  xs, ys = json.load(open(sorted(glob.glob(sys.argv[4] + "/seed*.json"))[0]))["grid"]; \
+	  x, y = (xs[column] + xs[column + 1]) / 2, (ys[line] + ys[line + 1]) / 2; \
+	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell(sys.argv[5]); m2 = layout.layer(20, 0); \
+	  top.shapes(m2).insert(db.DBox(x, y, x + 1.0, y + 0.010)); \
+	  layout.write(sys.argv[2])' $(drc_gds) $(drc_clips_case)/planted.gds $$window $(drc_records) $(DRC_LEVEL); \
+	if $(drc_clips_check) --gds $(drc_clips_case)/planted.gds --layout $$(sha256sum $(drc_gds) | cut -c1-64) \
+	    --windows $$window --out $(drc_clips_case) > $(drc_clips_case)/check.log 2>&1; then \
+	  echo "drc clips passed a window with a planted M2 width fault"; exit 1; fi
+	@grep -q '^FAIL drc clips: window_[0-9]*_[0-9]*: M2\.W' $(drc_clips_case)/check.log \
+	  || { echo "drc clips failed the case for another reason"; tail -5 $(drc_clips_case)/check.log; exit 1; }
+	@echo "drc clips rejects the planted fault:"; grep '^FAIL' $(drc_clips_case)/check.log | head -3
