@@ -69,7 +69,9 @@ drc-coverage-fails:
 	@echo "drc coverage rejects the failed run:"; grep '^FAIL' $(drc_case)/summary.log
 
 # The flow's deck on each window that no recorded seed drew, cut out of the GDS (scripts/drc_clips.py),
-# with DRC_CONTROL windows that seeds drew checked as well, to set beside sign-off's counts.
+# with DRC_CONTROL windows that seeds drew checked as well, to set beside sign-off's counts. With
+# DRC_UNDRAWN_FROM=FILE the windows that FILE's coverage listing of the level gives as never drawn are
+# checked instead, such as those of runs on an earlier build of the same layout.
 DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CONTROL ?= 6
 drc_clips = build/drc_clips/$(DRC_LEVEL)
@@ -82,7 +84,7 @@ drc-clips:
 	@test -f $(drc_gds) || { echo "FAIL drc clips: no $(drc_gds)"; exit 1; }
 	@rm -rf $(drc_clips)
 	@$(drc_clips_check) --gds $(drc_gds) --layout $$(sha256sum $(drc_gds) | cut -c1-64) --control $(DRC_CONTROL) \
-	  --out $(drc_clips)
+	  $(if $(DRC_UNDRAWN_FROM),--undrawn-from $(DRC_UNDRAWN_FROM)) --out $(drc_clips)
 
 # A copy of the GDS with an M2 wire 10 nm wide (the rule asks 18) planted in the first window that no
 # seed drew: the check must fail on that window with an M2 width marker.

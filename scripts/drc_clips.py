@@ -97,6 +97,32 @@ def recorded(args):
     return entries, xs, ys, drawn, stock
 
 
+def listed_undrawn(path, level, columns, lines):
+    """The windows that a coverage listing of the level, as drc_coverage.py prints it, gives as not drawn."""
+    text = path.read_text().splitlines()
+    start = next((i for i, t in enumerate(text) if t.strip().startswith(f"{level}: layout ")), None)
+    if start is None:
+        fail(f"{path} holds no coverage listing of {level}")
+    header = re.search(r"(\d+) x (\d+) windows", text[start])
+    if not header or (int(header.group(1)), int(header.group(2))) != (columns, lines):
+        fail(f"{path}: the listing's grid is not {columns} x {lines}")
+    found, covered = [], None
+    for t in text[start + 1:]:
+        t = t.strip()
+        if t.startswith("covered:"):
+            covered = int(t.split()[1])
+        match = re.match(r"not drawn, line (\d+) \(.*\): columns (.*)$", t)
+        if match:
+            for part in match.group(2).split(", "):
+                low, _, high = part.partition("-")
+                found += [(c, int(match.group(1))) for c in range(int(low), int(high or low) + 1)]
+        elif found and not t.startswith(("not drawn", "covered")):
+            break
+    if covered is None or covered + len(found) != columns * lines:
+        fail(f"{path}: the windows listed as not drawn ({len(found)}) and covered ({covered}) do not make {columns * lines}")
+    return found
+
+
 def run_deck(args, name, clip):
     report = args.out / f"{name}.lyrdb"
     report.unlink(missing_ok=True)
@@ -130,12 +156,16 @@ def main():
     parser.add_argument("--timeout", type=int, default=1800, help="seconds a deck run may take")
     parser.add_argument("--control", type=int, default=0, help="drawn windows to check as well")
     parser.add_argument("--windows", nargs="*", help="COLUMN,LINE to check instead of the undrawn ones")
+    parser.add_argument("--undrawn-from", type=Path,
+                        help="a coverage listing (drc_coverage.py summary) whose windows not drawn are checked instead")
     args = parser.parse_args()
 
     entries, xs, ys, drawn, stock = recorded(args)
     every = [(c, l) for l in range(len(ys) - 1) for c in range(len(xs) - 1)]
     if args.windows is not None:
         targets = [tuple(map(int, w.split(","))) for w in args.windows]
+    elif args.undrawn_from:
+        targets = listed_undrawn(args.undrawn_from, args.level, len(xs) - 1, len(ys) - 1)
     else:
         targets = [w for w in every if w not in drawn]
     control = sorted(drawn)[:: max(1, len(drawn) // args.control)][: args.control] if args.control else []
@@ -145,6 +175,16 @@ def main():
     top = layout.cell(args.level)
     if top is None:
         fail(f"no cell {args.level} in {args.gds}")
+    tap_cells = [cell.cell_index() for cell in layout.each_cell() if re.fullmatch(args.tap_cells, cell.name)]
+    if not tap_cells:
+        fail(f"no cell named {args.tap_cells} in {args.gds}")
+    # every tap cell at any depth, with its place in the die and its box in um
+    tap_places, found = [], db.RecursiveInstanceIterator(layout, top)
+    found.targets = tap_cells
+    while not found.at_end():
+        place = found.trans() * found.inst_trans()
+        tap_places.append((found.inst_cell().cell_index(), place, found.inst_cell().bbox().transformed(place).to_dtype(layout.dbu)))
+        found.next()
     args.out.mkdir(parents=True, exist_ok=True)
     jobs = []
     for column, line in targets + control:
@@ -157,17 +197,17 @@ def main():
         reach = db.DBox(square[0] - args.tap_reach, square[1] - args.tap_reach,
                         square[2] + args.tap_reach, square[3] + args.tap_reach)
         taps = 0
-        for instance in top.each_overlapping_inst(reach):
-            if re.fullmatch(args.tap_cells, instance.cell.name) and not instance.dbbox().inside(cut):
-                clip.insert(instance.cell_inst)
+        for cell_index, place, box in tap_places:
+            if box.overlaps(reach) and not box.inside(cut):
+                clip.insert(db.CellInstArray(cell_index, place))
                 taps += 1
         clip.name = f"{args.level}_{name}"
         # flat, so that every marker is reported in the die's coordinates
         clip.flatten(True)
         clip.write(str(args.out / f"{name}.gds"))
         jobs.append(((column, line), name, square))
-        if taps == 0 and any(True for _ in top.each_overlapping_inst(db.DBox(*square))):
-            print(f"note: {name}: no tap cell within {args.tap_reach:g} um outside the cut")
+        if taps == 0:
+            print(f"note: {name}: no tap cell within {args.tap_reach:g} um of the square lies outside the cut")
 
     with ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda job: run_deck(args, job[1], args.out / f"{job[1]}.gds"), jobs))
@@ -188,7 +228,7 @@ def main():
 
     text = [f"{args.level}: the flow's deck on cut windows, layout {args.layout[:12]}, margin {args.margin:g} um",
             f"windows: {len(every)}; drawn by {len(entries)} recorded seeds: {len(drawn)}; checked here: "
-            f"{len(targets)} {'given' if args.windows is not None else 'never drawn'} and {len(control)} drawn as control",
+            f"{len(targets)} {'given' if args.windows is not None else f'listed as never drawn in {args.undrawn_from}' if args.undrawn_from else 'never drawn'} and {len(control)} drawn as control",
             f"rules that sign-off's passing runs leave unjudged (stock): {', '.join(sorted(stock)) or 'none'}",
             "column  line  kind     stock  judged  sign-off stock  in margin  judged rules"]
     text += [f"{c:<7} {l:<5} {k:<8} {s:<6} {j:<7} {so!s:<15} {mg:<10} {' '.join(r) or '-'}"
