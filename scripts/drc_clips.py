@@ -4,7 +4,9 @@ Sign-off's DRC runs the deck on a draw of windows of about 10 um, and scripts/dr
 which windows each seed drew. This check stands in for the windows no recorded seed drew: each is cut
 out of the GDS with a margin around its square (shapes are cut at the margin's edge), the flow's deck
 runs on the cut, and the markers that touch the square itself are counted, so that faults made by the
-cut, which lie at the margin's edge, are left out. The latch-up rule looks for a tap within 30 um of
+cut, which lie at the margin's edge, are left out. A window with a marker of a judged rule is cut again
+with twice the margin, and a marker that the second cut does not give again is listed as made by the
+first cut's edge; one that it gives again fails. The latch-up rule looks for a tap within 30 um of
 each transistor, so the tap cells within that reach of the square are placed in the cut whole. The rules that sign-off leaves unjudged are taken
 from the runs it passed: a rule with a marker in a window that a passing run drew is one that stock
 blocks break too. A marker of any other rule in a square fails the check, as does a deck run that
@@ -52,6 +54,12 @@ def deck_markers(path, top):
         if not rule:
             # the deck gives some rules a blank name; their description starts with the rule
             rule = descriptions.get((item.findtext("category") or "").strip().strip("'"), "")
+        elif " : " in rule:
+            # and one a name that is the rule twice and its description, run together
+            rule = rule.split(" : ")[0].strip()
+            half = len(rule) // 2
+            if len(rule) % 2 == 0 and rule[:half] == rule[half:]:
+                rule = rule[:half]
         values = [v.text or "" for v in item.iter("value")]
         shapes = [v for v in values if v.split(":")[0].strip() in KINDS]
         points = [(float(x), float(y)) for v in shapes for x, y in POINT.findall(v.split(":", 1)[1])]
@@ -186,11 +194,10 @@ def main():
         tap_places.append((found.inst_cell().cell_index(), place, found.inst_cell().bbox().transformed(place).to_dtype(layout.dbu)))
         found.next()
     args.out.mkdir(parents=True, exist_ok=True)
-    jobs = []
-    for column, line in targets + control:
+
+    def cut_out(column, line, margin, name):
         square = (xs[column], ys[line], xs[column + 1], ys[line + 1])
-        cut = db.DBox(square[0] - args.margin, square[1] - args.margin, square[2] + args.margin, square[3] + args.margin)
-        name = f"window_{column}_{line}"
+        cut = db.DBox(square[0] - margin, square[1] - margin, square[2] + margin, square[3] + margin)
         clip = layout.cell(layout.clip(top.cell_index(), cut))
         # the latch-up rule looks for a tap within its reach of each transistor: the tap cells within that
         # reach of the square are placed in the cut whole
@@ -205,20 +212,41 @@ def main():
         # flat, so that every marker is reported in the die's coordinates
         clip.flatten(True)
         clip.write(str(args.out / f"{name}.gds"))
-        jobs.append(((column, line), name, square))
         if taps == 0:
             print(f"note: {name}: no tap cell within {args.tap_reach:g} um of the square lies outside the cut")
+        return (column, line), name, square
 
+    jobs = [cut_out(column, line, args.margin, f"window_{column}_{line}") for column, line in targets + control]
     with ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda job: run_deck(args, job[1], args.out / f"{job[1]}.gds"), jobs))
 
-    rows, faults, judged_total = [], [], 0
+    # A window with a marker of a judged rule is cut again with twice the margin. A marker found again
+    # there, of the same rule within 2 nm of the same box, stands; one that the second cut does not give
+    # is a fault of the first cut's edge, and is listed as such.
+    again = [job for job, (markers, error) in zip(jobs, results)
+             if not error and any(touches(m, job[2]) and m[0] not in stock for m in markers)]
+    second_jobs = [cut_out(*key, 2 * args.margin, f"{name}_again") for key, name, _ in again]
+    with ThreadPoolExecutor(args.jobs) as pool:
+        second = dict(zip([job[1][: -len("_again")] for job in second_jobs],
+                          pool.map(lambda job: run_deck(args, job[1], args.out / f"{job[1]}.gds"), second_jobs)))
+    same = lambda a, b: a[0] == b[0] and all(abs(x - y) <= 0.002 for x, y in zip(a[1:], b[1:]))
+
+    rows, faults, judged_total, artifacts = [], [], 0, []
     for ((column, line), name, square), (markers, error) in zip(jobs, results):
         if error:
             faults.append(error)
             continue
         inside = [m for m in markers if touches(m, square)]
         judged = [m for m in inside if m[0] not in stock]
+        if judged:
+            markers_again, error_again = second[name]
+            if error_again:
+                faults.append(error_again)
+                continue
+            kept = [m for m in judged if any(same(m, n) for n in markers_again)]
+            artifacts += [(name, m) for m in judged if m not in kept]
+            inside = [m for m in inside if m not in judged or m in kept]
+            judged = kept
         judged_total += len(judged)
         kind = "control" if (column, line) in control else "drawn" if (column, line) in drawn else "undrawn"
         rows.append((column, line, kind, len(inside) - len(judged), len(judged),
@@ -234,6 +262,10 @@ def main():
     text += [f"{c:<7} {l:<5} {k:<8} {s:<6} {j:<7} {so!s:<15} {mg:<10} {' '.join(r) or '-'}"
              for c, l, k, s, j, so, r, mg in rows]
     text.append(f"checked: {len(rows)} of {len(jobs)} windows; judged markers: {judged_total}")
+    text.append(f"cut again with a {2 * args.margin:g} um margin: {len(second_jobs)} windows; "
+                f"markers of the first cut's edge, not found again: {len(artifacts)}")
+    text += [f"edge of the cut, not found again: {name}: {m[0]} at {m[1]:.3f} {m[2]:.3f} {m[3]:.3f} {m[4]:.3f}"
+             for name, m in artifacts]
     (args.out / "summary.txt").write_text("\n".join(text + faults) + "\n")
     print("\n".join(text))
     for fault in faults:
