@@ -70,7 +70,7 @@ drc-coverage-fails:
 
 # The flow's deck on each window that no recorded seed drew, cut out of the GDS (scripts/drc_clips.py),
 # with DRC_CONTROL windows that seeds drew checked as well, to set beside sign-off's counts. With
-# DRC_UNDRAWN_FROM=FILE the windows that FILE's coverage listing of the level gives as never drawn are
+# DRC_UNDRAWN_FROM=FILE the windows that FILE's first coverage listing of the level gives as never drawn are
 # checked instead, such as those of runs on an earlier build of the same layout.
 DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CONTROL ?= 6

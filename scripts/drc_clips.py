@@ -106,7 +106,7 @@ def recorded(args):
 
 
 def listed_undrawn(path, level, columns, lines):
-    """The windows that a coverage listing of the level, as drc_coverage.py prints it, gives as not drawn."""
+    """The windows that the first coverage listing of the level in a file, as drc_coverage.py prints it, gives as not drawn."""
     text = path.read_text().splitlines()
     start = next((i for i, t in enumerate(text) if t.strip().startswith(f"{level}: layout ")), None)
     if start is None:
