@@ -23,6 +23,166 @@ configuration is used as it is. To rerun on a new layout::
 ``make drc-coverage-fails`` records the whole sign-off run with its report turned into a failure on one
 rule and one marker inside its first window, and must see the summary fail on it.
 
+The GDS carries the time it was written, so its hash changes with every build, and a record counts only
+for the GDS it names. A rebuild of the same layout draws the same windows on the same seed.
+
+Windows that no seed drew
+-------------------------
+
+Sign-off's draw favours windows with logic, and takes the windows over the SRAM stand-ins, which hold
+no layout, seldom. For the windows that no recorded seed drew, ``make drc-clips DRC_LEVEL=LEVEL``
+(``scripts/drc_clips.py``) stands in. It is the project's own check, not sign-off:
+
+* each such window is cut out of the GDS with a 1 um margin around its square, the tap cells within
+  30 um of the square (the reach of the latch-up rule ACTIVE.LUP.1) are placed in the cut whole, and
+  the cut is flattened;
+* the flow's KLayout deck, as installed, runs on each cut, ``DRC_CORES`` at a time;
+* the markers that touch the square are counted; those that lie in the margin only, where the cut
+  makes edges of its own, are not;
+* the rules that sign-off leaves unjudged are taken from the runs it passed: a rule with a marker in a
+  window that a passing run drew is one that stock blocks break too. A marker of any other rule fails
+  the check, as does a deck run that stops, times out or writes no report;
+* a window with such a marker is cut again with a 2 um margin. A marker found again (same rule, box
+  within 2 nm) fails; one that the second cut does not give is listed as made by the first cut's edge;
+* ``DRC_CONTROL`` windows (6) that seeds drew are cut and checked the same way, and their count of
+  stock markers is set beside sign-off's count in the same square.
+
+``DRC_UNDRAWN_FROM=runs/drc_coverage.rst`` checks the windows that this file's first listing of the level
+gives as never drawn, in place of those of the records in the build folder. ``make drc-clips-fails`` plants an
+M2 wire 10 nm wide (the rule asks 18 nm) in a copy of the GDS, in the first window of the last
+``make drc-clips``, and must see the check fail on that window with an M2.W.1 marker.
+
+Results, release layouts rebuilt at ``a670e68``
+-----------------------------------------------
+
+The build folder of the runs below was empty at the start, so ``make synth layout`` rebuilt both levels
+from a clean checkout of ``a670e68``, whose layout files are those of ``7985bc8``. The rebuild gave the
+same layout: the final timing of the cluster (hold +34.6 / +23.1 / +8.3 ps at SS / TT / FF) equals the
+release's, the cluster's merged abstract is byte-equal to the release's (sha256 ``a5799d02``), each
+lane seed from 0 to 21 added as many windows with as many stock markers as on the build of
+``7985bc8``, and together they left the same 35 windows undrawn; the cluster's seed 0 gave the same
+count of stock markers. Only the GDS files' hashes differ (lane ``7f93bb1cb6be``,
+cluster ``bead020189f9``), by the time written in them.
+
+Lane, sign-off's draws. Seeds 0 to 118, 120 to 122, 124 to 126 and 128 to 130 (128 seeds) ran four at
+a time with ``-j 3`` (375 to 589 s each); seeds 119, 123 and 127 were not run when the loops were
+stopped. Every seed passed, with no marker in a judged rule. The table of ``make drc-coverage-summary``
+is shown with the seeds that added no window left out::
+
+   feo_lane: layout 7f93bb1cb6be, 10 x 13 windows of about 10 um
+   seed  drawn  new  union  drc   judged  stock   seconds  commit
+   0     36     36   36     pass  0       32445   455.6    a670e68
+   1     36     20   56     pass  0       32598   449.1    a670e68
+   2     36     13   69     pass  0       30929   443.3    a670e68
+   3     36     10   79     pass  0       32492   447.8    a670e68
+   4     36     4    83     pass  0       31025   477.5    a670e68
+   5     36     1    84     pass  0       32170   502.8    a670e68
+   6     36     2    86     pass  0       31164   460.0    a670e68
+   8     36     1    87     pass  0       32365   465.8    a670e68
+   10    36     2    89     pass  0       31367   450.1    a670e68
+   11    36     1    90     pass  0       32382   467.4    a670e68
+   12    36     1    91     pass  0       32109   448.6    a670e68
+   17    36     2    93     pass  0       32167   445.9    a670e68
+   19    36     1    94     pass  0       33350   450.4    a670e68
+   21    36     1    95     pass  0       31057   481.4    a670e68
+   22    36     1    96     pass  0       31135   466.1    a670e68
+   23    36     2    98     pass  0       30873   473.5    a670e68
+   24    36     2    100    pass  0       31552   577.6    a670e68
+   25    36     1    101    pass  0       31994   589.1    a670e68
+   26    36     1    102    pass  0       32289   586.4    a670e68
+   30    36     2    104    pass  0       31612   550.3    a670e68
+   31    36     1    105    pass  0       31852   527.0    a670e68
+   32    36     2    107    pass  0       31351   513.9    a670e68
+   33    36     1    108    pass  0       31614   523.3    a670e68
+   36    36     1    109    pass  0       32114   493.6    a670e68
+   37    36     1    110    pass  0       32030   487.3    a670e68
+   38    36     1    111    pass  0       30493   480.5    a670e68
+   39    36     1    112    pass  0       31632   473.7    a670e68
+   41    36     1    113    pass  0       31836   456.5    a670e68
+   43    36     1    114    pass  0       31932   478.0    a670e68
+   45    36     1    115    pass  0       32658   488.2    a670e68
+   48    36     1    116    pass  0       32132   467.3    a670e68
+   50    36     1    117    pass  0       32035   468.1    a670e68
+   51    36     2    119    pass  0       31491   474.5    a670e68
+   57    36     1    120    pass  0       32224   442.9    a670e68
+   70    36     1    121    pass  0       30840   429.7    a670e68
+   76    36     1    122    pass  0       29892   456.0    a670e68
+   85    36     2    124    pass  0       30827   390.4    a670e68
+   117   36     1    125    pass  0       31591   463.4    a670e68
+   covered: 125 of 130 windows (96.2%)
+   not drawn, line 0 (y 0.0 to 9.5 um): columns 0
+   not drawn, line 2 (y 19.0 to 28.6 um): columns 0
+   not drawn, line 4 (y 38.1 to 47.6 um): columns 0
+   not drawn, line 5 (y 47.6 to 57.2 um): columns 1
+   not drawn, line 7 (y 66.7 to 76.3 um): columns 0
+   region logic: 95 of 95 windows covered (100.0%), 4498 draws
+   region over the SRAM macros: 30 of 35 windows covered (85.7%), 110 draws
+
+Sign-off drew every logic window and 30 of the 35 over the SRAM macros. The five never drawn lie over
+the west column of SRAM stand-ins: columns 0 and 1 hold the vector store, the factor buffer and a
+sequencer register file, which the GDS holds as empty cells, so these windows hold only the wires and
+supply straps that pass over them. After seed 85, 42 further seeds added one window.
+
+Lane, the five windows that no seed drew, ``make drc-clips DRC_LEVEL=feo_lane DRC_CORES=11``
+(``scripts/drc_clips.py``, 82 s)::
+
+   feo_lane: the flow's deck on cut windows, layout 7f93bb1cb6be, margin 1 um
+   windows: 130; drawn by 128 recorded seeds: 125; checked here: 5 never drawn and 6 drawn as control
+   rules that sign-off's passing runs leave unjudged (stock): LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V2.M3.AUX.2, V5.M6.AUX.2
+   column  line  kind     stock  judged  sign-off stock  in margin  judged rules
+   0       0     undrawn  288    0       -               0          -
+   0       2     undrawn  312    0       -               100        -
+   0       4     undrawn  288    0       -               156        -
+   1       5     undrawn  288    0       -               169        -
+   0       7     undrawn  384    0       -               0          -
+   0       1     control  360    0       360             24         -
+   1       12    control  648    0       648             479        -
+   3       6     control  1122   0       1122            1985       -
+   5       0     control  761    0       761             1663       -
+   6       7     control  1122   0       1122            1317       -
+   8       1     control  900    0       900             901        -
+   checked: 11 of 11 windows; judged markers: 0
+   cut again with a 2 um margin: 0 windows; markers of the first cut's edge, not found again: 0
+
+No marker of a judged rule lies in any of the five. In the six control windows the check's count of
+stock markers equals sign-off's.
+
+Cluster, the 167 windows listed below as never drawn by the 21 seeds on the build of ``7985bc8``.
+Sign-off's seed 0 ran again on the rebuild (``-j 3``, 3,229 s; 266 windows, 295,466 stock markers, as
+on ``7985bc8``) to give the grid and the rules it leaves unjudged, then
+``make drc-clips DRC_LEVEL=kauai_feo DRC_CORES=4 DRC_UNDRAWN_FROM=runs/drc_coverage.rst`` ran on them.
+The rows of the 167 windows, none of which holds a judged marker after the second cut, are left out::
+
+   kauai_feo: the flow's deck on cut windows, layout bead020189f9, margin 1 um
+   windows: 1330; drawn by 1 recorded seeds: 266; checked here: 167 listed as never drawn in runs/drc_coverage.rst and 6 drawn as control
+   rules that sign-off's passing runs leave unjudged (stock): GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2
+   column  line  kind     stock  judged  sign-off stock  in margin  judged rules
+   0       7     control  860    0       860             254        -
+   7       11    control  1724   0       1724            2368       -
+   14      12    control  1219   0       1219            1976       -
+   18      20    control  982    0       982             2577       -
+   23      8     control  1542   0       1542            1536       -
+   29      8     control  713    0       713             622        -
+   checked: 173 of 173 windows; judged markers: 0
+   cut again with a 2 um margin: 1 windows; markers of the first cut's edge, not found again: 3
+   edge of the cut, not found again: window_29_34: FIN.S.1 at 292.428 333.344 298.441 343.846
+   edge of the cut, not found again: window_29_34: FIN.S.1 at 286.526 338.595 292.428 343.846
+   edge of the cut, not found again: window_29_34: FIN.S.1 at 286.526 333.344 292.428 338.595
+
+No window holds a marker of a judged rule that a second cut gives again. Window (29, 34), at the north-west
+corner of ``u_lane3``, gave three FIN.S.1 markers of about 6 x 5 um with the
+1 um margin, over ground that holds no fin at all, bounded by the cut's east edge; with a 2 um margin,
+and in a trial with a 0.5 um margin, the same window gave none, so they are listed as made by the cut.
+In the six control windows the check's count of stock markers equals sign-off's.
+
+``make drc-clips-fails`` failed the planted M2 wire on both levels (lane window (0, 0), cluster window
+(10, 0)) with an M2.W.1 marker.
+
+So every window of both release layouts has had the flow's deck run on it, with no judged marker:
+the lane's 125 windows and the cluster's 1,163 (those on the build of ``7985bc8``) through sign-off's
+draws, the lane's other 5 and the cluster's other 167 through the project's own cut-window check
+only, which is not sign-off.
+
 Results, release layouts of ``7985bc8``
 ---------------------------------------
 
@@ -145,10 +305,12 @@ Cluster::
 Sign-off's draw favours windows with logic. In the lane, 87 of the 95 logic windows were drawn but only
 8 of the 35 over the SRAM macros, whose stand-ins hold no layout; after seed 4 the union grew by about
 one window a seed, so 22 seeds did not reach all 130 windows, and the 35 windows listed above as not
-drawn remain unchecked by DRC. In the cluster, 21 seeds (0 to 19 and 21; seed 20's loop was stopped
+drawn remained unchecked by DRC at 1.0.1; later seeds drew 30 of them and ``make drc-clips`` checked
+the other 5 (above). In the cluster, 21 seeds (0 to 19 and 21; seed 20's loop was stopped
 before it began) covered 1,163 of 1,330 windows (87.4%): every window of the west-end pins, 94.9% of
 the spine's, 85.0% of those over the lanes and 80.8% of the channels'. The session's time ran out
-before every window was drawn, and the 167 windows listed above as not drawn remain unchecked by DRC.
+before every window was drawn, and the 167 windows listed above as not drawn remained unchecked by DRC
+at 1.0.1; they were checked later by ``make drc-clips`` (above).
 
 Earlier layout
 --------------

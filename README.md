@@ -16,8 +16,9 @@ cluster `kauai_feo`.
 
 **Release 1.0.1.** The layout of commit `7985bc8` (release 1.0's) with the
 views, checks and scripts of commit `1ea7645`; later commits of this
-release change documents and records only. No DRC run found a fault, so no
-layout file changed. Since `7985bc8` no file that sign-off reads has
+release change documents and records, and add the cut-window DRC check
+(`scripts/drc_clips.py`), which changes no build product. No DRC run found
+a fault, so no layout file changed. Since `7985bc8` no file that sign-off reads has
 changed (RTL, constraints, bench, sign-off configuration; `signoff/pending`
 was emptied), and sign-off does not read the cluster's own abstract, so the
 whole sign-off runs and `signoff run --release` of 1.0 stand for 1.0.1 and
@@ -35,7 +36,11 @@ is in the views and records:
   modes on sign-off's parasitics (`make top-margins`,
   `runs/top_margins.rst`), and flat timing at TT as well;
 - DRC on further seeds of the release layouts, with the coverage by region
-  and the windows never drawn (`runs/drc_coverage.rst`).
+  and the windows never drawn (`runs/drc_coverage.rst`); after the release
+  was marked, a rebuild at `a670e68` gave the same layout, 128 lane seeds
+  drew 125 of its 130 windows, and the project's own cut-window check
+  (`make drc-clips`) ran the flow's deck on the 5 lane windows and the 167
+  cluster windows that no seed drew, finding no judged marker.
 
 **Release 1.0.** The design of commit `7985bc8` is release 1.0: later
 commits of that release change documents and records only, and build the
@@ -70,7 +75,7 @@ are listed in `tools/README.rst`.
 | SLVT share | at most 35% of cells | lane 22.2%, top 1.8%, cluster 19.5% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
 | power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 394.0 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 95 of 130 windows, cluster 1,163 of 1,330 | sign-off; `make drc-coverage` on `7985bc8` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 125 of 130 windows (128 seeds), cluster 1,163 of 1,330 (21 seeds); the 5 and 167 windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
 | cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.6 ps between the top's registers; lanes' registers 19.8 ps after the top's | `make targets` |
@@ -120,8 +125,12 @@ the project's own targets. For release 1.0.1: an abstract of each level that
 a parent's router reaches on every pin (pin access and a routed parent with
 no violation, `doc/integration.rst`), the top's setup margins by endpoint
 group (`runs/top_margins.rst`), DRC on further seeds of the release
-layouts with no judged marker (lane 22 seeds, 95 of 130 windows; cluster
-21 seeds, 1,163 of 1,330; `runs/drc_coverage.rst`).
+layouts with no judged marker (lane 128 seeds on the rebuild at
+`a670e68`, 125 of 130 windows, every logic window among them; cluster 21
+seeds at `7985bc8`, 1,163 of 1,330; `runs/drc_coverage.rst`), and the
+flow's deck on every window that no seed drew, in the project's own
+cut-window check (`make drc-clips`, with `make drc-clips-fails`), with no
+judged marker.
 
 Open:
 
@@ -137,10 +146,18 @@ Open:
   other margins; those are given by `make top-margins`. Taking the second
   latch out changes the stitching and so the layout, and is not made in
   this release.
-- DRC has not drawn every window of the release layouts: 35 of the lane's
-  130 (27 of them over the SRAM macros, which sign-off's draw seldom
-  takes) and 167 of the cluster's 1,330 were never drawn, and are listed
-  in `runs/drc_coverage.rst`. Every window drawn was clean.
+- Sign-off's DRC has not drawn every window of the release layouts: 5 of
+  the lane's 130, all over the west column of SRAM stand-ins, which its
+  draw seldom takes (after seed 85, 42 further seeds added one window),
+  and 167 of the cluster's 1,330. Those windows were checked only by the
+  project's own check, `make drc-clips`: each is cut out of the GDS with a
+  1 um margin and the taps within 30 um, and the flow's deck runs on the
+  cut. It found no judged marker; in six drawn windows of each level its
+  count of stock markers equals sign-off's. In one cluster window,
+  (29, 34), it gave three FIN.S.1 markers that a cut with a 2 um margin
+  does not give, listed as made by the cut's edge
+  (`runs/drc_coverage.rst`). So the aim of release 1.0.1 that sign-off
+  draw every lane window is not met.
 - The cluster's abstract was tried in a parent just larger than the
   block, not in a chip's floorplan, and no sign-off check reads it.
   OpenROAD's router, tried once outside the check, routed that parent with
@@ -177,6 +194,7 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 | `make checks` | scan shift, four-state reset check, flat timing (SS, TT, FF), lane clocks and the targets above |
 | `make top-margins` | flat timing on sign-off's parasitics, with the worst setup and hold slack of each group of endpoints (after `make signoff`; `top-margins-fails` shows the table refusing a run that lacks a group) |
 | `make drc-coverage DRC_LEVEL=LEVEL DRC_SEEDS="..."` | sign-off's DRC on further seeds, and the windows covered by region (`runs/drc_coverage.rst`) |
+| `make drc-clips DRC_LEVEL=LEVEL` | the project's own check: the flow's deck on each window that no recorded seed drew, cut out of the GDS (`drc-clips-fails` shows it failing a planted fault) |
 | `make bench` / `make bench4` | the twelve testbench runs in two-state / four-state simulation |
 | `make model` | the two protocol models (outside CI) |
 | `signoff run signoff/NAME.toml` | sign-off of one level |
