@@ -415,8 +415,8 @@ the IR drop that this power sets.
 Not checked, or checked in part:
 
 * DRC ran on a draw of windows: 36 of the lane's 130 and 266 of the cluster's 1,330 in each sign-off
-  run. Further seeds of the release layouts are recorded in DRC coverage runs: sign-off drew 125 of the
-  lane's windows (128 seeds) and 1,163 of the cluster's (21 seeds), all clean. The 5 and 167 windows
+  run. Further seeds of the release layouts are recorded in DRC coverage runs: sign-off drew 126 of the
+  lane's windows (154 seeds) and 1,163 of the cluster's (21 seeds), all clean. The 4 and 167 windows
   that no seed drew were checked by the project's own cut-window check only (the flow's deck on each
   window cut out of the GDS), which found no judged marker; it is not sign-off.
 * The hand-off files were gathered by ``make handoff`` from the build of ``7985bc8`` and each loaded

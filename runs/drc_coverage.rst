@@ -64,9 +64,9 @@ lane seed from 0 to 21 added as many windows with as many stock markers as on th
 count of stock markers. Only the GDS files' hashes differ (lane ``7f93bb1cb6be``,
 cluster ``bead020189f9``), by the time written in them.
 
-Lane, sign-off's draws. Seeds 0 to 118, 120 to 122, 124 to 126 and 128 to 130 (128 seeds) ran four at
-a time with ``-j 3`` (375 to 589 s each); seeds 119, 123 and 127 were not run when the loops were
-stopped. Every seed passed, with no marker in a judged rule. The table of ``make drc-coverage-summary``
+Lane, sign-off's draws. Seeds 0 to 133, 135 to 137, 139 to 141, 143 to 145, the odd seeds from
+147 to 163, 167 and 171 (154 seeds) ran four or five at a time with ``-j 3`` (about 370 to 590 s each); the loops
+were stopped after seed 171. Every seed passed, with no marker in a judged rule. The table of ``make drc-coverage-summary``
 is shown with the seeds that added no window left out::
 
    feo_lane: layout 7f93bb1cb6be, 10 x 13 windows of about 10 um
@@ -109,42 +109,44 @@ is shown with the seeds that added no window left out::
    76    36     1    122    pass  0       29892   456.0    a670e68
    85    36     2    124    pass  0       30827   390.4    a670e68
    117   36     1    125    pass  0       31591   463.4    a670e68
-   covered: 125 of 130 windows (96.2%)
+   140   36     1    126    pass  0       32129   417.0    a670e68
+   covered: 126 of 130 windows (96.9%)
    not drawn, line 0 (y 0.0 to 9.5 um): columns 0
    not drawn, line 2 (y 19.0 to 28.6 um): columns 0
-   not drawn, line 4 (y 38.1 to 47.6 um): columns 0
    not drawn, line 5 (y 47.6 to 57.2 um): columns 1
    not drawn, line 7 (y 66.7 to 76.3 um): columns 0
-   region logic: 95 of 95 windows covered (100.0%), 4498 draws
-   region over the SRAM macros: 30 of 35 windows covered (85.7%), 110 draws
+   region logic: 95 of 95 windows covered (100.0%), 5416 draws
+   region over the SRAM macros: 31 of 35 windows covered (88.6%), 128 draws
 
-Sign-off drew every logic window and 30 of the 35 over the SRAM macros. The five never drawn lie over
+Sign-off drew every logic window and 31 of the 35 over the SRAM macros. The four never drawn lie over
 the west column of SRAM stand-ins: columns 0 and 1 hold the vector store, the factor buffer and a
 sequencer register file, which the GDS holds as empty cells, so these windows hold only the wires and
-supply straps that pass over them. After seed 85, 42 further seeds added one window.
+supply straps that pass over them. After seed 85, 68 further seeds added two windows (seeds 117 and
+140).
 
-Lane, the five windows that no seed drew, ``make drc-clips DRC_LEVEL=feo_lane DRC_CORES=11``
-(``scripts/drc_clips.py``, 82 s)::
+Lane, the four windows that no seed drew, ``make drc-clips DRC_LEVEL=feo_lane DRC_CORES=12``
+(``scripts/drc_clips.py``; an earlier run on five, with window (0, 4) before seed 140 drew it, was
+clean too)::
 
    feo_lane: the flow's deck on cut windows, layout 7f93bb1cb6be, margin 1 um
-   windows: 130; drawn by 128 recorded seeds: 125; checked here: 5 never drawn and 6 drawn as control
+   windows: 130; drawn by 154 recorded seeds: 126; checked here: 4 never drawn and 6 drawn as control
    rules that sign-off's passing runs leave unjudged (stock): LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V2.M3.AUX.2, V5.M6.AUX.2
    column  line  kind     stock  judged  sign-off stock  in margin  judged rules
    0       0     undrawn  288    0       -               0          -
    0       2     undrawn  312    0       -               100        -
-   0       4     undrawn  288    0       -               156        -
    1       5     undrawn  288    0       -               169        -
    0       7     undrawn  384    0       -               0          -
    0       1     control  360    0       360             24         -
    1       12    control  648    0       648             479        -
-   3       6     control  1122   0       1122            1985       -
-   5       0     control  761    0       761             1663       -
-   6       7     control  1122   0       1122            1317       -
-   8       1     control  900    0       900             901        -
-   checked: 11 of 11 windows; judged markers: 0
+   3       7     control  1155   0       1155            1817       -
+   5       2     control  728    0       728             1389       -
+   6       10    control  1005   0       1005            3301       -
+   8       5     control  740    0       740             708        -
+   checked: 10 of 10 windows; judged markers: 0
    cut again with a 2 um margin: 0 windows; markers of the first cut's edge, not found again: 0
+   PASS drc clips: 4 windows, no marker in a judged rule
 
-No marker of a judged rule lies in any of the five. In the six control windows the check's count of
+No marker of a judged rule lies in any of the four. In the six control windows the check's count of
 stock markers equals sign-off's.
 
 Cluster, the 167 windows listed below as never drawn by the 21 seeds on the build of ``7985bc8``.
@@ -179,8 +181,8 @@ In the six control windows the check's count of stock markers equals sign-off's.
 (10, 0)) with an M2.W.1 marker.
 
 So every window of both release layouts has had the flow's deck run on it, with no judged marker:
-the lane's 125 windows and the cluster's 1,163 (those on the build of ``7985bc8``) through sign-off's
-draws, the lane's other 5 and the cluster's other 167 through the project's own cut-window check
+the lane's 126 windows and the cluster's 1,163 (those on the build of ``7985bc8``) through sign-off's
+draws, the lane's other 4 and the cluster's other 167 through the project's own cut-window check
 only, which is not sign-off.
 
 Results, release layouts of ``7985bc8``
@@ -305,8 +307,8 @@ Cluster::
 Sign-off's draw favours windows with logic. In the lane, 87 of the 95 logic windows were drawn but only
 8 of the 35 over the SRAM macros, whose stand-ins hold no layout; after seed 4 the union grew by about
 one window a seed, so 22 seeds did not reach all 130 windows, and the 35 windows listed above as not
-drawn remained unchecked by DRC at 1.0.1; later seeds drew 30 of them and ``make drc-clips`` checked
-the other 5 (above). In the cluster, 21 seeds (0 to 19 and 21; seed 20's loop was stopped
+drawn remained unchecked by DRC at 1.0.1; later seeds drew 31 of them and ``make drc-clips`` checked
+the other 4 (above). In the cluster, 21 seeds (0 to 19 and 21; seed 20's loop was stopped
 before it began) covered 1,163 of 1,330 windows (87.4%): every window of the west-end pins, 94.9% of
 the spine's, 85.0% of those over the lanes and 80.8% of the channels'. The session's time ran out
 before every window was drawn, and the 167 windows listed above as not drawn remained unchecked by DRC

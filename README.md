@@ -37,9 +37,9 @@ is in the views and records:
   `runs/top_margins.rst`), and flat timing at TT as well;
 - DRC on further seeds of the release layouts, with the coverage by region
   and the windows never drawn (`runs/drc_coverage.rst`); after the release
-  was marked, a rebuild at `a670e68` gave the same layout, 128 lane seeds
-  drew 125 of its 130 windows, and the project's own cut-window check
-  (`make drc-clips`) ran the flow's deck on the 5 lane windows and the 167
+  was marked, a rebuild at `a670e68` gave the same layout, 154 lane seeds
+  drew 126 of its 130 windows, and the project's own cut-window check
+  (`make drc-clips`) ran the flow's deck on the 4 lane windows and the 167
   cluster windows that no seed drew, finding no judged marker.
 
 **Release 1.0.** The design of commit `7985bc8` is release 1.0: later
@@ -75,7 +75,7 @@ are listed in `tools/README.rst`.
 | SLVT share | at most 35% of cells | lane 22.2%, top 1.8%, cluster 19.5% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
 | power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 394.0 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 125 of 130 windows (128 seeds), cluster 1,163 of 1,330 (21 seeds); the 5 and 167 windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 126 of 130 windows (154 seeds), cluster 1,163 of 1,330 (21 seeds); the 4 and 167 windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` (cluster) and its rebuild at `a670e68` (lane); `make drc-clips` |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
 | cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.6 ps between the top's registers; lanes' registers 19.8 ps after the top's | `make targets` |
@@ -125,8 +125,8 @@ the project's own targets. For release 1.0.1: an abstract of each level that
 a parent's router reaches on every pin (pin access and a routed parent with
 no violation, `doc/integration.rst`), the top's setup margins by endpoint
 group (`runs/top_margins.rst`), DRC on further seeds of the release
-layouts with no judged marker (lane 128 seeds on the rebuild at
-`a670e68`, 125 of 130 windows, every logic window among them; cluster 21
+layouts with no judged marker (lane 154 seeds on the rebuild at
+`a670e68`, 126 of 130 windows, every logic window among them; cluster 21
 seeds at `7985bc8`, 1,163 of 1,330; `runs/drc_coverage.rst`), and the
 flow's deck on every window that no seed drew, in the project's own
 cut-window check (`make drc-clips`, with `make drc-clips-fails`), with no
@@ -146,9 +146,9 @@ Open:
   other margins; those are given by `make top-margins`. Taking the second
   latch out changes the stitching and so the layout, and is not made in
   this release.
-- Sign-off's DRC has not drawn every window of the release layouts: 5 of
+- Sign-off's DRC has not drawn every window of the release layouts: 4 of
   the lane's 130, all over the west column of SRAM stand-ins, which its
-  draw seldom takes (after seed 85, 42 further seeds added one window),
+  draw seldom takes (after seed 85, 68 further seeds added two windows),
   and 167 of the cluster's 1,330. Those windows were checked only by the
   project's own check, `make drc-clips`: each is cut out of the GDS with a
   1 um margin and the taps within 30 um, and the flow's deck runs on the
