@@ -36,13 +36,18 @@ drc-coverage:
 	done
 	@$(MAKE) --no-print-directory drc-coverage-summary
 
+# With DRC_EARLIER=FILE (and DRC_EARLIER_LAYOUT=HASH, its first digits, to pick the listing), the summary
+# also counts the windows drawn on an earlier build of the same layout, as FILE's listing gives them. It fails
+# if a seed of that listing drew here a window that the listing gives as never drawn.
+
 # a run made elsewhere, such as the whole sign-off run (seed 0): DRC_SEED=0 DRC_RUN=build/signoff/kauai_feo
 drc-coverage-record:
 	$(drc_coverage) record --level $(DRC_LEVEL) --seed $(DRC_SEED) --run $(DRC_RUN) --commit $(DRC_LAYOUT_COMMIT) \
 	  --gds $(drc_gds) --out $(drc_records)
 
 drc-coverage-summary:
-	@$(drc_coverage) summary --level $(DRC_LEVEL) --gds $(drc_gds) --out $(drc_records) $(drc_regions)
+	@$(drc_coverage) summary --level $(DRC_LEVEL) --gds $(drc_gds) --out $(drc_records) $(drc_regions) \
+	  $(if $(DRC_EARLIER),--earlier $(DRC_EARLIER)) $(if $(DRC_EARLIER_LAYOUT),--earlier-layout $(DRC_EARLIER_LAYOUT))
 
 # The whole sign-off run, recorded as seed 0, with its report turned into a failure on one rule and a marker
 # inside its first window.
@@ -71,7 +76,8 @@ drc-coverage-fails:
 # The flow's deck on each window that no recorded seed drew, cut out of the GDS (scripts/drc_clips.py),
 # with DRC_CONTROL windows that seeds drew checked as well, to set beside sign-off's counts. With
 # DRC_UNDRAWN_FROM=FILE the windows that FILE's first coverage listing of the level gives as never drawn are
-# checked instead, such as those of runs on an earlier build of the same layout.
+# checked instead, such as those of runs on an earlier build of the same layout; DRC_UNDRAWN_LAYOUT=HASH
+# (its first digits) picks the listing of that layout.
 DRC_DECK ?= $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 DRC_CONTROL ?= 6
 drc_clips = build/drc_clips/$(DRC_LEVEL)
@@ -84,7 +90,8 @@ drc-clips:
 	@test -f $(drc_gds) || { echo "FAIL drc clips: no $(drc_gds)"; exit 1; }
 	@rm -rf $(drc_clips)
 	@$(drc_clips_check) --gds $(drc_gds) --layout $$(sha256sum $(drc_gds) | cut -c1-64) --control $(DRC_CONTROL) \
-	  $(if $(DRC_UNDRAWN_FROM),--undrawn-from $(DRC_UNDRAWN_FROM)) --out $(drc_clips)
+	  $(if $(DRC_UNDRAWN_FROM),--undrawn-from $(DRC_UNDRAWN_FROM)) $(if $(DRC_UNDRAWN_LAYOUT),--undrawn-layout $(DRC_UNDRAWN_LAYOUT)) \
+	  --out $(drc_clips)
 
 # A copy of the GDS with an M2 wire 10 nm wide (the rule asks 18) planted in the first window that no
 # seed drew: the check must fail on that window with an M2 width marker.

@@ -105,12 +105,13 @@ def recorded(args):
     return entries, xs, ys, drawn, stock
 
 
-def listed_undrawn(path, level, columns, lines):
-    """The windows that the first coverage listing of the level in a file, as drc_coverage.py prints it, gives as not drawn."""
+def listed_undrawn(path, level, layout, columns, lines):
+    """The windows that the first coverage listing of the level (of the layout whose hash starts with LAYOUT, if
+    given) in a file, as drc_coverage.py prints it, gives as not drawn."""
     text = path.read_text().splitlines()
-    start = next((i for i, t in enumerate(text) if t.strip().startswith(f"{level}: layout ")), None)
+    start = next((i for i, t in enumerate(text) if t.strip().startswith(f"{level}: layout {layout or ''}")), None)
     if start is None:
-        fail(f"{path} holds no coverage listing of {level}")
+        fail(f"{path} holds no coverage listing of {level}{' on layout ' + layout if layout else ''}")
     header = re.search(r"(\d+) x (\d+) windows", text[start])
     if not header or (int(header.group(1)), int(header.group(2))) != (columns, lines):
         fail(f"{path}: the listing's grid is not {columns} x {lines}")
@@ -166,6 +167,7 @@ def main():
     parser.add_argument("--windows", nargs="*", help="COLUMN,LINE to check instead of the undrawn ones")
     parser.add_argument("--undrawn-from", type=Path,
                         help="a coverage listing (drc_coverage.py summary) whose windows not drawn are checked instead")
+    parser.add_argument("--undrawn-layout", help="the start of the layout hash whose listing in --undrawn-from is read")
     args = parser.parse_args()
 
     entries, xs, ys, drawn, stock = recorded(args)
@@ -173,7 +175,7 @@ def main():
     if args.windows is not None:
         targets = [tuple(map(int, w.split(","))) for w in args.windows]
     elif args.undrawn_from:
-        targets = listed_undrawn(args.undrawn_from, args.level, len(xs) - 1, len(ys) - 1)
+        targets = listed_undrawn(args.undrawn_from, args.level, args.undrawn_layout, len(xs) - 1, len(ys) - 1)
     else:
         targets = [w for w in every if w not in drawn]
     control = sorted(drawn)[:: max(1, len(drawn) // args.control)][: args.control] if args.control else []

@@ -186,6 +186,38 @@ def regions(level, boxes, xs, ys):
     return found
 
 
+def earlier_listing(path, level, layout, columns, lines):
+    """The seeds, layout and never-drawn windows of the first listing of the level (of the layout whose hash
+    starts with LAYOUT, if given) in a file, as summary prints it."""
+    text = path.read_text().splitlines()
+    start = next((i for i, t in enumerate(text) if t.strip().startswith(f"{level}: layout {layout or ''}")), None)
+    if start is None:
+        sys.exit(f"{path} holds no coverage listing of {level}{' on layout ' + layout if layout else ''}")
+    header = re.match(r"\S+: layout (\w+), (\d+) x (\d+) windows", text[start].strip())
+    if not header or (int(header.group(2)), int(header.group(3))) != (columns, lines):
+        sys.exit(f"{path}: the listing's grid is not {columns} x {lines}")
+    seeds, missing, covered = set(), set(), None
+    for t in text[start + 2:]:
+        t = t.strip()
+        row = re.match(r"(\d+)\s+\d+\s+\d+\s+\d+\s+pass\s", t)
+        gap = re.match(r"not drawn, line (\d+) \(.*\): columns (.*)$", t)
+        if row:
+            seeds.add(int(row.group(1)))
+        elif t.startswith("covered:"):
+            covered = int(t.split()[1])
+        elif gap:
+            for part in gap.group(2).split(", "):
+                low, _, high = part.partition("-")
+                missing |= {(c, int(gap.group(1))) for c in range(int(low), int(high or low) + 1)}
+        elif t.startswith("region "):
+            continue
+        else:
+            break
+    if not seeds or covered is None or covered + len(missing) != columns * lines:
+        sys.exit(f"{path}: the listing of {level} does not read as seeds, a count covered and the windows not drawn")
+    return seeds, header.group(1), missing
+
+
 def summary(args):
     layout_hash = hashlib.sha256(args.gds.read_bytes()).hexdigest()
     entries = [json.loads(p.read_text()) for p in sorted(args.out.glob("seed*.json"))]
@@ -228,6 +260,30 @@ def summary(args):
             done = sum(key in covered for key in squares)
             text.append(f"region {region}: {done} of {len(squares)} windows covered ({100 * done / len(squares):.1f}%), "
                         f"{draws.get(region, 0)} draws")
+    if args.earlier:
+        seeds, hash_before, before = earlier_listing(args.earlier, args.level, args.earlier_layout, columns, lines)
+        again = [e["seed"] for e in current if e["seed"] in seeds
+                 and {(w["column"], w["line"]) for w in e["windows"]} & before]
+        if again:
+            print(f"FAIL drc coverage: seeds {', '.join(map(str, again))} drew windows that the same seeds did not draw "
+                  f"on the build listed in {args.earlier}, so it is not the same layout")
+            return 1
+        union = covered | (set(np.ndindex(columns, lines)) - before)
+        text.append(f"with the earlier build of the same layout listed in {args.earlier} (layout {hash_before}, "
+                    f"seeds {spans(sorted(seeds))}): {total - len(before)} windows drawn there")
+        text.append(f"covered on either build: {len(union)} of {total} windows ({100 * len(union) / total:.1f}%)")
+        neither = sorted(set(np.ndindex(columns, lines)) - union)
+        for line in range(lines):
+            gaps = [column for column, at in neither if at == line]
+            if gaps:
+                text.append(f"not drawn on either, line {line} (y {max(ys[line], 0):.1f} to {ys[line + 1]:.1f} um): "
+                            f"columns {spans(gaps)}")
+        if args.def_file:
+            for region in sorted(set(where.values())):
+                squares = [key for key, name in where.items() if name == region]
+                done = sum(key in union for key in squares)
+                text.append(f"region {region}, either build: {done} of {len(squares)} windows covered "
+                            f"({100 * done / len(squares):.1f}%)")
     if stale:
         text.append(f"seeds of another layout, left out: {', '.join(map(str, sorted(stale)))}")
     (args.out / "coverage.txt").write_text("\n".join(text) + "\n")
@@ -250,6 +306,10 @@ def main():
     every.add_argument("--until-complete", action="store_true", help="exit 3 once every window is covered")
     every.add_argument("--def", dest="def_file", help="the layout's DEF, for the coverage by region")
     every.add_argument("--lef", nargs="*", help="LEFs with the sizes of the lanes or macros in the DEF")
+    every.add_argument("--earlier", type=Path,
+                       help="a file whose first listing of the level gives the seeds and the windows never drawn on an "
+                            "earlier build of the same layout, to count the windows drawn on either")
+    every.add_argument("--earlier-layout", help="the start of the earlier layout's hash, to pick its listing in the file")
     for command in (one, every):
         command.add_argument("--level", required=True)
         command.add_argument("--gds", type=Path, required=True)
