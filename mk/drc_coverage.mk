@@ -3,6 +3,9 @@ DRC_LEVEL ?= kauai_feo
 DRC_SEEDS ?= 1 2 3
 DRC_CORES ?= 4
 DRC_MIN_FREE_GB ?= 12
+# the windows' GDS files of a recorded seed (about 0.4 GB a lane seed, 2.4 GB a cluster seed) are deleted
+# unless DRC_KEEP_WINDOWS = 1; the report, the markers and the record stay
+DRC_KEEP_WINDOWS ?= 0
 # the commit that built the layout, for the record
 DRC_LAYOUT_COMMIT ?= $(shell git log -1 --format=%h)
 
@@ -31,6 +34,7 @@ drc-coverage:
 	  echo "seed $$seed: $$(grep -E '^(PASS|FAIL|ERROR) +drc' $(call drc_run,$$seed).log || echo 'no drc result'), $$(( $$(date +%s) - start )) s"; \
 	  $(drc_coverage) record --level $(DRC_LEVEL) --seed $$seed --run $(call drc_run,$$seed) --commit $(DRC_LAYOUT_COMMIT) \
 	    --gds $(drc_gds) --out $(drc_records) || exit 1; \
+	  $(if $(filter 1,$(DRC_KEEP_WINDOWS)),,rm -f $(call drc_run,$$seed)/drc/window*.gds;) \
 	  $(drc_coverage) summary --level $(DRC_LEVEL) --gds $(drc_gds) --out $(drc_records) --until-complete > /dev/null; \
 	  case $$? in 3) echo "every window covered"; break;; 0) ;; *) break;; esac; \
 	done
