@@ -13,7 +13,9 @@ checks before each seed that at least 12 GB of memory are available, and skips a
 on the same GDS. ``scripts/drc_coverage.py`` places each drawn window on the die's grid, as the square
 that touches the most of its shapes, and records the windows and the markers in them in
 ``build/drc_coverage/LEVEL/seedN.json``. The union over the seeds of the current GDS, and the windows
-never drawn, go to ``coverage.txt``. The loop stops once every window is covered. The committed sign-off
+never drawn, go to ``coverage.txt``. The windows' GDS files of a recorded seed are then deleted
+(``DRC_KEEP_WINDOWS=1`` keeps them), since the lane's 226 seeds below left about 90 GB of them and filled
+the build disk. The loop stops once every window is covered. The committed sign-off
 configuration is used as it is. To rerun on a new layout::
 
    make drc-coverage-record DRC_LEVEL=kauai_feo DRC_SEED=0 DRC_RUN=build/signoff/kauai_feo DRC_LAYOUT_COMMIT=COMMIT
@@ -24,7 +26,12 @@ configuration is used as it is. To rerun on a new layout::
 rule and one marker inside its first window, and must see the summary fail on it.
 
 The GDS carries the time it was written, so its hash changes with every build, and a record counts only
-for the GDS it names. A rebuild of the same layout draws the same windows on the same seed.
+for the GDS it names. A rebuild of the same layout draws the same windows on the same seed. With
+``DRC_EARLIER=runs/drc_coverage.rst DRC_EARLIER_LAYOUT=HASH`` the summary also reads that file's listing of an
+earlier build of the same layout (its seeds and the windows it gives as never drawn), and counts the
+windows drawn on either build, by region too. It fails if a seed of that listing, recorded again here,
+drew a window that the listing gives as never drawn; it was seen to fail so on a copy of the cluster's
+listing of ``7985bc8`` with one window of seed 0 added to the windows never drawn.
 
 Windows that no seed drew
 -------------------------
@@ -48,7 +55,8 @@ no layout, seldom. For the windows that no recorded seed drew, ``make drc-clips 
   stock markers is set beside sign-off's count in the same square.
 
 ``DRC_UNDRAWN_FROM=runs/drc_coverage.rst`` checks the windows that this file's first listing of the level
-gives as never drawn, in place of those of the records in the build folder. ``make drc-clips-fails`` plants an
+gives as never drawn, in place of those of the records in the build folder; ``DRC_UNDRAWN_LAYOUT=HASH``
+(the first digits of a layout's hash, as the listings print it) picks the listing of that layout. ``make drc-clips-fails`` plants an
 M2 wire 10 nm wide (the rule asks 18 nm) in a copy of the GDS, in the first window of the last
 ``make drc-clips``, and must see the check fail on that window with an M2.W.1 marker.
 
@@ -64,10 +72,10 @@ lane seed from 0 to 21 added as many windows with as many stock markers as on th
 count of stock markers. Only the GDS files' hashes differ (lane ``7f93bb1cb6be``,
 cluster ``bead020189f9``), by the time written in them.
 
-Lane, sign-off's draws. Seeds 0 to 133, 135 to 137, 139 to 141, 143 to 145, the odd seeds from
-147 to 163, 167 and 171 (154 seeds) ran four or five at a time with ``-j 3`` (about 370 to 590 s each); the loops
-were stopped after seed 171. Every seed passed, with no marker in a judged rule. The table of ``make drc-coverage-summary``
-is shown with the seeds that added no window left out::
+Lane, sign-off's draws. Seeds 0 to 223, 225 and 226 (226 seeds) ran four or five at a time with
+``-j 3`` (372 to 589 s each), in loops that stopped by themselves once every window was covered (seed
+224 was never started). Every seed passed, with no marker in a judged rule. The table of
+``make drc-coverage-summary`` is shown with the seeds that added no window left out::
 
    feo_lane: layout 7f93bb1cb6be, 10 x 13 windows of about 10 um
    seed  drawn  new  union  drc   judged  stock   seconds  commit
@@ -110,23 +118,26 @@ is shown with the seeds that added no window left out::
    85    36     2    124    pass  0       30827   390.4    a670e68
    117   36     1    125    pass  0       31591   463.4    a670e68
    140   36     1    126    pass  0       32129   417.0    a670e68
-   covered: 126 of 130 windows (96.9%)
-   not drawn, line 0 (y 0.0 to 9.5 um): columns 0
-   not drawn, line 2 (y 19.0 to 28.6 um): columns 0
-   not drawn, line 5 (y 47.6 to 57.2 um): columns 1
-   not drawn, line 7 (y 66.7 to 76.3 um): columns 0
-   region logic: 95 of 95 windows covered (100.0%), 5416 draws
-   region over the SRAM macros: 31 of 35 windows covered (88.6%), 128 draws
+   174   36     1    127    pass  0       29976   405.2    a670e68
+   187   36     1    128    pass  0       32156   462.0    a670e68
+   216   36     1    129    pass  0       31547   438.7    a670e68
+   219   36     1    130    pass  0       32566   455.0    a670e68
+   covered: 130 of 130 windows (100.0%)
+   region logic: 95 of 95 windows covered (100.0%), 7947 draws
+   region over the SRAM macros: 35 of 35 windows covered (100.0%), 189 draws
 
-Sign-off drew every logic window and 31 of the 35 over the SRAM macros. The four never drawn lie over
-the west column of SRAM stand-ins: columns 0 and 1 hold the vector store, the factor buffer and a
-sequencer register file, which the GDS holds as empty cells, so these windows hold only the wires and
-supply straps that pass over them. After seed 85, 68 further seeds added two windows (seeds 117 and
-140).
+Sign-off drew all 130 windows of the lane, with no judged marker: every logic window, and all 35 over
+the SRAM macros. The last four lie over the west column of SRAM stand-ins (columns 0 and 1 hold the
+vector store, the factor buffer and a sequencer register file, which the GDS holds as empty cells, so
+these windows hold only the wires and supply straps that pass over them), and the draw takes them
+seldom: after seed 85, 140 further seeds added six windows, (1, 5) at seed 174, (0, 0) at 187, (0, 7)
+at 216 and (0, 2) at 219 among them. The windows of column 0 were drawn 0 to 5 times each in the
+first 154 seeds.
 
-Lane, the four windows that no seed drew, ``make drc-clips DRC_LEVEL=feo_lane DRC_CORES=12``
-(``scripts/drc_clips.py``; an earlier run on five, with window (0, 4) before seed 140 drew it, was
-clean too)::
+Lane, the four windows that the first 154 seeds had not drawn, before seeds 174 to 219 drew them,
+``make drc-clips DRC_LEVEL=feo_lane DRC_CORES=12`` (``scripts/drc_clips.py``; an earlier run on five,
+with window (0, 4) before seed 140 drew it, was clean too). Its header counts the records of that
+time::
 
    feo_lane: the flow's deck on cut windows, layout 7f93bb1cb6be, margin 1 um
    windows: 130; drawn by 154 recorded seeds: 126; checked here: 4 never drawn and 6 drawn as control
@@ -147,12 +158,85 @@ clean too)::
    PASS drc clips: 4 windows, no marker in a judged rule
 
 No marker of a judged rule lies in any of the four. In the six control windows the check's count of
-stock markers equals sign-off's.
+stock markers equals sign-off's. When seeds 174 to 219 later drew the four, sign-off's counts of stock
+markers in them equalled the check's (288 in (0, 0), 312 in (0, 2), 288 in (1, 5) and 384 in (0, 7)),
+with no judged marker.
 
-Cluster, the 167 windows listed below as never drawn by the 21 seeds on the build of ``7985bc8``.
-Sign-off's seed 0 ran again on the rebuild (``-j 3``, 3,229 s; 266 windows, 295,466 stock markers, as
+Cluster, sign-off's draws. On the rebuild, seed 0 and further seeds that the build of ``7985bc8`` had not
+run (20 and 22 to 30) ran five at a time with ``-j 3`` (2,749 to 3,254 s each). Seeds 25, 26, 27, 29
+and 30 first stopped with ERROR when the build disk filled up with the lane seeds' window files; they
+were not recorded, those files were deleted, and the five ran again. Every recorded seed passed, with no
+marker in a judged rule. ``make drc-coverage-summary DRC_LEVEL=kauai_feo DRC_EARLIER=runs/drc_coverage.rst
+DRC_EARLIER_LAYOUT=937db4f766ad`` counts them with the 21 seeds of ``7985bc8`` (the listing below, in
+Results, release layouts of ``7985bc8``), since a rebuild of the same layout draws the same windows on
+the same seed. Its lines of the windows not drawn on the rebuild alone are left out::
+
+   kauai_feo: layout bead020189f9, 38 x 35 windows of about 10 um
+   seed  drawn  new  union  drc   judged  stock   seconds  commit
+   0     266    266  266    pass  0       295466  3228.8   a670e68
+   20    266    131  397    pass  0       283696  3215.8   a670e68
+   22    266    91   488    pass  0       284248  3215.8   a670e68
+   23    266    74   562    pass  0       288590  3222.9   a670e68
+   24    266    66   628    pass  0       290719  3229.0   a670e68
+   25    266    67   695    pass  0       295321  2874.4   a670e68
+   26    266    56   751    pass  0       288030  2748.9   a670e68
+   27    266    48   799    pass  0       292076  2816.0   a670e68
+   28    266    45   844    pass  0       287938  3254.0   a670e68
+   29    266    45   889    pass  0       288653  2756.6   a670e68
+   30    266    36   925    pass  0       292356  2793.9   a670e68
+   covered: 925 of 1330 windows (69.5%)
+   region channels between lanes: 36 of 52 windows covered (69.2%), 82 draws
+   region over the lanes: 599 of 936 windows covered (64.0%), 1309 draws
+   region spine: 281 of 333 windows covered (84.4%), 1436 draws
+   region spine, west-end pins: 9 of 9 windows covered (100.0%), 99 draws
+   with the earlier build of the same layout listed in runs/drc_coverage.rst (layout 937db4f766ad, seeds 0-19, 21): 1163 windows drawn there
+   covered on either build: 1260 of 1330 windows (94.7%)
+   not drawn on either, line 0 (y 0.0 to 9.8 um): columns 10, 12, 21-22
+   not drawn on either, line 1 (y 9.8 to 19.6 um): columns 17, 28
+   not drawn on either, line 3 (y 29.5 to 39.3 um): columns 9-10, 25, 29
+   not drawn on either, line 5 (y 49.1 to 59.0 um): columns 0, 23, 30
+   not drawn on either, line 6 (y 59.0 to 68.8 um): columns 7, 27, 33
+   not drawn on either, line 7 (y 68.8 to 78.6 um): columns 2, 21, 27, 31-32
+   not drawn on either, line 8 (y 78.6 to 88.4 um): columns 37
+   not drawn on either, line 9 (y 88.4 to 98.3 um): columns 0, 7, 22, 36-37
+   not drawn on either, line 10 (y 98.3 to 108.1 um): columns 6, 10, 15
+   not drawn on either, line 11 (y 108.1 to 117.9 um): columns 10
+   not drawn on either, line 14 (y 137.6 to 147.4 um): columns 35
+   not drawn on either, line 15 (y 147.4 to 157.2 um): columns 36
+   not drawn on either, line 17 (y 167.1 to 176.9 um): columns 10, 32, 37
+   not drawn on either, line 18 (y 176.9 to 186.7 um): columns 4, 32
+   not drawn on either, line 20 (y 196.6 to 206.4 um): columns 33-34
+   not drawn on either, line 23 (y 226.0 to 235.9 um): columns 2, 4, 26
+   not drawn on either, line 24 (y 235.9 to 245.7 um): columns 1, 10, 24, 35-36
+   not drawn on either, line 25 (y 245.7 to 255.5 um): columns 6, 16
+   not drawn on either, line 26 (y 255.5 to 265.4 um): columns 1, 33
+   not drawn on either, line 27 (y 265.4 to 275.2 um): columns 27
+   not drawn on either, line 28 (y 275.2 to 285.0 um): columns 37
+   not drawn on either, line 29 (y 285.0 to 294.8 um): columns 8, 10, 20, 23, 34, 36
+   not drawn on either, line 30 (y 294.8 to 304.7 um): columns 2
+   not drawn on either, line 31 (y 304.7 to 314.5 um): columns 8, 10, 34
+   not drawn on either, line 33 (y 324.3 to 334.2 um): columns 6, 27, 34
+   not drawn on either, line 34 (y 334.2 to 344.0 um): columns 12, 15, 17
+   region channels between lanes, either build: 50 of 52 windows covered (96.2%)
+   region over the lanes, either build: 877 of 936 windows covered (93.7%)
+   region spine, either build: 324 of 333 windows covered (97.3%)
+   region spine, west-end pins, either build: 9 of 9 windows covered (100.0%)
+
+On either build, sign-off drew 1,260 of the cluster's 1,330 windows (94.7%): every window of the
+west-end pins, 97.3% of the spine's, 93.7% of those over the lanes and 96.2% of the channels', all with
+no judged marker. The 70 windows listed above as not drawn on either build were never drawn by
+sign-off; all of them are among the 167 that the cut-window check below found clean. Of those 167, the
+seeds on the rebuild drew 97, with no judged marker. One is (29, 34), where the check's first cut had
+given three FIN.S.1 markers that a wider cut did not: sign-off found no judged marker there, and 1,012
+stock markers, as the check did. In 96 of the 97, sign-off's count of stock markers equals the check's;
+in (22, 23) sign-off counts 1,264 and the check 1,266, a difference that was not examined further.
+
+Cluster, the cut-window check on the 167 windows listed below, in the results of ``7985bc8``, as never
+drawn by its 21 seeds. It ran before the seeds above, when the rebuild had seed 0 only. Sign-off's seed 0
+ran again on the rebuild (``-j 3``, 3,229 s; 266 windows, 295,466 stock markers, as
 on ``7985bc8``) to give the grid and the rules it leaves unjudged, then
-``make drc-clips DRC_LEVEL=kauai_feo DRC_CORES=4 DRC_UNDRAWN_FROM=runs/drc_coverage.rst`` ran on them.
+``make drc-clips DRC_LEVEL=kauai_feo DRC_CORES=4 DRC_UNDRAWN_FROM=runs/drc_coverage.rst`` ran on them
+(now with ``DRC_UNDRAWN_LAYOUT=937db4f766ad``, since a listing of the rebuild stands before it).
 The rows of the 167 windows, none of which holds a judged marker after the second cut, are left out::
 
    kauai_feo: the flow's deck on cut windows, layout bead020189f9, margin 1 um
@@ -180,9 +264,9 @@ In the six control windows the check's count of stock markers equals sign-off's.
 ``make drc-clips-fails`` failed the planted M2 wire on both levels (lane window (0, 0), cluster window
 (10, 0)) with an M2.W.1 marker.
 
-So every window of both release layouts has had the flow's deck run on it, with no judged marker:
-the lane's 126 windows and the cluster's 1,163 (those on the build of ``7985bc8``) through sign-off's
-draws, the lane's other 4 and the cluster's other 167 through the project's own cut-window check
+So every window of both release layouts has had the flow's deck run on it, with no judged marker: all
+130 of the lane's windows and 1,260 of the cluster's through sign-off's draws (on the build of
+``7985bc8`` or its rebuild), and the cluster's other 70 through the project's own cut-window check
 only, which is not sign-off.
 
 Results, release layouts of ``7985bc8``
@@ -312,7 +396,8 @@ the other 4 (above). In the cluster, 21 seeds (0 to 19 and 21; seed 20's loop wa
 before it began) covered 1,163 of 1,330 windows (87.4%): every window of the west-end pins, 94.9% of
 the spine's, 85.0% of those over the lanes and 80.8% of the channels'. The session's time ran out
 before every window was drawn, and the 167 windows listed above as not drawn remained unchecked by DRC
-at 1.0.1; they were checked later by ``make drc-clips`` (above).
+at 1.0.1; they were checked later by ``make drc-clips``, and sign-off's seeds on the rebuild drew 97 of
+them (above).
 
 Earlier layout
 --------------

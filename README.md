@@ -16,8 +16,9 @@ cluster `kauai_feo`.
 
 **Release 1.0.1.** The layout of commit `7985bc8` (release 1.0's) with the
 views, checks and scripts of commit `1ea7645`; later commits of this
-release change documents and records, and add the cut-window DRC check
-(`scripts/drc_clips.py`), which changes no build product. No DRC run found
+release change documents and records, add the cut-window DRC check
+(`scripts/drc_clips.py`) and extend the DRC coverage scripts, which change
+no build product. No DRC run found
 a fault, so no layout file changed. Since `7985bc8` no file that sign-off reads has
 changed (RTL, constraints, bench, sign-off configuration; `signoff/pending`
 was emptied), and sign-off does not read the cluster's own abstract, so the
@@ -37,10 +38,13 @@ is in the views and records:
   `runs/top_margins.rst`), and flat timing at TT as well;
 - DRC on further seeds of the release layouts, with the coverage by region
   and the windows never drawn (`runs/drc_coverage.rst`); after the release
-  was marked, a rebuild at `a670e68` gave the same layout, 154 lane seeds
-  drew 126 of its 130 windows, and the project's own cut-window check
-  (`make drc-clips`) ran the flow's deck on the 4 lane windows and the 167
-  cluster windows that no seed drew, finding no judged marker.
+  was marked, a rebuild at `a670e68` gave the same layout, on which 226
+  lane seeds drew all 130 of the lane's windows and 11 cluster seeds
+  brought the cluster's windows drawn on either build to 1,260 of
+  1,330, with no judged marker, and the project's own cut-window check
+  (`make drc-clips`) ran the flow's deck on the 167 cluster windows that
+  the seeds of `7985bc8` had not drawn (and on the last 4 lane windows
+  before seeds drew them), finding no judged marker.
 
 **Release 1.0.** The design of commit `7985bc8` is release 1.0: later
 commits of that release change documents and records only, and build the
@@ -75,7 +79,7 @@ are listed in `tools/README.rst`.
 | SLVT share | at most 35% of cells | lane 22.2%, top 1.8%, cluster 19.5% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
 | power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 394.0 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 126 of 130 windows (154 seeds), cluster 1,163 of 1,330 (21 seeds); the 4 and 167 windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` (cluster) and its rebuild at `a670e68` (lane); `make drc-clips` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds), cluster 1,260 of 1,330 (21 seeds at `7985bc8`, 11 on its rebuild); the 70 cluster windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` and its rebuild at `a670e68`; `make drc-clips` |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
 | cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.6 ps between the top's registers; lanes' registers 19.8 ps after the top's | `make targets` |
@@ -125,9 +129,10 @@ the project's own targets. For release 1.0.1: an abstract of each level that
 a parent's router reaches on every pin (pin access and a routed parent with
 no violation, `doc/integration.rst`), the top's setup margins by endpoint
 group (`runs/top_margins.rst`), DRC on further seeds of the release
-layouts with no judged marker (lane 154 seeds on the rebuild at
-`a670e68`, 126 of 130 windows, every logic window among them; cluster 21
-seeds at `7985bc8`, 1,163 of 1,330; `runs/drc_coverage.rst`), and the
+layouts with no judged marker (lane 226 seeds on the rebuild at
+`a670e68`, every one of its 130 windows; cluster 21
+seeds at `7985bc8` and 11 on the rebuild, 1,260 of 1,330;
+`runs/drc_coverage.rst`), and the
 flow's deck on every window that no seed drew, in the project's own
 cut-window check (`make drc-clips`, with `make drc-clips-fails`), with no
 judged marker.
@@ -146,18 +151,17 @@ Open:
   other margins; those are given by `make top-margins`. Taking the second
   latch out changes the stitching and so the layout, and is not made in
   this release.
-- Sign-off's DRC has not drawn every window of the release layouts: 4 of
-  the lane's 130, all over the west column of SRAM stand-ins, which its
-  draw seldom takes (after seed 85, 68 further seeds added two windows),
-  and 167 of the cluster's 1,330. Those windows were checked only by the
-  project's own check, `make drc-clips`: each is cut out of the GDS with a
-  1 um margin and the taps within 30 um, and the flow's deck runs on the
-  cut. It found no judged marker; in six drawn windows of each level its
-  count of stock markers equals sign-off's. In one cluster window,
+- Sign-off's DRC has not drawn every window of the cluster's release
+  layout: 70 of its 1,330 windows (listed in
+  `runs/drc_coverage.rst`), over the lanes, in the channels and in the
+  spine, which its draw takes seldom. Those windows were checked only by
+  the project's own check, `make drc-clips`: each is cut out of the GDS
+  with a 1 um margin and the taps within 30 um, and the flow's deck runs
+  on the cut. It found no judged marker; in six drawn windows of each
+  level its count of stock markers equals sign-off's, and in the lane's
+  last four windows too, once seeds drew them. In one cluster window,
   (29, 34), it gave three FIN.S.1 markers that a cut with a 2 um margin
-  does not give, listed as made by the cut's edge
-  (`runs/drc_coverage.rst`). So the aim of release 1.0.1 that sign-off
-  draw every lane window is not met.
+  does not give, listed as made by the cut's edge.
 - The cluster's abstract was tried in a parent just larger than the
   block, not in a chip's floorplan, and no sign-off check reads it.
   OpenROAD's router, tried once outside the check, routed that parent with
