@@ -416,8 +416,8 @@ Not checked, or checked in part:
 
 * DRC ran on a draw of windows: 36 of the lane's 130 and 266 of the cluster's 1,330 in each sign-off
   run. Further seeds of the release layouts are recorded in DRC coverage runs: sign-off drew all 130 of
-  the lane's windows (226 seeds) and 1,260 of the cluster's (21 seeds on the build of ``7985bc8`` and
-  11 on its rebuild), all clean. The cluster's other 70 windows were checked by the project's own
+  the lane's windows (226 seeds) and 1,280 of the cluster's (21 seeds on the build of ``7985bc8`` and
+  15 on its rebuild), all clean. The cluster's other 50 windows were checked by the project's own
   cut-window check only (the flow's deck on each window cut out of the GDS), which found no judged
   marker; it is not sign-off.
 * The hand-off files were gathered by ``make handoff`` from the build of ``7985bc8`` and each loaded

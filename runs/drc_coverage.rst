@@ -163,7 +163,7 @@ markers in them equalled the check's (288 in (0, 0), 312 in (0, 2), 288 in (1, 5
 with no judged marker.
 
 Cluster, sign-off's draws. On the rebuild, seed 0 and further seeds that the build of ``7985bc8`` had not
-run (20 and 22 to 30) ran five at a time with ``-j 3`` (2,749 to 3,254 s each). Seeds 25, 26, 27, 29
+run (20 and 22 to 34) ran four or five at a time with ``-j 3`` (2,749 to 3,254 s each). Seeds 25, 26, 27, 29
 and 30 first stopped with ERROR when the build disk filled up with the lane seeds' window files; they
 were not recorded, those files were deleted, and the five ran again. Every recorded seed passed, with no
 marker in a judged rule. ``make drc-coverage-summary DRC_LEVEL=kauai_feo DRC_EARLIER=runs/drc_coverage.rst
@@ -184,51 +184,54 @@ the same seed. Its lines of the windows not drawn on the rebuild alone are left 
    28    266    45   844    pass  0       287938  3254.0   a670e68
    29    266    45   889    pass  0       288653  2756.6   a670e68
    30    266    36   925    pass  0       292356  2793.9   a670e68
-   covered: 925 of 1330 windows (69.5%)
-   region channels between lanes: 36 of 52 windows covered (69.2%), 82 draws
-   region over the lanes: 599 of 936 windows covered (64.0%), 1309 draws
-   region spine: 281 of 333 windows covered (84.4%), 1436 draws
-   region spine, west-end pins: 9 of 9 windows covered (100.0%), 99 draws
+   31    266    35   960    pass  0       292593  2773.4   a670e68
+   32    266    37   997    pass  0       298328  2807.6   a670e68
+   33    266    32   1029   pass  0       290554  2789.3   a670e68
+   34    266    28   1057   pass  0       289393  2770.3   a670e68
+   covered: 1057 of 1330 windows (79.5%)
+   region channels between lanes: 41 of 52 windows covered (78.8%), 108 draws
+   region over the lanes: 704 of 936 windows covered (75.2%), 1800 draws
+   region spine: 303 of 333 windows covered (91.0%), 1947 draws
+   region spine, west-end pins: 9 of 9 windows covered (100.0%), 135 draws
    with the earlier build of the same layout listed in runs/drc_coverage.rst (layout 937db4f766ad, seeds 0-19, 21): 1163 windows drawn there
-   covered on either build: 1260 of 1330 windows (94.7%)
-   not drawn on either, line 0 (y 0.0 to 9.8 um): columns 10, 12, 21-22
+   covered on either build: 1280 of 1330 windows (96.2%)
+   not drawn on either, line 0 (y 0.0 to 9.8 um): columns 21-22
    not drawn on either, line 1 (y 9.8 to 19.6 um): columns 17, 28
    not drawn on either, line 3 (y 29.5 to 39.3 um): columns 9-10, 25, 29
-   not drawn on either, line 5 (y 49.1 to 59.0 um): columns 0, 23, 30
+   not drawn on either, line 5 (y 49.1 to 59.0 um): columns 23, 30
    not drawn on either, line 6 (y 59.0 to 68.8 um): columns 7, 27, 33
-   not drawn on either, line 7 (y 68.8 to 78.6 um): columns 2, 21, 27, 31-32
+   not drawn on either, line 7 (y 68.8 to 78.6 um): columns 21, 27, 31
    not drawn on either, line 8 (y 78.6 to 88.4 um): columns 37
    not drawn on either, line 9 (y 88.4 to 98.3 um): columns 0, 7, 22, 36-37
-   not drawn on either, line 10 (y 98.3 to 108.1 um): columns 6, 10, 15
+   not drawn on either, line 10 (y 98.3 to 108.1 um): columns 10, 15
    not drawn on either, line 11 (y 108.1 to 117.9 um): columns 10
    not drawn on either, line 14 (y 137.6 to 147.4 um): columns 35
    not drawn on either, line 15 (y 147.4 to 157.2 um): columns 36
-   not drawn on either, line 17 (y 167.1 to 176.9 um): columns 10, 32, 37
-   not drawn on either, line 18 (y 176.9 to 186.7 um): columns 4, 32
-   not drawn on either, line 20 (y 196.6 to 206.4 um): columns 33-34
-   not drawn on either, line 23 (y 226.0 to 235.9 um): columns 2, 4, 26
-   not drawn on either, line 24 (y 235.9 to 245.7 um): columns 1, 10, 24, 35-36
+   not drawn on either, line 17 (y 167.1 to 176.9 um): columns 10, 37
+   not drawn on either, line 18 (y 176.9 to 186.7 um): columns 4
+   not drawn on either, line 23 (y 226.0 to 235.9 um): columns 2, 4
+   not drawn on either, line 24 (y 235.9 to 245.7 um): columns 10, 24, 35
    not drawn on either, line 25 (y 245.7 to 255.5 um): columns 6, 16
    not drawn on either, line 26 (y 255.5 to 265.4 um): columns 1, 33
    not drawn on either, line 27 (y 265.4 to 275.2 um): columns 27
    not drawn on either, line 28 (y 275.2 to 285.0 um): columns 37
-   not drawn on either, line 29 (y 285.0 to 294.8 um): columns 8, 10, 20, 23, 34, 36
+   not drawn on either, line 29 (y 285.0 to 294.8 um): columns 20, 23, 36
    not drawn on either, line 30 (y 294.8 to 304.7 um): columns 2
-   not drawn on either, line 31 (y 304.7 to 314.5 um): columns 8, 10, 34
-   not drawn on either, line 33 (y 324.3 to 334.2 um): columns 6, 27, 34
-   not drawn on either, line 34 (y 334.2 to 344.0 um): columns 12, 15, 17
+   not drawn on either, line 31 (y 304.7 to 314.5 um): columns 8, 10
+   not drawn on either, line 33 (y 324.3 to 334.2 um): columns 27, 34
+   not drawn on either, line 34 (y 334.2 to 344.0 um): columns 17
    region channels between lanes, either build: 50 of 52 windows covered (96.2%)
-   region over the lanes, either build: 877 of 936 windows covered (93.7%)
-   region spine, either build: 324 of 333 windows covered (97.3%)
+   region over the lanes, either build: 893 of 936 windows covered (95.4%)
+   region spine, either build: 328 of 333 windows covered (98.5%)
    region spine, west-end pins, either build: 9 of 9 windows covered (100.0%)
 
-On either build, sign-off drew 1,260 of the cluster's 1,330 windows (94.7%): every window of the
-west-end pins, 97.3% of the spine's, 93.7% of those over the lanes and 96.2% of the channels', all with
-no judged marker. The 70 windows listed above as not drawn on either build were never drawn by
+On either build, sign-off drew 1,280 of the cluster's 1,330 windows (96.2%): every window of the
+west-end pins, 98.5% of the spine's, 95.4% of those over the lanes and 96.2% of the channels', all with
+no judged marker. The 50 windows listed above as not drawn on either build were never drawn by
 sign-off; all of them are among the 167 that the cut-window check below found clean. Of those 167, the
-seeds on the rebuild drew 97, with no judged marker. One is (29, 34), where the check's first cut had
+seeds on the rebuild drew 117, with no judged marker. One is (29, 34), where the check's first cut had
 given three FIN.S.1 markers that a wider cut did not: sign-off found no judged marker there, and 1,012
-stock markers, as the check did. In 96 of the 97, sign-off's count of stock markers equals the check's;
+stock markers, as the check did. In 116 of the 117, sign-off's count of stock markers equals the check's;
 in (22, 23) sign-off counts 1,264 and the check 1,266, a difference that was not examined further.
 
 Cluster, the cut-window check on the 167 windows listed below, in the results of ``7985bc8``, as never
@@ -265,8 +268,8 @@ In the six control windows the check's count of stock markers equals sign-off's.
 (10, 0)) with an M2.W.1 marker.
 
 So every window of both release layouts has had the flow's deck run on it, with no judged marker: all
-130 of the lane's windows and 1,260 of the cluster's through sign-off's draws (on the build of
-``7985bc8`` or its rebuild), and the cluster's other 70 through the project's own cut-window check
+130 of the lane's windows and 1,280 of the cluster's through sign-off's draws (on the build of
+``7985bc8`` or its rebuild), and the cluster's other 50 through the project's own cut-window check
 only, which is not sign-off.
 
 Results, release layouts of ``7985bc8``
@@ -396,7 +399,7 @@ the other 4 (above). In the cluster, 21 seeds (0 to 19 and 21; seed 20's loop wa
 before it began) covered 1,163 of 1,330 windows (87.4%): every window of the west-end pins, 94.9% of
 the spine's, 85.0% of those over the lanes and 80.8% of the channels'. The session's time ran out
 before every window was drawn, and the 167 windows listed above as not drawn remained unchecked by DRC
-at 1.0.1; they were checked later by ``make drc-clips``, and sign-off's seeds on the rebuild drew 97 of
+at 1.0.1; they were checked later by ``make drc-clips``, and sign-off's seeds on the rebuild drew 117 of
 them (above).
 
 Earlier layout

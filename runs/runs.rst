@@ -286,8 +286,10 @@ Release 1.0.1 made no layout run: the layouts are those of ``7985bc8``. Its runs
 abstracts (``doc/integration.rst``, How the abstracts were checked), and DRC on further seeds
 (``runs/drc_coverage.rst``). After the release was marked, ``make synth layout`` rebuilt both levels
 from a clean checkout of ``a670e68`` into an empty build folder (7 min 59 s) and gave the same layout;
-on it ran 226 lane DRC seeds (all 130 windows drawn), 11 cluster seeds, and ``make drc-clips`` on
+on it ran 226 lane DRC seeds (all 130 windows drawn), 15 cluster seeds, and ``make drc-clips`` on
 both levels (``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of ``b177543``, with an empty home folder,
 passed 17 of 17 steps (754 s of steps).
+``.ci/run`` on a clean clone of ``b90cab2``, with an empty home folder, passed 17 of 17 steps (852 s of
+steps, 14 min of wall time beside four DRC seeds); the commits after it change documents only.
 ``.ci/run`` on a clean clone of ``b527be7``, with an empty home folder, passed 17 of 17 steps in
 13 min 9 s.

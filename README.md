@@ -39,8 +39,8 @@ is in the views and records:
 - DRC on further seeds of the release layouts, with the coverage by region
   and the windows never drawn (`runs/drc_coverage.rst`); after the release
   was marked, a rebuild at `a670e68` gave the same layout, on which 226
-  lane seeds drew all 130 of the lane's windows and 11 cluster seeds
-  brought the cluster's windows drawn on either build to 1,260 of
+  lane seeds drew all 130 of the lane's windows and 15 cluster seeds
+  brought the cluster's windows drawn on either build to 1,280 of
   1,330, with no judged marker, and the project's own cut-window check
   (`make drc-clips`) ran the flow's deck on the 167 cluster windows that
   the seeds of `7985bc8` had not drawn (and on the last 4 lane windows
@@ -79,7 +79,7 @@ are listed in `tools/README.rst`.
 | SLVT share | at most 35% of cells | lane 22.2%, top 1.8%, cluster 19.5% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
 | power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 394.0 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds), cluster 1,260 of 1,330 (21 seeds at `7985bc8`, 11 on its rebuild); the 70 cluster windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` and its rebuild at `a670e68`; `make drc-clips` |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds), cluster 1,280 of 1,330 (21 seeds at `7985bc8`, 15 on its rebuild); the 50 cluster windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` and its rebuild at `a670e68`; `make drc-clips` |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
 | cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.6 ps between the top's registers; lanes' registers 19.8 ps after the top's | `make targets` |
@@ -131,7 +131,7 @@ no violation, `doc/integration.rst`), the top's setup margins by endpoint
 group (`runs/top_margins.rst`), DRC on further seeds of the release
 layouts with no judged marker (lane 226 seeds on the rebuild at
 `a670e68`, every one of its 130 windows; cluster 21
-seeds at `7985bc8` and 11 on the rebuild, 1,260 of 1,330;
+seeds at `7985bc8` and 15 on the rebuild, 1,280 of 1,330;
 `runs/drc_coverage.rst`), and the
 flow's deck on every window that no seed drew, in the project's own
 cut-window check (`make drc-clips`, with `make drc-clips-fails`), with no
@@ -152,16 +152,19 @@ Open:
   latch out changes the stitching and so the layout, and is not made in
   this release.
 - Sign-off's DRC has not drawn every window of the cluster's release
-  layout: 70 of its 1,330 windows (listed in
+  layout: 50 of its 1,330 windows (listed in
   `runs/drc_coverage.rst`), over the lanes, in the channels and in the
   spine, which its draw takes seldom. Those windows were checked only by
   the project's own check, `make drc-clips`: each is cut out of the GDS
   with a 1 um margin and the taps within 30 um, and the flow's deck runs
-  on the cut. It found no judged marker; in six drawn windows of each
-  level its count of stock markers equals sign-off's, and in the lane's
-  last four windows too, once seeds drew them. In one cluster window,
-  (29, 34), it gave three FIN.S.1 markers that a cut with a 2 um margin
-  does not give, listed as made by the cut's edge.
+  on the cut. It found no judged marker. Its count of stock markers
+  equals sign-off's in six drawn windows of each level, in the lane's last
+  four windows once seeds drew them, and in 116 of the 117 cluster windows
+  that it checked and seeds on the rebuild later drew (in (22, 23) it
+  counts 2 more). In one cluster window, (29, 34), its first cut gave three
+  FIN.S.1 markers that a cut with a 2 um margin does not give; sign-off's
+  seed 28 on the rebuild later drew that window and found no judged
+  marker there.
 - The cluster's abstract was tried in a parent just larger than the
   block, not in a chip's floorplan, and no sign-off check reads it.
   OpenROAD's router, tried once outside the check, routed that parent with
