@@ -75,7 +75,7 @@ reason = "AHB-Lite: the slave treats SEQ and NONSEQ alike, so only htrans[1] (a 
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
-reason = "DLLx1 lockup latches where a scan chain enters or leaves a lane, against the skew between the trees"
+reason = "DLLx1 lockup latches where a scan chain enters a lane from the top, passes from one lane to the other or leaves a lane, against the skew between the trees"
 
 [[crossing]]
 scheme = "reset"
@@ -92,3 +92,8 @@ reason = "the AHB bridge's four-phase handshake and the core's readiness, each t
 scheme = "qualified"
 from = ["u_bridge.held_address", "u_bridge.held_write", "u_bridge.held_wdata", "u_bridge.held_rdata", "u_bridge.held_error"]
 reason = "held from the request until the acknowledge, and read only behind the synchronized request (core side) or acknowledge (fabric side)"
+
+# the 48 um spine of release 1.1 (376.758 x 295.920 um); the limits' 129,600 um2 still applies
+[[goal]]
+figure = "die_area_um2"
+max = 111500

@@ -73,45 +73,9 @@ create_blockage -region [list 0 $spine_top $width $height]
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $lane_keepout -halo_width_y $lane_keepout -row_min_width $row_min_width
 
-# crossbar at the spine centre, stream, AHB and register units at its west end
+# cluster ports on the west edge beside the spine, clock at the spine centre
 set spine_low [expr {$spine_bottom + $lane_keepout}]
 set spine_high [expr {$spine_top - $lane_keepout}]
-foreach unit $spine_units {
-  lassign $unit name patterns place density
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend members $inst
-        set master [$inst getMaster]
-        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
-        break
-      }
-    }
-  }
-  if {[llength $members] == 0} {
-    puts "regions: $name matches no instance"
-    continue
-  }
-  set span [snap_up [expr {$area / $density / ($spine_high - $spine_low)}] $site_width]
-  if {$place eq "centre"} {
-    set x0 [snap_down [expr {($width - $span) / 2}] $site_width]
-  } else {
-    set x0 0.0
-  }
-  set x1 [expr {$x0 + $span}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $x0] [dbu $spine_low] [dbu $x1] [dbu $spine_high]
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "regions: %s, %d cells of %.1f um2, x %.3f to %.3f" $name [llength $members] $area $x0 $x1]
-}
-
-# cluster ports on the west edge beside the spine, clock at the spine centre
 set centre [snap_down [expr {($spine_bottom + $spine_top) / 2}] 0.048]
 set north_groups {}
 set south_groups {}
@@ -141,7 +105,6 @@ foreach side {north south} {
     set span [expr {$end - $spine_low - 0.5}]
   }
   foreach names [set ${side}_groups] {
-    # groups share both layers of their stretch, since one layer alone is too narrow
     set share [expr {$span * [llength $names] / $count}]
     set region [format "left:%.3f-%.3f" [expr {$end - $share}] $end]
     set_io_pin_constraint -pin_names $names -region $region
@@ -157,7 +120,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 place_pin -pin_name $clock_port -layer [lindex $port_layers 0] -location [list 0 $centre] -force_to_die_boundary
-place_pins -hor_layers $port_layers -ver_layers M5
+# At a 48 um spine the south stretch holds 250 ports in 23 um, which is
+# fewer slots than ports at every second M4 track, so every track is taken.
+place_pins -hor_layers $port_layers -ver_layers M5 -min_distance 1 -min_distance_in_tracks
 
 report_placement_figures 1_floorplan
 save_stage 1_floorplan

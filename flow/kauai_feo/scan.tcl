@@ -40,7 +40,12 @@ switch $::env(LAYOUT_STEP) {
 
     # Core chain c runs through the top registers of its slice of the spine and
     # lane chain c mod 4 of the two lanes across the spine from each other.
-    # Lockup latches stand where the chain enters and leaves a lane.
+    # One lockup latch stands wherever the chain meets the top's own flops: on
+    # the upper lane's clock where the chain enters it, and on the lower lane's
+    # clock where the chain leaves it. Between the two lanes a single latch on
+    # the clock of the upper lane, which the chain leaves, holds the bit for
+    # half a cycle; a second one there, on the lower lane's clock, only
+    # borrowed time from the first.
     set ports {}
     for {set chain 0} {$chain <= $scan_fabric_chain} {incr chain} {
       lappend ports "$scan_out_port\[$chain\]"
@@ -71,10 +76,14 @@ switch $::env(LAYOUT_STEP) {
         lappend elements [list $inst SI QN]
       }
       set length [llength [lindex $first_halves $chain]]
-      foreach lane [list [lindex $lanes $column] [lindex $lanes [expr {$column + 4}]]] {
+      foreach lane [list [lindex $lanes $column] [lindex $lanes [expr {$column + 4}]]] side {upper lower} {
         set scan_in "scan_in\[$lane_chain\]"
         set scan_out "scan_out\[$lane_chain\]"
-        foreach pin [list $scan_in $scan_out] {
+        set latched [expr {$side eq "upper" ? [list $scan_in $scan_out] : [list $scan_out]}]
+        if {$side eq "lower"} {
+          lappend elements [list $lane $scan_in $scan_out]
+        }
+        foreach pin $latched {
           set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_[llength $elements]]
           [$latch findITerm CLK] connect [[$lane findITerm core_clk] getNet]
           lassign [[$lane findITerm $pin] getAvgXY] found x y

@@ -3,7 +3,7 @@ set site asap7sc7p5t
 set lane_master feo_lane
 set lane_channel 5.0
 set lane_keepout 1.0
-set spine_height 96.0
+set spine_height 48.0
 set lane_grid 0.144
 set lane_layers {M1 M2 M3 M4 M5 M6}
 set lane_strip_layers {M1 M2 M3 M4 M5 M6}
@@ -11,11 +11,6 @@ set lane_pin_strip 0.6
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set row_min_width 14
-
-# top units in the spine: instance patterns, place, and the density they are packed to
-set spine_units {
-  {edge {u_ingress.* u_ingress/* u_egress.drain* u_ahb.* u_ahb/* u_bridge.* u_bridge/* u_regs.* u_regs/*} west 0.35}
-}
 
 # cluster ports on the west edge at the spine, north to south
 set port_layers {M4}
@@ -116,7 +111,10 @@ set setup_margin 0
 set hold_margin 15
 
 # routing: share of each layer's tracks held back in global routing
-set route_adjustments {M2 0.4 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+# The top's cells fill about a fifth of the spine, so pin access needs less of
+# M2 than in the lane. Holding back 40%, the 48 um spine left 41 gcell edges
+# over the crossbar one track short; at 30%, 5.
+set route_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
 
 # extraction: ohms a cut, as for the lane
 set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
