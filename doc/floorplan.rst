@@ -297,9 +297,8 @@ Die and lanes
 
 The lanes stand at a pitch of the lane width plus a 5 um channel, rounded up to 0.144 um so that the
 lanes' M3 and M5 pins land on the top's tracks. The channels are plain, with neither rows nor cells.
-The spine is 96 um high. It was planned at 48 um and sized from the first global routes, which
-overflowed up to 494% at 48 um and 458% at 64 um around the crossbar, where about 4,000 nets cross
-the spine (``runs/layout_first_pass.rst``). The die height is rounded up to a whole row.
+The spine is 48 um high, as planned, and the die 376.758 x 295.920 um (111,490 um2). Release 1.0
+had a spine of 96 um and a die of 129,597 um2. The die height is rounded up to a whole row.
 
 .. list-table::
    :header-rows: 1
@@ -316,14 +315,90 @@ the spine (``runs/layout_first_pass.rst``). The die height is rounded up to a wh
 
 The lanes are found by their master and ordered by the index in their instance names. Rows are cut
 1 um away from the lanes, and hard placement blockages cover both lane rows with their channels, so the
-top's cells are placed in the spine alone. One inclusive placement region, as wide as its cells need
-at 35% density, holds the ingress, the egress's last stage, the AHB slave, the bridge and the register
-block at the spine's west end, beside the cluster's ports. The crossbar and the four drain-chain
-stages of the egress have no region: the placer keeps the crossbar at the spine's centre by its nets,
-and each drain stage beside its column of lanes. Regions were tried for both and dropped
-(``runs/layout_first_pass.rst``). With every drain stage at the west end, each lane's 129-bit drain
-port crossed the spine to it, and the edges of a crossbar region became walls of routing faults,
-where repair buffers that may not enter an exclusive region piled up.
+top's cells are placed in the spine alone. No top unit has a placement region. The placer puts each
+unit by its nets, which gives the plan below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - placed
+     - because
+   * - crossbar ``u_xbar``
+     - x 145 to 297 um (90% of its cells), over the inner columns
+     - each requester's input buffer and response switch is pulled towards its lanes' ``xreq`` and
+       ``xrsp`` pins, each bank's output buffer and response register towards its bank's ``breq``
+       and ``brsp`` pins; the switches between them sit where the eight meet
+   * - ingress ``u_ingress``
+     - west end, x 13 to 40 um
+     - the 131 stream inputs; its broadcast bus and per-lane valids run east along the spine
+   * - register block ``u_regs``
+     - spread from the west end towards the centre
+     - the basis-table bus is written to every lane at once
+   * - AHB slave, bridge, reset synchronizers
+     - west end, within 13 um of the ports
+     - the AHB and reset ports
+   * - egress drain stages
+     - one beside each column
+     - each lane's 129-bit drain port; the chain runs west to ``m_axis_*``
+
+A region held the ingress, the AHB slave, the bridge and the register block at the west end until
+release 1.0. At 48 um its east edge became a wall of overflow at every density tried, and it was
+dropped. Regions for the crossbar and for the drain stages were tried and dropped in the first pass
+(``runs/layout_first_pass.rst``).
+
+Spine height
+~~~~~~~~~~~~
+
+The spine's height is set by the horizontal wires that cross it on M2, M4 and M6. M7 runs across the
+spine and over the lanes. ``scripts/spine_demand.py`` counts the routed nets across vertical cuts of a
+routed DEF (the west units' edge, each column's pin span, the crossbar's edges, the centre) and the
+tracks across the spine at given heights, after the rails and straps, the trunk's wires at three
+tracks each, the 1 um keep-outs and the share that global routing holds back:
+
+.. code-block:: text
+
+   python3 scripts/spine_demand.py --def build/kauai_feo/final/kauai_feo.def \
+     --lef TECH_LEF CELL_LEFS build/feo_lane/views/feo_lane.lef --heights 48 56 64 96 --out FILE
+
+.. list-table:: Tracks across the spine at the centre cut, after power, trunk, keep-outs and hold-back
+   :header-rows: 1
+
+   * - layer
+     - pitch (um)
+     - held back
+     - 48 um
+     - 56 um
+     - 64 um
+     - 96 um
+   * - M2
+     - 0.0386
+     - 30%
+     - 716
+     - 840
+     - 965
+     - 1,462
+   * - M4
+     - 0.048
+     - 10%
+     - 846
+     - 994
+     - 1,141
+     - 1,729
+   * - M6
+     - 0.064
+     - 10%
+     - 560
+     - 659
+     - 757
+     - 1,151
+
+On release 1.0's layout the centre cut holds 1,469 nets, 0.69 of the 2,122 tracks at 48 um, and
+the lane pin stretches use at most 0.32 of their M3 and M5 tracks. Only the east edge of the west
+units' region (1,961 nets, mostly short wires between the units packed into 7 um) filled 48 um.
+Without the region, the 48 um layout's worst cut holds 1,240 nets (0.58); its worst layer is M6 at
+the east end of column 1's pins (0.77). The trials and their overflow are in
+``runs/spine_sizing.rst``.
 
 The top routes over the lanes on M7 alone. In the top's floorplan each lane is covered by routing
 obstructions on M1 to M6, but for a strip of 0.6 um along its pin edge, through which the router
@@ -334,6 +409,7 @@ Ports
 ~~~~~
 
 All cluster ports are on the west die edge, beside the spine, on M4, which carries no power straps.
+They take every M4 track: at 48 um, 250 ports share the 23 um south of the clock.
 Ports on M6 met the M6 straps at the die edge. ``core_clk`` is at the spine's centre line. From north to south the stretches hold
 ``s_axis_*``, ``core_rst_n``, the clock, ``m_axis_*``, the AHB ports with ``fabric_clk`` and
 ``fabric_rst_n``, and the test ports. The top routes signals on M2 to M7.
@@ -367,7 +443,7 @@ than 100 um takes a repeater, so every column lies five buffers from the port.
      - 45.2, 140.7, 236.1, 331.6
 
 Each column's net drives three branches. One buffer (``trunk_laneN_1``) drives the clock pins of the
-column's two lanes, 48 um above and below the centre line. A tap (``trunk_gatesN``) takes the clock
+column's two lanes, 24 um above and below the centre line. A tap (``trunk_gatesN``) takes the clock
 gates nearest that column, and a second tap (``trunk_registersN``), four buffers further on, the other
 registers and the lockup latches. Every top sink goes to the taps of the column nearest it in x. The
 tree builder then builds trees below the taps and below each gate, and nowhere else.
@@ -447,8 +523,10 @@ The top has 16 core chains and one fabric chain. The top's core flops are cut by
 slices of equal length, four to each lane column. Core chain ``c`` starts at ``scan_in[c]``, runs
 through the first half of its slice, then through lane chain ``c mod 4`` of the upper lane in column
 ``c / 4`` and the same chain of the lane across the spine from it, and ends through the second half of
-its slice at ``scan_out[c]``. A lockup latch ``DLLx1`` on the lane's clock stands at every place where a
-chain enters or leaves a lane. The fabric chain holds every flop on ``fabric_clk`` and uses
+its slice at ``scan_out[c]``. A lockup latch ``DLLx1`` stands wherever a chain meets the top's flops:
+on the upper lane's clock where the chain enters it, and on the lower lane's clock where it leaves.
+Between the two lanes one latch on the upper lane's clock holds the bit for half a cycle. Release 1.0
+had a second latch there, on the lower lane's clock, which only borrowed time from the first. The fabric chain holds every flop on ``fabric_clk`` and uses
 ``scan_in[16]`` and ``scan_out[16]``. No chain ends on the first stage of a synchronizer. The top's chain
 file names each lane chain as one element; its length is in the lane's chain file.
 
@@ -462,7 +540,7 @@ top's own sign-off (``runs/closure.rst``).
 Results
 -------
 
-The figures below come from ``make signoff`` from an empty build folder at commit ``7985bc8``, with
+The figures below are release 1.0's, with its 96 um spine: ``make signoff`` from an empty build folder at commit ``7985bc8``, with
 the functional constraints of each level. Up to ``6_place`` timing is at the slow corner with ideal
 clocks; from ``7_cts`` to ``10_eco`` it is the router's, at SS and FF with propagated clocks, on
 parasitics estimated from placement or global routes and extracted after detailed routing. The

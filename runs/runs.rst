@@ -270,6 +270,24 @@ typical-only views and are estimates.
      - not recorded
      - none; SIGNOFF PASS
      - 3,714.5
+   * - spine 48 um, west region (``runs/spine_sizing.rst``, s48)
+     - top
+     - global route
+     - +109.9
+     - 0
+     - +21.2 (FF +14.4)
+     - 703 tracks at the region's edge
+     -
+     - 3,604
+   * - spine 48 um, no region, M2 held back 30% (f2, ``877f423``)
+     - top
+     - final
+     - +103.5
+     - 0
+     - +28.7 (FF +7.9)
+     - 5 tracks, each with free tracks
+     - 0 routing violations
+     - 3,615
 
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain

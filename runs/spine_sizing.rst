@@ -1,0 +1,139 @@
+Spine sizing
+============
+
+Release 1.0 has a spine of 96 um. It was sized from the first global routes (494% at the worst gcell
+at 48 um, 458% at 64 um), taken while every drain stage stood at the west end and the crossbar was
+fenced into 27 um at the centre (``runs/layout_first_pass.rst``). Both causes were removed later in
+that pass, and the spine was not sized again. The runs below size it from the routing demand of
+release 1.0's layout and from trial layouts of the top. The lane is not laid out again.
+
+Demand on release 1.0's layout
+------------------------------
+
+``scripts/spine_demand.py`` counts the routed nets across vertical cuts of the spine in the final
+DEF of ``7985bc8`` and sets them against the tracks of M2, M4 and M6 across the spine at each
+height, after the rails and straps, the trunk and the 1 um keep-outs, less the share that global
+routing holds back (M2 30%, M4 and M6 10%). M7 carries no horizontal wire in the spine.
+
+.. code-block:: text
+
+   cut (x, um)                    M2 seg/cap        M4 seg/cap        M6 seg/cap       nets/cap, 48 um
+   west units, east edge   6.966  892/715.6 = 1.25  1003/846.3 = 1.19  203/563.1 = 0.36  2024/2125.1 = 0.95
+   column 1 pins, east   172.953  498/715.6 = 0.70   641/846.3 = 0.76  441/560.4 = 0.79  1459/2122.4 = 0.69
+   die centre            188.379  395/715.6 = 0.55   678/846.3 = 0.80  443/560.4 = 0.79  1469/2122.4 = 0.69
+   column 2 pins, west   212.268  452/715.6 = 0.63   736/846.3 = 0.87  342/563.1 = 0.61  1314/2125.1 = 0.62
+
+The cuts along the crossbar fit 48 um at about 0.7 of the capacity. The cut that bounds the spine is
+the east edge of the west units, which the placement region packed into a column 7 um wide: 1,961
+nets cross it, most of them short (607 of 892 M2 segments under 2 um). The lane pin stretches use
+0.21 to 0.32 of the M3 and M5 tracks across them and bound nothing.
+
+Trials at 48 um
+---------------
+
+Each trial is the top from floorplan to global route on the lane of release 1.0, with one lockup
+latch between lanes. Overflow is the router's count of tracks over the adjusted capacity after
+repair, which it reports with free tracks left at every such edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - overflow (tracks)
+     - where
+     - setup, hold at SS (ps)
+   * - s48
+     - spine 48 um, ports every second M4 track
+     - floorplan fails
+     - 131 ports in 118 slots south of the clock
+     -
+   * - s48
+     - ports on every M4 track
+     - 703
+     - one gcell column at x 13.1 um, the region's east edge
+     - +109.9, +21.2
+   * - d18, d25, d50
+     - west region at 18%, 25%, 50% density (x to 27.7, 19.9, 10.0 um)
+     - 825, 519, 615
+     - the region's east edge each time
+     - +99.0, +78.4, +93.7
+   * - c1
+     - no west region
+     - 41
+     - over the crossbar, one track at each edge
+     - +99.8, +17.5
+   * - f1
+     - c1, crossbar cells padded by one site each side
+     - 24
+     - over the crossbar
+     - +116.9, +14.3
+   * - f2
+     - c1, M2 held back 30% instead of 40%
+     - 5
+     - over the crossbar
+     - +82.6, +17.9
+   * - g12
+     - f1 and f2 together
+     - 8
+     - over the crossbar
+     - +30.0, +15.2
+   * - h49
+     - c1 at 49.14 um
+     - 25
+     - over the crossbar
+     - +40.8, +23.3
+
+The region's edge was a wall at every density tried, so the region went. Without it the ingress and
+the AHB units stay by their ports and the register block spreads towards the lanes it feeds. Density
+of global placement was tried too (35% to 75%) and moved the overflow between 12 and 834 tracks with
+no trend, so it stays at 45%. The crossbar holds 5.3 pins/um2 against 1.3 in the rest of the spine;
+padding it lowered the overflow, but less than freeing M2 did, and the two together gave no more, so
+only the M2 change was kept (``877f423``). The top's cells fill about a fifth of the spine, so pin
+access needs less of M2 there than in the lane.
+
+c1 and f2 were routed to the end. Both routed with 0 violations, and the ECO stage found nothing to
+mend. f2 on its final extraction, one corner a session: setup +103.5 / +272.6 / +341.1 ps and hold
++28.7 / +20.7 / +7.9 ps at SS / TT / FF.
+
+Demand on the 48 um layout (f2):
+
+.. code-block:: text
+
+   cut (x, um)                    M2 seg/cap        M4 seg/cap        M6 seg/cap        nets/cap
+   column 1 pins, east   172.953  442/715.5 = 0.62  529/846.2 = 0.63  432/560.5 = 0.77  1191/2122.2 = 0.56
+   die centre            188.379  335/715.5 = 0.47  573/846.2 = 0.68  362/563.2 = 0.64  1240/2124.9 = 0.58
+   column 2 pins, west   212.268  353/715.5 = 0.49  518/846.2 = 0.61  364/563.2 = 0.65  1194/2124.9 = 0.56
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (``7985bc8``)
+     - 48 um trial f2
+   * - die
+     - 376.758 x 343.980 um, 129,597 um2
+     - 376.758 x 295.920 um, 111,490 um2
+   * - top cells at global route
+     - 26,612
+     - 25,433
+   * - overflow after repair (tracks)
+     - 0
+     - 5, each with free tracks
+   * - routing violations
+     - 0
+     - 0
+   * - setup WNS at SS, final
+     - 0.0 ps on the borrowing lockup latches
+     - +103.5 ps
+   * - hold WNS at SS / TT / FF, final
+     - +34.6 / +23.1 / +8.3 ps
+     - +28.7 / +20.7 / +7.9 ps
+
+Not yet run on the 48 um layout when this record was written: sign-off, IR drop, power, clock skew,
+SLVT share, flat timing, scan shift, the four-state check, the hand-off views and DRC coverage. The
+next step down (47.79 um) was not tried, and 48 um leaves 5 tracks of overflow against the adjusted
+capacity.

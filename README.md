@@ -14,6 +14,30 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
+**Release 1.1, in progress (not signed off).** From commit `877f423` the
+flow builds a smaller cluster: the spine is 48 um high instead of 96 um,
+as the plan gave it, so the die is 376.758 x 295.920 um (111,490 um2,
+14% less than 1.0's 129,597 um2). The lane is unchanged: rebuilt from an
+empty build folder at `877f423`, its final DEF is byte-equal to 1.0's
+build and its GDS equal apart from the dates in it (`scripts/gds_checksum.py`
+gives `4c7040054ccd27e3` for both). What changed in the top: the west
+units' placement region is gone, the ports take every M4 track, global
+routing holds back 30% of M2 instead of 40%, and one lockup latch stands
+where a scan chain passes from one lane to the other. The spine was sized
+from the routing demand of 1.0's layout (`doc/floorplan.rst`, Spine height)
+and trial layouts (`runs/spine_sizing.rst`). The project's own
+`signoff/kauai_feo.toml` now holds the new die area as a goal (at most
+111,500 um2). At `877f423`, the top routed with 0 violations and 5 tracks
+of overflow against the router's adjusted capacity, each with free
+tracks, and the flow's final timing (OpenROAD on sign-off's extraction,
+one corner a session) reads setup +103.5 / +272.6 / +341.1 ps and hold
++28.7 / +20.7 / +7.9 ps at SS / TT / FF. `make signoff` from an empty build
+folder of a fresh clone of `877f423` was started; its build step passed,
+and no sign-off verdict on the 48 um layout is recorded here yet. Until
+one is, the targets table and every figure below are release 1.0.1's, on
+the layout of `7985bc8`, which stays buildable: `git checkout 7985bc8`,
+then `make synth layout` or `make signoff` into an empty build folder.
+
 **Release 1.0.1.** The layout of commit `7985bc8` (release 1.0's) with the
 views, checks and scripts of commit `1ea7645`; later commits of this
 release change documents and records, add the cut-window DRC check
@@ -50,7 +74,7 @@ is in the views and records:
 commits of that release change documents and records only, and build the
 same layout. `signoff run --release` passed on both levels of that build.
 
-**Status: signed off.** At commit `7985bc8`, one `make signoff` from an
+**Status: release 1.0.1 signed off; the 48 um layout of main not yet.** At commit `7985bc8`, one `make signoff` from an
 empty build folder built both levels to GDS (the ECO stage included), and
 the whole `signoff run` (every check, func and shift, SS, TT and FF) said
 `SIGNOFF PASS` for the lane `feo_lane` and then for the cluster `kauai_feo`,
@@ -141,16 +165,20 @@ Open:
 
 - The lane's setup margin at SS is thin (+2.3 ps, `drn_ready` to the drain
   queue's read slot copies), so a change of logic or flow can reopen it.
-- Two lockup latches stand in series where a scan chain passes from one
-  lane straight into another (for chain 0, `scan_lockup_0_135/Q` to
-  `scan_lockup_0_136/D`): the stitching puts one where a chain leaves a
-  lane and one where it enters the next. Both are of one phase on
-  `core_clk`, so one is enough. Their path is the cluster's worst setup
-  path at sign-off, at 0 ps by time borrowing (128.9 ps borrowed of 500.3
-  allowed at SS), in both modes and at every corner, which hides the
-  other margins; those are given by `make top-margins`. Taking the second
-  latch out changes the stitching and so the layout, and is not made in
-  this release.
+- Two lockup latches stand in series in release 1.0's layout where a scan
+  chain passes from one lane straight into another (for chain 0,
+  `scan_lockup_0_135/Q` to `scan_lockup_0_136/D`); that path is its worst
+  setup path at sign-off, 0 ps by time borrowing, and the other margins are
+  given by `make top-margins`. From `877f423` the stitching puts one latch
+  there; the scan-shift simulation and sign-off of that layout have not
+  been recorded yet.
+- Release 1.1 is not done. Not yet run or recorded on the 48 um layout:
+  sign-off of the cluster and `--release`, flat timing and top margins,
+  scan shift, the four-state check, IR drop, power, clock skew and SLVT
+  share as sign-off reads them, the hand-off views and their load check,
+  DRC coverage on further seeds, and `runs/signoff.csv`. The placement
+  plan has had no independent review, so `doc/design_review.rst` has no
+  row for it. The next step down from 48 um was not tried.
 - Sign-off's DRC has not drawn every window of the cluster's release
   layout: 50 of its 1,330 windows (listed in
   `runs/drc_coverage.rst`), over the lanes, in the channels and in the
