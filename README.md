@@ -31,7 +31,11 @@ and trial layouts (`runs/spine_sizing.rst`). The project's own
 of overflow against the router's adjusted capacity, each with free
 tracks, and the flow's final timing (OpenROAD on sign-off's extraction,
 one corner a session) reads setup +103.5 / +272.6 / +341.1 ps and hold
-+28.7 / +20.7 / +7.9 ps at SS / TT / FF. `make signoff` from an empty build
++28.7 / +20.7 / +7.9 ps at SS / TT / FF. There the worst setup path at SS
+is a real one, from requester 6's input buffer in the crossbar
+(`u_xbar.g_input[6].u_skid`) to bank 0's grant order
+(`u_xbar.g_grant_order[0].u_order`); sign-off's worst path on this layout
+is not yet read. `make signoff` from an empty build
 folder of a fresh clone of `877f423` was started; its build step passed,
 and no sign-off verdict on the 48 um layout is recorded here yet. Until
 one is, the targets table and every figure below are release 1.0.1's, on
