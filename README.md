@@ -37,7 +37,10 @@ is a real one, from requester 6's input buffer in the crossbar
 (`u_xbar.g_grant_order[0].u_order`); sign-off's worst path on this layout
 is not yet read. `make signoff` from an empty build
 folder of a fresh clone of `877f423` was started; its build step passed,
-and no sign-off verdict on the 48 um layout is recorded here yet. Until
+and no sign-off verdict on the 48 um layout is recorded here yet.
+`.ci/run` on a clean clone of `877f423`, with an empty home folder, passed
+17 of 17 steps (945 s of steps); the commits after it change documents and
+add two scripts that CI does not run. Until
 one is, the targets table and every figure below are release 1.0.1's, on
 the layout of `7985bc8`, which stays buildable: `git checkout 7985bc8`,
 then `make synth layout` or `make signoff` into an empty build folder.
