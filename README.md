@@ -36,8 +36,14 @@ is a real one, from requester 6's input buffer in the crossbar
 (`u_xbar.g_input[6].u_skid`) to bank 0's grant order
 (`u_xbar.g_grant_order[0].u_order`); sign-off's worst path on this layout
 is not yet read. `make signoff` from an empty build
-folder of a fresh clone of `877f423` was started; its build step passed,
-and no sign-off verdict on the 48 um layout is recorded here yet.
+folder of a fresh clone of `877f423` was started. Its build step passed
+(447 s), and sign-off of the lane said `SIGNOFF PASS` (28 checks; the lock
+was not compared, because that clone had no locked copy beside it). The
+cluster's sign-off was still running, so no sign-off verdict on the 48 um
+layout is recorded here yet. The trial f2 gave the same final DEF and
+netlist (byte-equal); on its routed netlists `make scan-shift-kauai_feo`
+shifted a pattern through 17 of 17 chains, the one latch between lanes
+included.
 `.ci/run` on a clean clone of `877f423`, with an empty home folder, passed
 17 of 17 steps (945 s of steps); the commits after it change documents and
 add two scripts that CI does not run. Until
@@ -177,11 +183,11 @@ Open:
   `scan_lockup_0_135/Q` to `scan_lockup_0_136/D`); that path is its worst
   setup path at sign-off, 0 ps by time borrowing, and the other margins are
   given by `make top-margins`. From `877f423` the stitching puts one latch
-  there; the scan-shift simulation and sign-off of that layout have not
-  been recorded yet.
+  there; the scan-shift simulation passed on that layout, and its
+  sign-off has not been recorded yet.
 - Release 1.1 is not done. Not yet run or recorded on the 48 um layout:
-  sign-off of the cluster and `--release`, flat timing and top margins,
-  scan shift, the four-state check, IR drop, power, clock skew and SLVT
+  sign-off of the cluster and `--release` of both levels, with the lock
+  compared, flat timing and top margins, the four-state check, IR drop, power, clock skew and SLVT
   share as sign-off reads them, the hand-off views and their load check,
   DRC coverage on further seeds, and `runs/signoff.csv`. The placement
   plan has had no independent review, so `doc/design_review.rst` has no
