@@ -229,6 +229,50 @@ disagreed with sign-off.
      - ``make signoff``.
      - ``runs/signoff.rst`` (the run at ``7985bc8``)
 
+Spine findings
+--------------
+
+Findings P1 to P4 come from one reviewer who had no part in the 48 um plan and was given only the
+requirements and the plan's section of ``doc/floorplan.rst``. It worked the capacity per cut, the
+row-end timing to the farthest bank, the round trip, hold near the lane pins and the grid's IR
+through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and row-end wires of about
+334 um that cost some 110 to 175 ps of the 1,111 ps cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan said the ports take every M4 track but gave no pitch. At two tracks a port, 250
+       ports need 24.0 um, more than the 23 um south of the clock.
+     - low
+     - The pitch is stated: 0.048 um, one M4 track a port, 12 um for 250 ports.
+     - ``1_floorplan`` at ``877f423`` (every port placed)
+   * - P2
+     - The plan placed the crossbar by its nets, with no register positions, and did not show the
+       round trip of 7 cycles, equal for every requester and bank, own lane included.
+     - moderate
+     - The plan points to the stage table of ``doc/crossbar.rst`` (Gather round trip), which every
+       pair, a lane and its own bank included, passes alike.
+     - ``make targets`` (the round-trip bench, 64 pairs); not yet run on the 48 um layout
+   * - P3
+     - The lane clock pins now hang 24 um from the trunk instead of 48 um, which moves the lanes'
+       registers against the top's by about 2.4 ps; the skew was measured on the 96 um layout.
+     - low
+     - Measure the skew between levels again on the 48 um layout.
+     - ``make targets``; not yet run on the 48 um layout
+   * - P4
+     - The plan gave no power figure and no IR result for the new outline, which has 63 bumps
+       instead of 72.
+     - low
+     - The floorplan IR run at ``6_place`` is stated: 0.657% on VDD and 1.353% on VSS against 2.0%.
+     - ``6_place`` of ``make signoff`` at ``877f423``; sign-off's ir not yet recorded
+
 The output-buffer change of C1 was read before it landed by a reviewer who
 had no part in it, who tried to break it at each port under backpressure,
 with each reset alone in mid-traffic, and under scan. The reading was backed

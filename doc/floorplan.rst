@@ -400,6 +400,12 @@ Without the region, the 48 um layout's worst cut holds 1,240 nets (0.58); its wo
 the east end of column 1's pins (0.77). The trials and their overflow are in
 ``runs/spine_sizing.rst``.
 
+The gather round trip keeps the stages of ``doc/crossbar.rst`` (Gather round trip) for every
+requester and bank, a lane and its own bank included, so the outline changes wire lengths but no
+stage. The farthest pair, lane 0 to bank 7, is about 334 um of wire. The floorplan IR run at
+``6_place``, with 10 mW of logic a lane, the SRAMs at their estimates and 20 mW of top logic, reads
+0.657% on VDD and 1.353% on VSS against the top's 2.0%.
+
 The top routes over the lanes on M7 alone. In the top's floorplan each lane is covered by routing
 obstructions on M1 to M6, but for a strip of 0.6 um along its pin edge, through which the router
 reaches the pins. The lane's abstract alone would let the router use the gaps between the lane's own
@@ -409,7 +415,8 @@ Ports
 ~~~~~
 
 All cluster ports are on the west die edge, beside the spine, on M4, which carries no power straps.
-They take every M4 track: at 48 um, 250 ports share the 23 um south of the clock.
+They take every M4 track, a pitch of 0.048 um: at 48 um, 250 ports share the 23 um south of the
+clock and fill 12 um of it.
 Ports on M6 met the M6 straps at the die edge. ``core_clk`` is at the spine's centre line. From north to south the stretches hold
 ``s_axis_*``, ``core_rst_n``, the clock, ``m_axis_*``, the AHB ports with ``fabric_clk`` and
 ``fabric_rst_n``, and the test ports. The top routes signals on M2 to M7.
