@@ -267,8 +267,8 @@ through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and 
      - Measure the skew between levels again on the 48 um layout.
      - ``make targets``; not yet run on the 48 um layout
    * - P4
-     - The plan gave no power figure and no IR result for the new outline, which has 63 bumps
-       instead of 72.
+     - The plan gave no power figure and no IR result for the new outline, whose bumps feed the
+       grid at 504 points instead of 576.
      - low
      - The floorplan IR run at ``6_place`` is stated: 0.657% on VDD and 1.353% on VSS against 2.0%.
      - ``6_place`` of ``make signoff`` at ``877f423``; sign-off's ir not yet recorded
