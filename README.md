@@ -190,8 +190,10 @@ Open:
   compared, flat timing and top margins, the four-state check, IR drop, power, clock skew and SLVT
   share as sign-off reads them, the hand-off views and their load check,
   DRC coverage on further seeds, and `runs/signoff.csv`. The placement
-  plan has had no independent review, so `doc/design_review.rst` has no
-  row for it. The next step down from 48 um was not tried.
+  plan was read by one reviewer who had no part in it, and its four
+  findings are in `doc/design_review.rst` (P1 to P4); two of them are
+  covered only by runs not yet made on the 48 um layout. The next step
+  down from 48 um was not tried.
 - Sign-off's DRC has not drawn every window of the cluster's release
   layout: 50 of its 1,330 windows (listed in
   `runs/drc_coverage.rst`), over the lanes, in the channels and in the
