@@ -39,8 +39,12 @@ is not yet read. `make signoff` from an empty build
 folder of a fresh clone of `877f423` was started. Its build step passed
 (447 s), and sign-off of the lane said `SIGNOFF PASS` (28 checks; the lock
 was not compared, because that clone had no locked copy beside it). The
-cluster's sign-off was still running, so no sign-off verdict on the 48 um
-layout is recorded here yet. The trial f2 gave the same final DEF and
+cluster's sign-off said `SIGNOFF FAIL`: 28 checks passed and only
+`record` failed, because `runs/signoff.csv` still holds release 1.0's
+figures (die area 129,597 against 111,490 um2, core area, cell area, wire
+length 538,920 against 429,050 um, setup slack 0 against +103.5 ps). The
+file is written again with `--record` once the whole release run passes,
+which was not done here, so the 48 um layout is not signed off. The trial f2 gave the same final DEF and
 netlist (byte-equal); on its routed netlists `make scan-shift-kauai_feo`
 shifted a pattern through 17 of 17 chains, the one latch between lanes
 included.
@@ -186,9 +190,9 @@ Open:
   there; the scan-shift simulation passed on that layout, and its
   sign-off has not been recorded yet.
 - Release 1.1 is not done. Not yet run or recorded on the 48 um layout:
-  sign-off of the cluster and `--release` of both levels, with the lock
-  compared, flat timing and top margins, the four-state check, IR drop, power, clock skew and SLVT
-  share as sign-off reads them, the hand-off views and their load check,
+  `runs/signoff.csv` and a passing whole sign-off of the cluster, and
+  `--release` of both levels, with the lock compared, flat timing and top margins, the four-state check, IR drop, power, clock skew and SLVT
+  share as the project's own targets read them, the hand-off views and their load check,
   DRC coverage on further seeds, and `runs/signoff.csv`. The placement
   plan was read by one reviewer who had no part in it, and its four
   findings are in `doc/design_review.rst` (P1 to P4); two of them are
