@@ -193,7 +193,7 @@ Open:
   `runs/signoff.csv` and a passing whole sign-off of the cluster, and
   `--release` of both levels, with the lock compared, flat timing and top margins, the four-state check, IR drop, power, clock skew and SLVT
   share as the project's own targets read them, the hand-off views and their load check,
-  DRC coverage on further seeds, and `runs/signoff.csv`. The placement
+  DRC coverage on further seeds. The placement
   plan was read by one reviewer who had no part in it, and its four
   findings are in `doc/design_review.rst` (P1 to P4); two of them are
   covered only by runs not yet made on the 48 um layout. The next step
