@@ -50,8 +50,8 @@ shifted a pattern through 17 of 17 chains, the one latch between lanes
 included.
 `.ci/run` on a clean clone of `877f423`, with an empty home folder, passed
 17 of 17 steps (945 s of steps); the commits after it change documents and
-add two scripts that CI does not run. Until
-one is, the targets table and every figure below are release 1.0.1's, on
+add two scripts that CI does not run. Until the 48 um layout is signed
+off, the targets table and every figure below are release 1.0.1's, on
 the layout of `7985bc8`, which stays buildable: `git checkout 7985bc8`,
 then `make synth layout` or `make signoff` into an empty build folder.
 
