@@ -4,7 +4,38 @@ switch $::env(LAYOUT_STEP) {
   global {
     open_stage 3_pdn
     read_constraints $::env(LAYOUT_SDC)
+    # Global placement fills a band of rows along each lane row's pin edge
+    # to at most spine_edge_density percent: the top's wires turn there into
+    # the lane pins, and at 45% throughout, global routing came out a track
+    # short on gcell edges beside them. The bands go again before the cells
+    # are legalized, since taps and row ends stand in those rows.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+    set spine_bottom [$die yMin]
+    set spine_top [$die yMax]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne $lane_master} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMax] < $middle} {
+        set spine_bottom [expr {max($spine_bottom, [$box yMax])}]
+      } else {
+        set spine_top [expr {min($spine_top, [$box yMin])}]
+      }
+    }
+    set low [expr {[microns $spine_bottom] + $lane_keepout}]
+    set high [expr {[microns $spine_top] - $lane_keepout}]
+    set x0 [microns [$die xMin]]
+    set x1 [microns [$die xMax]]
+    set edge_bands [list \
+      [create_blockage -region [list $x0 $low $x1 [expr {$low + $spine_edge_band}]] -max_density $spine_edge_density] \
+      [create_blockage -region [list $x0 [expr {$high - $spine_edge_band}] $x1 $high] -max_density $spine_edge_density]]
     global_placement -timing_driven -routability_driven -density $place_density
+    foreach band $edge_bands {
+      odb::dbBlockage_destroy $band
+    }
     save_stage 4_global_place
   }
   detail {

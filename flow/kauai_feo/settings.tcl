@@ -78,6 +78,10 @@ set scan_first_stages {*sync*stage1*}
 # placement
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*}
 set place_density 0.45
+# global placement's band along each lane row's pin edge: height in um, and
+# the highest density in percent (flow/kauai_feo/place.tcl)
+set spine_edge_band 3.0
+set spine_edge_density 35
 
 # clock trees
 set clock_ports {core_clk fabric_clk}
