@@ -400,6 +400,15 @@ Without the region, the 48 um layout's worst cut holds 1,240 nets (0.58); its wo
 the east end of column 1's pins (0.77). The trials and their overflow are in
 ``runs/spine_sizing.rst``.
 
+At 48 um with a uniform target density of 45%, global routing ended one track over the adjusted
+capacity on 5 gcell edges (trial f2), with its tightest area at the upper lane row's pin edge, where
+the top's wires turn into the lane pins. Global placement therefore holds a band of 3 um along each
+lane row's pin edge, inside the 1 um keep-out, to at most 35% density (``spine_edge_band``,
+``spine_edge_density`` in ``flow/kauai_feo/settings.tcl``). The bands are partial placement
+blockages for global placement alone: they are removed before the cells are legalized, since taps
+and row ends stand in those rows. With them, global routing ends with no overflow (trial j2, and the
+build of ``dadb060``).
+
 The gather round trip keeps the stages of ``doc/crossbar.rst`` (Gather round trip) for every
 requester and bank, a lane and its own bank included, so the outline changes wire lengths but no
 stage. The farthest pair, lane 0 to bank 7, is about 334 um of wire. The floorplan IR run at

@@ -83,6 +83,21 @@ repair, which it reports with free tracks left at every such edge.
      - 25
      - over the crossbar
      - +40.8, +23.3
+   * - i50
+     - f2, the first global route held to 50 rounds (no early end)
+     - 5
+     - the same edges: the first route had stopped at 16 tracks after 7 rounds either way
+     - +82.6, +17.9
+   * - j1
+     - f2, global placement holds a 6 um band along each lane row's pin edge to 50% density
+     - 0
+     -
+     - +58.0, +15.6
+   * - j2
+     - f2, the bands 3 um high at 35%
+     - 0
+     -
+     - +119.9, +15.5
 
 The region's edge was a wall at every density tried, so the region went. Without it the ingress and
 the AHB units stay by their ports and the register block spreads towards the lanes it feeds. Density
@@ -91,6 +106,18 @@ no trend, so it stays at 45%. The crossbar holds 5.3 pins/um2 against 1.3 in the
 padding it lowered the overflow, but less than freeing M2 did, and the two together gave no more, so
 only the M2 change was kept (``877f423``). The top's cells fill about a fifth of the spine, so pin
 access needs less of M2 there than in the lane.
+
+f2's 5 edges lay over the crossbar's requester and bank units, and its tightest area (110% of what
+detailed routing can fill) at the upper lane row's pin edge, x 153 um, where the top's wires turn
+into the lane pins. Running the router's first pass to all 50 rounds (i50) changed nothing. Keeping
+global placement's density low in a band along each pin edge (j1, j2) cleared the overflow; j2 kept
+more setup margin and was taken (``dadb060``: ``spine_edge_band`` 3 um, ``spine_edge_density`` 35%).
+The bands are removed before legalization, since taps and row ends stand in them.
+
+j1 and j2 were routed to the end: 0 violations each, and final timing on the flow's extraction, one
+corner a session, of setup +84.6 ps (j1) and +138.0 / +280.7 / +347.0 ps (j2, SS / TT / FF), hold
++23.8 ps (j1, SS) and +17.6 / +15.0 / +4.3 ps (j2). j2 at 8 threads (k2, from the working tree of
+``dadb060``) gave the same final DEF, byte for byte, as at 6.
 
 c1 and f2 were routed to the end. Both routed with 0 violations, and the ECO stage found nothing to
 mend. f2 on its final extraction, one corner a session: setup +103.5 / +272.6 / +341.1 ps and hold
