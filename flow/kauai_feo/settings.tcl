@@ -94,12 +94,17 @@ set clock_gate_cells {ICG*}
 
 # core clock trunk along the spine's centre line
 # The top's plain registers hang four buffers below the column nets, level
-# with the registers behind the clock gates. The lane pins hang one buffer
-# below them: straight on the column nets, the lanes' registers came 42 ps
-# before the top's at SS, and flat hold at FF failed on the top's input ports.
+# with the registers behind the clock gates. The lane pins hang two buffers
+# below them. Straight on the column nets, the lanes' registers came 42 ps
+# before the top's at SS on the 96 um spine, and flat hold at FF failed on the
+# top's input ports; one buffer served there. On the 48 um spine the latest
+# clock gate's registers (the drain stage's spare slot in column 2) set the
+# padding target at 494 ps instead of 458, so with one buffer the lanes'
+# registers came 33.8 ps before the top's and flat hold at FF failed again on
+# an input port (-2.7 ps).
 set trunk_buffer BUFx12_ASAP7_75t_L
 set trunk_span 100.0
-set trunk_lane_stages 1
+set trunk_lane_stages 2
 set trunk_register_stages 4
 set trunk_ndr clock_trunk
 set trunk_width *2
