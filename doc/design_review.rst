@@ -263,9 +263,13 @@ through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and 
    * - P3
      - The lane clock pins now hang 24 um from the trunk instead of 48 um, which moves the lanes'
        registers against the top's by about 2.4 ps; the skew was measured on the 96 um layout.
-     - low
-     - Measure the skew between levels again on the 48 um layout.
-     - ``make targets``; not yet run on the 48 um layout
+     - low, found moderate
+     - Measure the skew between levels again on the 48 um layout. Measured at ``dadb060``, the
+       lanes' registers came 33.8 ps before the top's at SS (release 1.0: 19.8 ps after), because
+       the latest clock gate set the top's padding target 36 ps later; flat hold at FF then failed
+       by 2.7 ps on an input port. A second buffer ahead of the lane pins mends it (``1bf81a2``).
+     - ``make targets`` and ``make flat-timing`` of ``make signoff`` at ``dadb060`` (the miss) and
+       on the release build (``runs/signoff.rst``)
    * - P4
      - The plan gave no power figure and no IR result for the new outline, whose bumps feed the
        grid at 504 points instead of 576.

@@ -458,8 +458,8 @@ than 100 um takes a repeater, so every column lies five buffers from the port.
      - ``trunk_west_west``, ``trunk_west_east``, ``trunk_east_west``, ``trunk_east_east``
      - 45.2, 140.7, 236.1, 331.6
 
-Each column's net drives three branches. One buffer (``trunk_laneN_1``) drives the clock pins of the
-column's two lanes, 24 um above and below the centre line. A tap (``trunk_gatesN``) takes the clock
+Each column's net drives three branches. Two buffers in series (``trunk_laneN_1``, ``trunk_laneN_2``)
+drive the clock pins of the column's two lanes, 24 um above and below the centre line. A tap (``trunk_gatesN``) takes the clock
 gates nearest that column, and a second tap (``trunk_registersN``), four buffers further on, the other
 registers and the lockup latches. Every top sink goes to the taps of the column nearest it in x. The
 tree builder then builds trees below the taps and below each gate, and nowhere else.
@@ -468,8 +468,12 @@ The lanes' own trees put their registers about 192 ps behind the lane clock pin 
 timing views), so the lane pins must be reached about that much before the top's registers for the
 crossbar registers and the lanes' port registers to be clocked on the same edge. With the lane pins
 straight on the column nets, the lanes' registers came 42 ps before the top's at SS, and flat hold
-at FF failed by 0.8 ps on the top's stream inputs. One buffer ahead of the lane pins brings them
-within 10 ps (``runs/top_trunk.rst``).
+at FF failed by 0.8 ps on the top's stream inputs. On the 96 um spine one buffer ahead of the lane
+pins brought them within 10 ps (``runs/top_trunk.rst``). On the 48 um spine the padding below
+(target 494 ps instead of 458, set by the drain stage's spare-slot gate in column 2) left the lanes'
+registers 33.8 ps before the top's with one buffer, and flat hold at FF failed by 2.7 ps on the stream
+input ``s_axis_tdata[1]``; a second buffer (``trunk_lane_stages`` 2, ``1bf81a2``) mends it
+(``runs/spine_sizing.rst``).
 
 The tree builder balances each listed net on its own, so a gate's registers come as late as the
 gate's own tree makes them. After the build the flow takes the mean clock arrival at each gate's

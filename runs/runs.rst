@@ -288,6 +288,24 @@ typical-only views and are estimates.
      - 5 tracks, each with free tracks
      - 0 routing violations
      - 3,615
+   * - pin-edge bands in global placement (j2; ``dadb060``, whole sign-off)
+     - top
+     - final
+     - +138.0
+     - 0
+     - +17.6 (FF +4.3)
+     - 0
+     - 0 routing violations; flat hold at FF -2.7 ps on an input port
+     - 3,708
+   * - two buffers ahead of the lane pins (l2; ``1bf81a2``)
+     - top
+     - final
+     - +57.1
+     - 0
+     - +23.7 (FF +12.6)
+     - 0
+     - 0 routing violations; flat timing met
+     - 3,608
 
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain

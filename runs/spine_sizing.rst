@@ -119,6 +119,44 @@ corner a session, of setup +84.6 ps (j1) and +138.0 / +280.7 / +347.0 ps (j2, SS
 +23.8 ps (j1, SS) and +17.6 / +15.0 / +4.3 ps (j2). j2 at 8 threads (k2, from the working tree of
 ``dadb060``) gave the same final DEF, byte for byte, as at 6.
 
+The build of ``dadb060`` (j2's change, from an empty build folder) passed the cluster's whole sign-off
+but for ``record`` (still 1.0's figures), and after ``--record`` passed it whole. Its worst setup path
+at SS in sign-off was a real one, ``u_regs.lane_element_done_q[3]`` to ``u_regs.elements[31]``,
++138.0 ps. Its own checks failed flat timing: hold at FF in func, -2.7 ps (TNS -8.7 ps), from the
+stream input ``s_axis_tdata[1]`` to ``u_ingress.g_slot[1].data[1]``. Its clock report gave the top's
+registers a mean arrival of 494.7 ps at SS and the lanes' 460.9 to 464.1 ps, 33.8 ps before the top's;
+release 1.0 had 446.0 ps for the top's registers and the lanes 19.8 ps after them. The cause is the
+padding of the top's clock gates and taps: each is padded up to the latest gate's mean arrival, and
+that target rose from 458.0 to 494.1 ps, set now by the gate of the drain stage's spare slot in
+column 2, the only gate not padded. Flat timing counts the port budgets from the mean arrival over
+every register, the lanes' included, so early lanes make the inputs' data early at the top's flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - overflow (tracks)
+     - final setup, SS / TT / FF (ps)
+     - final hold, SS / TT / FF (ps)
+     - flat timing, func
+   * - k2 (``dadb060``)
+     - j2's bands, one buffer ahead of the lane pins
+     - 0
+     - +138.0 / +280.7 / +347.0
+     - +17.6 / +15.0 / +4.3
+     - hold at FF -2.7 ps
+   * - l2
+     - k2 with two buffers ahead of the lane pins (``trunk_lane_stages`` 2)
+     - 0
+     - +57.1 / +249.1 / +343.0
+     - +23.7 / +19.9 / +12.6
+     - met at SS, TT and FF
+
+l2's worst setup path at SS is the stream input ``s_axis_tdata[40]`` to ``u_ingress.record_error``: with
+the lanes later, the mean arrival that the port budgets count from is later too. l2 was taken
+(``1bf81a2``); its layout is the one signed off below.
+
 c1 and f2 were routed to the end. Both routed with 0 violations, and the ECO stage found nothing to
 mend. f2 on its final extraction, one corner a session: setup +103.5 / +272.6 / +341.1 ps and hold
 +28.7 / +20.7 / +7.9 ps at SS / TT / FF.
