@@ -259,7 +259,8 @@ through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and 
      - moderate
      - The plan points to the stage table of ``doc/crossbar.rst`` (Gather round trip), which every
        pair, a lane and its own bank included, passes alike.
-     - ``make targets`` (the round-trip bench, 64 pairs); not yet run on the 48 um layout
+     - ``make targets`` (the round-trip bench, 64 pairs) of ``make signoff`` at release 1.1
+       (``ff91d70``): 7 cycles for every requester and bank
    * - P3
      - The lane clock pins now hang 24 um from the trunk instead of 48 um, which moves the lanes'
        registers against the top's by about 2.4 ps; the skew was measured on the 96 um layout.
@@ -269,13 +270,16 @@ through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and 
        the latest clock gate set the top's padding target 36 ps later; flat hold at FF then failed
        by 2.7 ps on an input port. A second buffer ahead of the lane pins mends it (``1bf81a2``).
      - ``make targets`` and ``make flat-timing`` of ``make signoff`` at ``dadb060`` (the miss) and
-       on the release build (``runs/signoff.rst``)
+       at release 1.1 (``ff91d70``: lanes' registers 10.2 ps before the top's at SS, flat timing met
+       in both modes at SS, TT and FF)
    * - P4
      - The plan gave no power figure and no IR result for the new outline, whose bumps feed the
        grid at 504 points instead of 576.
      - low
      - The floorplan IR run at ``6_place`` is stated: 0.657% on VDD and 1.353% on VSS against 2.0%.
-     - ``6_place`` of ``make signoff`` at ``877f423``; sign-off's ir not yet recorded
+     - ``6_place`` of ``make signoff`` at ``877f423`` and at release 1.1 (``ff91d70``: 0.657% and
+       1.354%); sign-off's ir and power of the release run: 0.39% static drop, 394.3 mW at TT
+       (``runs/signoff.rst``)
 
 The output-buffer change of C1 was read before it landed by a reviewer who
 had no part in it, who tried to break it at each port under backpressure,

@@ -1,14 +1,16 @@
 Kauai-FEO integration notes
 ===========================
 
-The cluster ``kauai_feo`` is handed over as a hardened block of 376.758 x 343.980 um. It contains eight
-copies of one hardened lane, ``feo_lane``, in two rows of four on either side of a 96 um spine, and its
+The cluster ``kauai_feo`` is handed over as a hardened block of 376.758 x 295.920 um. It contains eight
+copies of one hardened lane, ``feo_lane``, in two rows of four on either side of a 48 um spine, and its
 netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
 and their behaviour are specified in the Kauai-FEO interface specification.
 
-Figures in the tables below come from ``make signoff`` at commit ``7985bc8`` (the whole sign-off runs
-of both levels, ``make flat-timing`` and ``make targets`` on the same build from an empty folder), as
-recorded in Sign-off runs, section Commit ``7985bc8``. The tables marked as generated are written by
+Figures in the tables below come from ``make signoff`` at commit ``ff91d70``, release 1.1 (the whole
+sign-off runs of both levels, ``make flat-timing`` and ``make targets`` on the same build from an empty
+folder), as recorded in Sign-off runs, section Commit ``ff91d70``; the hand-off checks ran on the build
+of ``1bf81a2``, whose final DEF is byte-equal to that build's and whose GDS equals it apart from the
+dates in it. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
 the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
 
@@ -64,9 +66,8 @@ drawn within 2 um of the pin edge, the lane's on M2 to M6 along its south edge, 
 M7 along its west edge. In the cluster's strip the drawn shapes that touch a pin on its layer are the
 pin's own wire, and are written into the pin's PORT rather than as obstructions (768 shapes on 390 pins,
 supplies included). Release 1.0's cluster abstract was the merged form alone, whose M4 obstructions
-covered all 388 port shapes; it is still written beside the joined one as
-``build/kauai_feo/views/kauai_feo.merged.lef``, byte-equal to release 1.0's file (sha256 ``a5799d02``), and
-the timing views are byte-equal too. ``make abstract-join-fails`` shows the join refusing a wire that
+covered all 388 port shapes; the merged form is still written beside the joined one as
+``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``bb2b6511`` on release 1.1's layout). ``make abstract-join-fails`` shows the join refusing a wire that
 touches two pins.
 
 How the abstracts were checked
@@ -77,7 +78,7 @@ router session a parent 5.76 um larger than the block on every side (a whole num
 layer's pitch, so that the block stays on the kit's tracks) holds one instance of the abstract, with one
 port on the parent's nearest edge for every signal and clock pin, on the pin's layer. The router's pin
 access must find an access point on every such pin, and the parent, routed on M2 to M7, must have no
-violation. Both pass on the hand-off of ``7985bc8`` (router at 4 threads):
+violation. Both pass on the hand-off of ``1bf81a2`` (router at 4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -92,9 +93,13 @@ violation. Both pass on the hand-off of ``7985bc8`` (router at 4 threads):
      - 512 nets, 0 violations
    * - cluster
      - 388 of 388
-     - 4,530
+     - 4,023
      - 388 nets, 0 violations
-   * - cluster, release 1.0 (merged form; ``make handoff-access-fails``)
+   * - cluster, merged form of release 1.1's layout (``make handoff-access-fails``)
+     - 388 of 388
+     - 1,422
+     - 388 nets, 3 violations against the obstructions at the pins
+   * - cluster, release 1.0 (merged form, on ``7985bc8``)
      - 388 of 388
      - 1,353
      - 388 nets, 62 violations: shorts and spacing against the obstructions at the pins
@@ -114,7 +119,7 @@ What a parent may route over
 
 ``make handoff-load`` also writes, in ``build/handoff/LEVEL/cover.txt``, the share of each layer that
 the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On the hand-off of
-``7985bc8``:
+``1bf81a2``:
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +138,8 @@ the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On t
      - reaches the pins on M3 and M5 from the south edge (in the lane's own coordinates); may route over
        the lane on M7 to M9, as the cluster does on M7; joins the supplies on the M6 straps
    * - cluster
-     - 96.3, 96.8, 81.7, 86.3, 85.5, 85.2%
-     - 28.4%
+     - 95.8, 96.4, 90.9, 93.6, 91.2, 93.1%
+     - 25.6%
      - 26.5%
      - 39.9%
      - reaches the pins on M4 from the west edge only; treats the outline as a keep-out on M1 to M8
@@ -185,7 +190,7 @@ face the spine.
      - 1.0 um around each lane
      - no rows and no cells beside a lane
    * - hard placement blockage
-     - both lane rows with their channels (y 0 to 123.930 um and 219.930 to 343.980 um)
+     - both lane rows with their channels (y 0 to 123.930 um and 171.930 to 295.920 um)
      - the top's cells are placed in the spine alone
    * - lane's own strip, M4 and M6
      - 0.6 um along the pin edge, kept free of lane signals
@@ -232,9 +237,9 @@ Cluster
 Pins
 ~~~~
 
-Every cluster port is on the west die edge beside the spine (y 123.930 to 219.930 um), on M4, which
+Every cluster port is on the west die edge beside the spine (y 123.930 to 171.930 um), on M4, which
 carries no straps. ``core_clk`` is near the spine's centre line. The parent must bring its wires to the
-west edge between y 125 and 202 um.
+west edge between y 125 and 162 um.
 
 .. include:: tables/cluster_pins.inc
 
@@ -290,8 +295,8 @@ Clocks
 ``shift``. The lane has one clock pin, ``core_clk``. The table gives the mean arrival at the registers
 from the clock pin, which is the insertion delay a parent must allow for, and the port register that
 lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
-registers are clocked at a mean of 458.0 to 465.8 ps from the cluster's ``core_clk`` at SS, against
-446.0 ps for the top's registers (``make targets``, commit ``7985bc8``).
+registers are clocked at a mean of 482.7 to 486.6 ps from the cluster's ``core_clk`` at SS, against
+492.9 ps for the top's registers (``make targets``, commit ``ff91d70``).
 
 .. include:: tables/clocks.inc
 
@@ -354,7 +359,7 @@ Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column
 lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
 order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
 output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
-``7985bc8``.
+``ff91d70``. Where a chain passes from one lane into the next it meets one lockup latch.
 
 .. list-table:: Mode pins
    :header-rows: 1
@@ -374,12 +379,11 @@ Timing across the lane boundary
 
 Sign-off times the cluster with each lane as its timing view. ``make flat-timing`` times the routed
 netlists of both levels flat, with both levels' parasitics, at SS, TT and FF in each mode (the table
-below is from its SS and FF runs at ``7985bc8``). The setup
-figure of 0 on the views is a lockup latch that borrows time from the next one, which the view timing
-clamps at zero. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
+below is from its runs at ``ff91d70``). Sign-off's worst setup path on the views is a real one, from
+the stream input ``s_axis_tdata[40]`` to ``u_ingress.record_error``. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
 across the boundary, where every figure is positive. ``make top-margins`` gives the worst slack of each
 group of endpoints at SS, TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``,
-+81.3 ps at the top's flip-flops, +166.7 ps across the lane boundary and +222.7 ps at the output ports.
++63.6 ps at the top's flip-flops, +202.7 ps across the lane boundary and +240.3 ps at the output ports.
 
 .. include:: tables/timing.inc
 
@@ -396,11 +400,11 @@ Performance
    * - gather round trip, each of banks 0 to 7
      - 7 cycles from every requester
      - 8
-     - round-trip bench of ``make targets``, commit ``7985bc8``
+     - round-trip bench of ``make targets``, commit ``ff91d70``
    * - element rate
      - 775 lane cycles an element
      - 900
-     - workload bench in sign-off's ``bench`` check, whole run at ``7985bc8``
+     - workload bench in sign-off's ``bench`` check, whole run at ``ff91d70``
 
 Estimates and open items
 ------------------------
@@ -414,13 +418,14 @@ the IR drop that this power sets.
 
 Not checked, or checked in part:
 
-* DRC ran on a draw of windows: 36 of the lane's 130 and 266 of the cluster's 1,330 in each sign-off
-  run. Further seeds of the release layouts are recorded in DRC coverage runs: sign-off drew all 130 of
-  the lane's windows (226 seeds) and 1,280 of the cluster's (21 seeds on the build of ``7985bc8`` and
-  15 on its rebuild), all clean. The cluster's other 50 windows were checked by the project's own
-  cut-window check only (the flow's deck on each window cut out of the GDS), which found no judged
-  marker; it is not sign-off.
-* The hand-off files were gathered by ``make handoff`` from the build of ``7985bc8`` and each loaded
+* DRC ran on a draw of windows: 36 of the lane's 130 and 228 of the cluster's 1,140 in each sign-off
+  run. Further seeds are recorded in DRC coverage runs: sign-off drew all 130 of the lane's windows
+  (226 seeds on release 1.0's lane, whose GDS release 1.1 keeps) and 626 of release 1.1's cluster
+  windows (the whole run and 5 seeds), all clean. The cluster's other 514 windows were not drawn by sign-off: the 76 that touch the spine
+  or a channel were checked by the project's own cut-window check (the flow's deck on each window cut
+  out of the GDS), which is not sign-off and found no judged marker; the 438 over the lanes alone were
+  not checked.
+* The hand-off files were gathered by ``make handoff`` from the build of ``1bf81a2`` and each loaded
   once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster,
   and the pin access of both abstracts). The per-corner SPEF files are one extraction each, because
   the kit has one set of extraction rules.

@@ -60,8 +60,94 @@ gives as never drawn, in place of those of the records in the build folder; ``DR
 M2 wire 10 nm wide (the rule asks 18 nm) in a copy of the GDS, in the first window of the last
 ``make drc-clips``, and must see the check fail on that window with an M2.W.1 marker.
 
-Results, release layouts rebuilt at ``a670e68``
------------------------------------------------
+Results, release 1.1 layout of ``1bf81a2``
+-----------------------------------------
+
+Release 1.1's cluster (48 um spine) has 38 x 30 = 1,140 windows, of which each run draws 228. The lane's
+GDS is release 1.0's (equal apart from its dates, ``scripts/gds_checksum.py``), so the lane's coverage
+below stands. The runs below are on the build of ``1bf81a2`` (a clean clone, empty build folder); the
+release build at ``ff91d70`` gave the same final DEF, byte for byte, and a GDS equal apart from its dates
+(``295a9f4b3b7c1b82`` for both). Seed 0 is the whole sign-off run of the record on that build
+(``make drc-coverage-record DRC_SEED=0 DRC_RUN=build/signoff/kauai_feo``); seeds 1 to 5 ran three at a
+time (``make drc-coverage DRC_LEVEL=kauai_feo DRC_SEEDS=N DRC_CORES=3``) beside the release runs, about
+an hour each. A sixth seed was stopped for lack of memory. ``make drc-coverage-summary``::
+
+   kauai_feo: layout f87f1a90d9fc, 38 x 30 windows of about 10 um
+   seed  drawn  new  union  drc   judged  stock   seconds  commit
+   0     228    228  228    pass  0       266622  1562.6   1bf81a2
+   1     228    113  341    pass  0       272900  3712.6   1bf81a2
+   2     228    83   424    pass  0       266839  3688.6   1bf81a2
+   3     228    79   503    pass  0       267771  3749.8   1bf81a2
+   4     228    66   569    pass  0       267951  4118.7   1bf81a2
+   5     228    57   626    pass  0       263565  4068.1   1bf81a2
+   covered: 626 of 1140 windows (54.9%)
+   not drawn, line 0 (y 0.0 to 9.8 um): columns 0, 2, 7-12, 14-15, 17-18, 20, 22, 25, 29, 32-33, 35, 37
+   not drawn, line 1 (y 9.8 to 19.7 um): columns 0-2, 4, 6, 8, 12-14, 17-21, 23-24, 26-28, 32-37
+   not drawn, line 2 (y 19.7 to 29.6 um): columns 0, 2-3, 5, 7-10, 12-14, 16, 23-25, 27-29, 33
+   not drawn, line 3 (y 29.6 to 39.4 um): columns 0-1, 5-11, 20-21, 23, 25-26, 28-29, 31-33, 36-37
+   not drawn, line 4 (y 39.4 to 49.3 um): columns 1-2, 5-6, 8-10, 13, 17, 19-20, 22-25, 31-32, 37
+   not drawn, line 5 (y 49.3 to 59.2 um): columns 0, 2, 5, 9, 12, 14, 19, 21, 23, 25, 28-32, 35
+   not drawn, line 6 (y 59.2 to 69.0 um): columns 0, 2-3, 6-7, 9-10, 13-18, 20-28, 31, 33-37
+   not drawn, line 7 (y 69.0 to 78.9 um): columns 2-3, 6-7, 9, 11, 14-17, 19, 21, 23, 25-27, 29, 32, 34-35, 37
+   not drawn, line 8 (y 78.9 to 88.8 um): columns 0, 3, 8-9, 11-17, 19-20, 22, 24, 28, 30, 34-37
+   not drawn, line 9 (y 88.8 to 98.6 um): columns 1, 3, 6-7, 11-13, 18, 22, 25-26, 28-30, 34, 36-37
+   not drawn, line 10 (y 98.6 to 108.5 um): columns 0, 6, 8, 10, 12, 14-15, 18-19, 22, 24-26, 28, 30, 32-37
+   not drawn, line 11 (y 108.5 to 118.4 um): columns 1-2, 5-6, 9-10, 12-13, 17-20, 25, 27, 31-32, 34, 36-37
+   not drawn, line 13 (y 128.2 to 138.1 um): columns 5, 8, 10
+   not drawn, line 14 (y 138.1 to 148.0 um): columns 37
+   not drawn, line 15 (y 148.0 to 157.8 um): columns 5, 30-31, 36-37
+   not drawn, line 16 (y 157.8 to 167.7 um): columns 11, 29, 33-36
+   not drawn, line 17 (y 167.7 to 177.5 um): columns 0, 35, 37
+   not drawn, line 18 (y 177.5 to 187.4 um): columns 0, 3-4, 6-10, 12, 14, 16, 18-23, 26, 29-33, 35, 37
+   not drawn, line 19 (y 187.4 to 197.3 um): columns 0, 2-3, 6, 16, 19-21, 23, 26-27, 30-31, 34-35
+   not drawn, line 20 (y 197.3 to 207.1 um): columns 0, 2-3, 6, 8-20, 23, 25, 27-28, 30, 33-34, 37
+   not drawn, line 21 (y 207.1 to 217.0 um): columns 0-2, 4, 6, 9-13, 16, 20, 22, 24-25, 27-30, 33, 35
+   not drawn, line 22 (y 217.0 to 226.9 um): columns 1-3, 6-10, 13-15, 18-19, 21-23, 26-27, 29-34, 36-37
+   not drawn, line 23 (y 226.9 to 236.7 um): columns 0-1, 3-4, 6, 8-10, 12, 17, 19, 21-23, 26-27, 29-31, 34
+   not drawn, line 24 (y 236.7 to 246.6 um): columns 0-2, 4, 6, 9-10, 13, 16-19, 22-23, 25, 28, 31-32, 35-36
+   not drawn, line 25 (y 246.6 to 256.5 um): columns 0-2, 6, 9-13, 16-17, 19, 21-24, 27, 30-31, 34-37
+   not drawn, line 26 (y 256.5 to 266.3 um): columns 1, 3-7, 9, 13, 15-16, 19, 22-23, 25-27, 29-33, 36
+   not drawn, line 27 (y 266.3 to 276.2 um): columns 1-2, 4-5, 8-9, 13-14, 16-17, 19, 21-22, 24-25, 27
+   not drawn, line 28 (y 276.2 to 286.1 um): columns 0-1, 3-5, 10, 12, 15, 17-18, 23-24, 29-31
+   not drawn, line 29 (y 286.1 to 295.9 um): columns 0-2, 4-5, 8, 10, 12, 15, 18-21, 23-24, 29, 31-32, 34-37
+   region channels between lanes: 23 of 52 windows covered (44.2%), 45 draws
+   region over the lanes: 466 of 936 windows covered (49.8%), 754 draws
+   region spine: 133 of 148 windows covered (89.9%), 549 draws
+   region spine, west-end pins: 4 of 4 windows covered (100.0%), 20 draws
+
+No seed found a judged marker. 514 windows were not drawn. The cut-window check ran on the 76 of them
+that touch the spine or a channel, where the top's own cells and wires lie (selected by their squares
+against the spine, y 123.930 to 171.930 um, and the three channels), with six drawn windows as control::
+
+   python3 scripts/drc_clips.py --level kauai_feo --records build/drc_coverage/kauai_feo \
+     --deck $FLOW_HOME/platforms/asap7/drc/asap7.lydrc --jobs 8 --gds build/kauai_feo/final/kauai_feo.gds \
+     --layout SHA256 --control 6 --windows C,L ... --out build/drc_clips/kauai_feo
+
+Its header, the control rows and its end; the 76 rows of the undrawn windows, none with a judged
+marker, are left out::
+
+   kauai_feo: the flow's deck on cut windows, layout f87f1a90d9fc, margin 1 um
+   windows: 1140; drawn by 6 recorded seeds: 626; checked here: 76 given and 6 drawn as control
+   rules that sign-off's passing runs leave unjudged (stock): GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2
+   column  line  kind     stock  judged  sign-off stock  in margin  judged rules
+   0       4     control  685    0       685             481        -
+   6       12    control  1193   0       1193            2865       -
+   12      24    control  1650   0       1650            2165       -
+   18      19    control  982    0       982             360        -
+   25      8     control  1635   0       1635            2347       -
+   31      7     control  1821   0       1821            2383       -
+   checked: 82 of 82 windows; judged markers: 0
+   cut again with a 2 um margin: 0 windows; markers of the first cut's edge, not found again: 0
+   PASS drc clips: 76 windows, no marker in a judged rule
+
+The other 438 undrawn windows lie over the lanes alone: they hold the lane's layout, whose every window
+was drawn clean at the lane's level, and the top's M7 wires and M8, M9 straps over it. They were drawn
+by neither sign-off nor the cut-window check in this release, for lack of time (the check took about a
+minute a window on eight cores), and are open. A first ``make drc-clips`` on all 514 was stopped after
+23 windows, for that reason.
+
+Results, release 1.0 layouts rebuilt at ``a670e68``
+---------------------------------------------------
 
 The build folder of the runs below was empty at the start, so ``make synth layout`` rebuilt both levels
 from a clean checkout of ``a670e68``, whose layout files are those of ``7985bc8``. The rebuild gave the

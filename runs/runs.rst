@@ -329,3 +329,11 @@ passed 17 of 17 steps (754 s of steps).
 steps, 14 min of wall time beside four DRC seeds); the commits after it change documents only.
 ``.ci/run`` on a clean clone of ``b527be7``, with an empty home folder, passed 17 of 17 steps in
 13 min 9 s.
+
+Release 1.1: ``make signoff`` at ``ff91d70`` from an empty build folder in a fresh clone beside the
+locked copy (86 min 35 s of steps, beside other runs), then ``signoff run --release`` of both levels,
+``make handoff handoff-load`` with its failing cases and ``make top-margins`` on the same or an equal
+build, DRC seeds 1 to 5 and the cut-window check on the build of ``1bf81a2`` (``runs/signoff.rst``,
+``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of ``14fb9f6``, with an empty home folder,
+passed 17 of 17 steps (838 s of steps, 14 min of wall time beside the release runs); the commits after
+it change documents and records only.

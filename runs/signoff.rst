@@ -7,6 +7,125 @@ commit named below. ``runs/signoff.csv`` holds the figures that the last
 runs recorded (``--record``), which the check ``record`` compares later
 runs with.
 
+Commit ``ff91d70``: release 1.1, ``make signoff`` from an empty build folder
+---------------------------------------------------------------------------
+
+``make signoff`` ran at ``ff91d70`` (the design of ``1bf81a2`` with its record) in a fresh clone
+beside the locked copy, so sign-off compared the lock, into an empty build folder, on this machine
+(15 cores, 47 GB) with DRC seeds and other runs beside it. ``signoff/pending`` is empty. The limits are
+the locked ones with the die-area goals, the project's goal of at most 111,500 um2 for the cluster
+included. The final DEF equals that of the record's build at ``1bf81a2`` byte for byte, and of trial
+l2 (``runs/spine_sizing.rst``). In the ``checks`` step the kernel stopped three of the first flat-timing sessions for lack of memory
+(other runs stood beside it); the ``targets`` step then ran ``make flat-timing`` again in full, and all
+twelve sessions passed. ``build/signoff_make/summary.txt``::
+
+   commit ff91d70, build folder empty at start: yes
+   build          pass     455 s  
+   lane           pass     624 s  SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   cluster        pass    1202 s  SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks         pass    2872 s  
+   checks-fails   pass      42 s  
+   total 5195 s
+
+Then ``signoff run --release`` on each level, in the same build folder (``--out build/release/LEVEL``).
+The cluster's first release run was stopped by the kernel for lack of memory, beside the checks and
+DRC seeds, and was run again alone; its verdict and the lane's::
+
+   SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Lines of the cluster's run::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 22 s
+   PASS  structure    7 of 7 items passed, 25 s
+   PASS  placement    4 of 4 items passed, 63 s
+   PASS  crossings    5 of 5 items passed, 66 s
+   PASS  bench        16 of 16 items passed, 68 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  coverage     3 of 3 items passed, 86 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  grid         7 of 7 items passed, 127 s
+   PASS  parasitics   3 of 3 items passed, 132 s
+   PASS  electrical   19 of 19 items passed, 132 s
+   PASS  corners      11 of 11 items passed, 133 s
+   PASS  slack        39 of 39 items passed, 133 s
+   PASS  rtl          6 of 6 items passed, 149 s
+   PASS  macros       7 of 7 items passed, 224 s
+   PASS  gatesim      24 of 24 items passed, 232 s
+   PASS  power        4 of 4 items passed, 360 s
+   PASS  clocks       16 of 16 items passed, 403 s
+   PASS  constrained  19 of 19 items passed, 403 s
+   PASS  exceptions   3 of 3 items passed, 403 s
+   PASS  sdc          23 of 23 items passed, 403 s
+   PASS  lvs          7 of 7 items passed, 437 s
+   PASS  ir           2 of 2 items passed, 550 s
+   PASS  routing      6 of 6 items passed, 608 s
+   PASS  mutants      2 of 2 items passed, 755 s
+   PASS  drc          3 of 3 items passed, 1196 s
+           note: the deck ran on 228 of the die's 1140 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record of ``runs/signoff.csv`` was written on the build of ``1bf81a2`` (a clean clone, empty build
+folder): ``signoff run signoff/kauai_feo.toml --record``, and, since that ran before the lane's own run
+on the build and so read the top's power alone (4.98 mW), ``--only power --record`` after it. The
+run above compares every figure with it (``record``, 16 of 16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - cluster
+     - cluster, release 1.0 (``7985bc8``)
+   * - setup at SS / TT / FF (func)
+     - +2.3 / +40.3 / +59.6 ps
+     - +57.1 / +249.1 / +343.0 ps; at SS from ``s_axis_tdata[40]`` to ``u_ingress.record_error``
+     - met (0.0 ps: lockup latches borrow)
+   * - hold at SS / TT / FF (func)
+     - +13.4 / +11.0 / +6.4 ps
+     - +23.7 / +19.9 / +12.6 ps
+     - +34.6 / +23.1 / +8.3 ps
+   * - setup in shift at SS
+     - +6,835.6 ps
+     - +626.3 ps
+     -
+   * - cells at synthesis, placed
+     - 17,951, 22,095
+     - 16,190 top, 25,198 placed at the top
+     - 16,190, 26,612
+   * - cell area of the top
+     - 3,489.0 um2 (lane), utilization 56.5%
+     - 3,607.9 um2
+     - 3,714.5 um2
+   * - die area (goal)
+     - 11,196 um2 (at most 11,200)
+     - 111,490 um2 (at most 111,500, and the locked 129,600)
+     - 129,597 um2
+   * - wire
+     - 136,842 um
+     - 423,457 um
+     - 538,920 um
+   * - power, workload at TT
+     - 48.7 mW
+     - 394.3 mW
+     - 394.0 mW
+   * - static IR drop
+     - 0.40% (limit 0.5%)
+     - 0.39% (limit 2.0%)
+     - 0.39%
+   * - clock latency, skew (sign-off, clocks)
+     - 196.4 ps, 24.8 ps
+     - 463.8 ps, 76.3 ps (port skew 16.4 ps)
+     -
+   * - DRC windows drawn in the run
+     - 36 of 130
+     - 228 of 1,140
+     - 266 of 1,330
+
 Commit ``7985bc8``: ``make signoff`` from an empty build folder
 ----------------------------------------------------------------
 

@@ -155,7 +155,7 @@ every register, the lanes' included, so early lanes make the inputs' data early 
 
 l2's worst setup path at SS is the stream input ``s_axis_tdata[40]`` to ``u_ingress.record_error``: with
 the lanes later, the mean arrival that the port budgets count from is later too. l2 was taken
-(``1bf81a2``); its layout is the one signed off below.
+(``1bf81a2``); its layout is release 1.1's (Before and after, below).
 
 c1 and f2 were routed to the end. Both routed with 0 violations, and the ECO stage found nothing to
 mend. f2 on its final extraction, one corner a session: setup +103.5 / +272.6 / +341.1 ps and hold
@@ -173,32 +173,51 @@ Demand on the 48 um layout (f2):
 Before and after
 ----------------
 
+Release 1.0 against release 1.1 (``make signoff`` at ``ff91d70``, the layout of ``1bf81a2``), from the
+whole sign-off runs and ``make targets`` of each, unless a row says otherwise.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.0 (``7985bc8``)
-     - 48 um trial f2
-   * - die
-     - 376.758 x 343.980 um, 129,597 um2
-     - 376.758 x 295.920 um, 111,490 um2
-   * - top cells at global route
-     - 26,612
-     - 25,433
+     - release 1.1 (``ff91d70``)
+   * - spine, die
+     - 96 um; 376.758 x 343.980 um, 129,597 um2
+     - 48 um; 376.758 x 295.920 um, 111,490 um2
+   * - top cells placed, cell area
+     - 26,612; 3,714.5 um2
+     - 25,198; 3,607.9 um2
    * - overflow after repair (tracks)
      - 0
-     - 5, each with free tracks
+     - 0
    * - routing violations
      - 0
      - 0
-   * - setup WNS at SS, final
-     - 0.0 ps on the borrowing lockup latches
-     - +103.5 ps
-   * - hold WNS at SS / TT / FF, final
+   * - setup WNS, TNS at SS (sign-off)
+     - 0.0 ps on the borrowing lockup latches, TNS 0
+     - +57.1 ps on a real path (``s_axis_tdata[40]`` to ``u_ingress.record_error``), TNS 0
+   * - hold WNS at SS / TT / FF (sign-off)
      - +34.6 / +23.1 / +8.3 ps
-     - +28.7 / +20.7 / +7.9 ps
+     - +23.7 / +19.9 / +12.6 ps
+   * - flat timing, both levels, func and shift, SS / TT / FF
+     - met
+     - met
+   * - static IR drop (sign-off; floorplan run at ``6_place``, VSS)
+     - 0.39%; 1.070%
+     - 0.39%; 1.354%
+   * - power, workload at TT
+     - 394.0 mW
+     - 394.3 mW
+   * - clock skew between the top's registers; lanes' registers against the top's
+     - 28.6 ps; 19.8 ps after
+     - 29.8 ps; 10.2 ps before
+   * - SLVT share, top / cluster
+     - 1.8% / 19.5%
+     - 3.1% / 19.8%
+   * - wire
+     - 538,920 um
+     - 423,457 um
 
-Not yet run on the 48 um layout when this record was written: sign-off, IR drop, power, clock skew,
-SLVT share, flat timing, scan shift, the four-state check, the hand-off views and DRC coverage. The
-next step down (47.79 um) was not tried, and 48 um leaves 5 tracks of overflow against the adjusted
-capacity.
+Below 48 um no step was tried: 48 um is the plan's aim, and it closes with no overflow, no routing
+fault, and setup and hold met at SS, TT and FF in both modes.

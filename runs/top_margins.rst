@@ -1,6 +1,31 @@
 Margins of the top
 ==================
 
+Release 1.1
+-----------
+
+On release 1.1's layout (``make signoff`` at ``ff91d70``, the layout of ``1bf81a2``) the stitching puts
+one lockup latch where a chain passes from one lane into the next, so no latch path borrows, and
+sign-off's worst setup path of the cluster is a real one: the stream input ``s_axis_tdata[40]`` to the
+ingress's error flag ``u_ingress.record_error``, +57.1 ps at SS (lanes by their timing views).
+
+Run: ``make top-margins`` in the same build folder, after that ``make signoff``, beside other runs.
+The table below is generated (``runs/top_margins_1_1.inc``, copied from
+``build/margins/final/flat/margins.rst``, which ``scripts/margins_table.py`` writes).
+
+.. include:: top_margins_1_1.inc
+
+* The top's real setup margin at SS is +63.6 ps flat (func), on the same stream input path as in
+  sign-off (+57.1 ps there); +252.4 ps at TT and +345.6 ps at FF.
+* Paths across the lane boundary have +202.7 ps at SS (func), the output ports +240.3 ps, and the
+  lockup latches +260.4 ps, with no borrowing.
+* Hold is met in every group: +12.6 ps at FF at the top's flip-flops, +15.6 ps across the lane
+  boundary, +6.4 ps inside the lanes (as in the lane's own sign-off).
+* The lanes' own flip-flops read +61.6 ps flat at SS, as on release 1.0.
+
+Release 1.0
+-----------
+
 Sign-off's worst setup path of the cluster, at every corner and in both modes, runs from
 ``scan_lockup_0_135/Q`` to ``scan_lockup_0_136/D`` at 0.0 ps (``build/signoff/kauai_feo/timing/func/SS/setup.rpt``
 of the whole sign-off run at ``7985bc8``). Both are negative level-sensitive lockup latches on
@@ -30,7 +55,7 @@ agree with the whole sign-off runs: lane hold at FF +6.4 ps in both, and the clu
 .. include:: top_margins.inc
 
 Reading
--------
+~~~~~~~
 
 * The top's real setup margin at SS is +81.3 ps (``func``), from the stream input ``s_axis_tdata[34]``
   to the ingress's error flag; +252.3 ps at TT and +345.9 ps at FF. In ``shift`` the top's flip-flops
@@ -40,6 +65,6 @@ Reading
   against the port budgets of its constraints, which flat timing replaces by the top's real paths.
 * Every lockup latch path reads 0.0 ps at setup, by borrowing, in both modes and at every corner.
 
-Open: one lockup latch is enough where a chain passes from one lane straight into another, since both
-latches are of one phase on the same clock and the second adds no hold protection. Taking the second
-out changes the stitching and so the layout, and is left for a later layout (README, Closed and open).
+One lockup latch is enough where a chain passes from one lane straight into another, since both
+latches are of one phase on the same clock and the second adds no hold protection. Release 1.1 takes
+the second out (above).

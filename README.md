@@ -14,46 +14,39 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Release 1.1, in progress (not signed off).** From commit `877f423` the
-flow builds a smaller cluster: the spine is 48 um high instead of 96 um,
-as the plan gave it, so the die is 376.758 x 295.920 um (111,490 um2,
-14% less than 1.0's 129,597 um2). The lane is unchanged: rebuilt from an
-empty build folder at `877f423`, its final DEF is byte-equal to 1.0's
-build and its GDS equal apart from the dates in it (`scripts/gds_checksum.py`
-gives `4c7040054ccd27e3` for both). What changed in the top: the west
-units' placement region is gone, the ports take every M4 track, global
-routing holds back 30% of M2 instead of 40%, and one lockup latch stands
-where a scan chain passes from one lane to the other. The spine was sized
-from the routing demand of 1.0's layout (`doc/floorplan.rst`, Spine height)
-and trial layouts (`runs/spine_sizing.rst`). The project's own
-`signoff/kauai_feo.toml` now holds the new die area as a goal (at most
-111,500 um2). At `877f423`, the top routed with 0 violations and 5 tracks
-of overflow against the router's adjusted capacity, each with free
-tracks, and the flow's final timing (OpenROAD on sign-off's extraction,
-one corner a session) reads setup +103.5 / +272.6 / +341.1 ps and hold
-+28.7 / +20.7 / +7.9 ps at SS / TT / FF. There the worst setup path at SS
-is a real one, from requester 6's input buffer in the crossbar
-(`u_xbar.g_input[6].u_skid`) to bank 0's grant order
-(`u_xbar.g_grant_order[0].u_order`); sign-off's worst path on this layout
-is not yet read. `make signoff` from an empty build
-folder of a fresh clone of `877f423` was started. Its build step passed
-(447 s), and sign-off of the lane said `SIGNOFF PASS` (28 checks; the lock
-was not compared, because that clone had no locked copy beside it). The
-cluster's sign-off said `SIGNOFF FAIL`: 28 checks passed and only
-`record` failed, because `runs/signoff.csv` still holds release 1.0's
-figures (die area 129,597 against 111,490 um2, core area, cell area, wire
-length 538,920 against 429,050 um, setup slack 0 against +103.5 ps). The
-file is written again with `--record` once the whole release run passes,
-which was not done here, so the 48 um layout is not signed off. The trial f2 gave the same final DEF and
-netlist (byte-equal); on its routed netlists `make scan-shift-kauai_feo`
-shifted a pattern through 17 of 17 chains, the one latch between lanes
-included.
-`.ci/run` on a clean clone of `877f423`, with an empty home folder, passed
-17 of 17 steps (945 s of steps); the commits after it change documents and
-add two scripts that CI does not run. Until the 48 um layout is signed
-off, the targets table and every figure below are release 1.0.1's, on
-the layout of `7985bc8`, which stays buildable: `git checkout 7985bc8`,
-then `make synth layout` or `make signoff` into an empty build folder.
+**Release 1.1.** Commit `ff91d70` is release 1.1: the design of commit
+`1bf81a2` with the sign-off record of its layout. Later commits change
+documents and records only, and build the same layout. What changed
+from release 1.0.1 is the top alone:
+
+- the outline: the spine is 48 um high instead of 96 um, as the plan gave
+  it, so the die is 376.758 x 295.920 um, 111,490 um2 against 1.0's
+  129,597 um2 (14% less). The project's own `signoff/kauai_feo.toml` holds
+  the new die area as a goal (at most 111,500 um2), beside the locked goal
+  of 129,600 um2. The spine was sized from the routing demand of 1.0's
+  layout and from trial layouts (`doc/floorplan.rst`, Spine height;
+  `runs/spine_sizing.rst`);
+- placement: the west units' placement region is gone; global placement
+  holds a band of 3 um along each lane row's pin edge to 35% density;
+  global routing holds back 30% of M2 instead of 40%; the ports take
+  every M4 track. Global routing ends with no overflow, and detailed
+  routing with no violation;
+- the clock: two trunk buffers, not one, ahead of the lane pins, so the
+  lanes' registers stay level with the top's (`doc/floorplan.rst`, Clock);
+- scan stitching: one lockup latch, not two, where a chain passes from one
+  lane into the next; a latch stays wherever a chain meets the top's own
+  flops. All 17 chains shift on the routed netlists.
+
+The lane is unchanged: rebuilt from an empty build folder, its final DEF is
+byte-equal to 1.0's build and its GDS equal apart from the dates in it
+(`scripts/gds_checksum.py` gives `4c7040054ccd27e3` for both), so its DRC
+coverage stands. The cluster's worst setup path at SS in sign-off is a real
+one: from the stream input `s_axis_tdata[40]` to the ingress register
+`u_ingress.record_error`, +57.1 ps. The step below 48 um was not tried:
+48 um is the plan's aim and closes.
+
+Release 1.0 stays buildable: `git checkout 7985bc8`, then
+`make synth layout` or `make signoff` into an empty build folder.
 
 **Release 1.0.1.** The layout of commit `7985bc8` (release 1.0's) with the
 views, checks and scripts of commit `1ea7645`; later commits of this
@@ -91,13 +84,16 @@ is in the views and records:
 commits of that release change documents and records only, and build the
 same layout. `signoff run --release` passed on both levels of that build.
 
-**Status: release 1.0.1 signed off; the 48 um layout of main not yet.** At commit `7985bc8`, one `make signoff` from an
-empty build folder built both levels to GDS (the ECO stage included), and
-the whole `signoff run` (every check, func and shift, SS, TT and FF) said
-`SIGNOFF PASS` for the lane `feo_lane` and then for the cluster `kauai_feo`,
-die-area goals included. Every project script then passed, the lane clock
-skew included, and `signoff/pending` is empty (`runs/signoff.rst`). Figures
-come from that run unless a row names another. The tools behind each step
+**Status: release 1.1 signed off.** At commit `ff91d70`, one `make signoff`
+from an empty build folder, in a fresh clone beside the locked copy, built
+both levels to GDS (the ECO stage included), and the whole `signoff run`
+(every check, func and shift, SS, TT and FF) said `SIGNOFF PASS` for the
+lane `feo_lane` (29 checks) and then for the cluster `kauai_feo` (30), with
+the lock compared, the die-area goals and the record included. Every
+project script then passed, and `signoff run --release` passed on both
+levels (`runs/signoff.rst`). `signoff/pending` is empty. Figures come from
+that run unless a row names another; release 1.0's figures are in
+`runs/signoff.rst` and `runs/spine_sizing.rst`. The tools behind each step
 are listed in `tools/README.rst`.
 
 ## Targets
@@ -108,23 +104,23 @@ are listed in `tools/README.rst`.
 | gather round trip, every bank | at most 8 cycles, equal | 7 cycles for every requester and bank | `make targets` |
 | lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +2.3 ps (TT +40.3, FF +59.6) | lane sign-off |
 | lane hold, SS / TT / FF | slack at least 0 | +13.4 / +11.0 / +6.4 ps | lane sign-off |
-| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup 0.0 ps, met, on a lockup latch that borrows; hold +34.6 / +23.1 / +8.3 ps (SS / TT / FF) | cluster sign-off |
-| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +81.3 / +252.3 / +345.9 ps; across the lane boundary +166.7 / +322.5 / +374.4; output ports +222.7 / +352.1 / +423.4; lockup latches 0.0 by borrowing | `make top-margins` on sign-off's parasitics of `7985bc8` (`runs/top_margins.rst`) |
-| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +846.9 ps; across the boundary +4,667.0; output ports +6,710.6 | `make top-margins` |
-| flat timing, both levels, func and shift | slack at least 0 | met in both modes at SS, TT and FF; hold across the lane boundary +21.9 ps at worst (FF) | `make top-margins` (SS, TT, FF); `make flat-timing` at `7985bc8` (SS, FF) |
+| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup +57.1 / +249.1 / +343.0 ps (SS / TT / FF), at SS from `s_axis_tdata[40]` to `u_ingress.record_error`; hold +23.7 / +19.9 / +12.6 ps | cluster sign-off |
+| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +63.6 / +252.4 / +345.6 ps; across the lane boundary +202.7 / +318.4 / +379.5; output ports +240.3 / +354.4 / +420.1; lockup latches +260.4 / +335.8 / +381.9 | `make top-margins` on sign-off's parasitics (`runs/top_margins.rst`) |
+| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +875.6 ps; across the boundary +4,648.4; output ports +6,681.6 | `make top-margins` |
+| flat timing, both levels, func and shift | slack at least 0 | met in both modes at SS, TT and FF; hold +12.6 ps at the top's flip-flops and +15.6 ps across the lane boundary at worst (func, FF) | `make flat-timing` (in `make signoff`), `make top-margins` |
 | port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 10.1 ps at SS | lane sign-off, clocks |
 | partition utilization | 56% | 54.2% placed, 56.5% routed | layout flow `6_place`, `10_eco`; `make targets` |
 | lane aspect ratio | 1:1 to 1.5:1 | 1.372 (90.342 x 123.930 um) | floorplan check |
-| die area, lane / cluster (goals) | at most 11,200 / 129,600 um2 | 11,196 / 129,597 um2 (90.342 x 123.930, 376.758 x 343.980 um) | sign-off, goals |
+| die area, lane / cluster (goals) | at most 11,200 / 129,600 um2 (locked); cluster at most 111,500 um2 (the project's goal) | 11,196 / 111,490 um2 (90.342 x 123.930, 376.758 x 295.920 um); release 1.0's cluster 129,597 um2 (376.758 x 343.980 um) | sign-off, goals |
 | channels between partitions | at most 10 um | 5.13 um | `make targets` |
-| SLVT share | at most 35% of cells | lane 22.2%, top 1.8%, cluster 19.5% | `make targets` |
-| static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39% | sign-off, ir |
-| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 394.0 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds), cluster 1,280 of 1,330 (21 seeds at `7985bc8`, 15 on its rebuild); the 50 cluster windows no seed drew clean in the project's own cut-window check | sign-off; `make drc-coverage` on `7985bc8` and its rebuild at `a670e68`; `make drc-clips` |
+| SLVT share | at most 35% of cells | lane 22.2%, top 3.1%, cluster 19.8% | `make targets` |
+| static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | 0.40% / 0.39%; floorplan IR run at `6_place` 1.35% on VSS | sign-off, ir; layout flow `6_place` |
+| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 394.3 mW (1.0: 394.0) | sign-off, power |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.1 keeps), cluster 626 of 1,140 (the whole run and 5 seeds); the 76 undrawn cluster windows at the spine and channels clean in the project's own cut-window check; 438 over the lanes unchecked | sign-off; `make drc-coverage`, `scripts/drc_clips.py` on the build of `1bf81a2` |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
-| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.6 ps between the top's registers; lanes' registers 19.8 ps after the top's | `make targets` |
-| scan shift, every chain, routed netlists | pattern through | lane 4 of 4, cluster 17 of 17 | `make scan-shift` |
+| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 29.8 ps between the top's registers; lanes' registers 10.2 ps before the top's (top 492.9 ps, lane pins 290.8 ps, lanes' trees 191.9 ps) | `make targets` |
+| scan shift, every chain, routed netlists | pattern through | lane 4 of 4, cluster 17 of 17 (one lockup latch between lanes) | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,951 / 16,190 at synthesis | sign-off, size |
 | coverage | 90% lines and branches | 99.94% / 99.85% (cluster run) | sign-off |
@@ -177,41 +173,40 @@ seeds at `7985bc8` and 15 on the rebuild, 1,280 of 1,330;
 flow's deck on every window that no seed drew, in the project's own
 cut-window check (`make drc-clips`, with `make drc-clips-fails`), with no
 judged marker.
+For release 1.1: a spine of 48 um sized from the routing demand and trial
+layouts (`doc/floorplan.rst`, Spine height; `runs/spine_sizing.rst`), with
+no global-routing overflow and no routing fault; one lockup latch between
+lanes, with every chain shifting on the routed netlists; the whole
+sign-off of both levels with `--release`; flat timing of both levels in
+both modes at SS, TT and FF; the hand-off views of both levels with their
+load check and the pin access of each abstract in a parent
+(`doc/integration.rst`); and DRC of the new cluster layout by sign-off's
+draws and the cut-window check, in part (`runs/drc_coverage.rst`).
 
 Open:
 
 - The lane's setup margin at SS is thin (+2.3 ps, `drn_ready` to the drain
   queue's read slot copies), so a change of logic or flow can reopen it.
-- Two lockup latches stand in series in release 1.0's layout where a scan
-  chain passes from one lane straight into another (for chain 0,
-  `scan_lockup_0_135/Q` to `scan_lockup_0_136/D`); that path is its worst
-  setup path at sign-off, 0 ps by time borrowing, and the other margins are
-  given by `make top-margins`. From `877f423` the stitching puts one latch
-  there; the scan-shift simulation passed on that layout, and its
-  sign-off has not been recorded yet.
-- Release 1.1 is not done. Not yet run or recorded on the 48 um layout:
-  `runs/signoff.csv` and a passing whole sign-off of the cluster, and
-  `--release` of both levels, with the lock compared, flat timing and top margins, the four-state check, IR drop, power, clock skew and SLVT
-  share as the project's own targets read them, the hand-off views and their load check,
-  DRC coverage on further seeds. The placement
-  plan was read by one reviewer who had no part in it, and its four
-  findings are in `doc/design_review.rst` (P1 to P4); two of them are
-  covered only by runs not yet made on the 48 um layout. The next step
-  down from 48 um was not tried.
-- Sign-off's DRC has not drawn every window of the cluster's release
-  layout: 50 of its 1,330 windows (listed in
-  `runs/drc_coverage.rst`), over the lanes, in the channels and in the
-  spine, which its draw takes seldom. Those windows were checked only by
-  the project's own check, `make drc-clips`: each is cut out of the GDS
-  with a 1 um margin and the taps within 30 um, and the flow's deck runs
-  on the cut. It found no judged marker. Its count of stock markers
-  equals sign-off's in six drawn windows of each level, in the lane's last
-  four windows once seeds drew them, and in 116 of the 117 cluster windows
-  that it checked and seeds on the rebuild later drew (in (22, 23) it
-  counts 2 more). In one cluster window, (29, 34), its first cut gave three
-  FIN.S.1 markers that a cut with a 2 um margin does not give; sign-off's
-  seed 28 on the rebuild later drew that window and found no judged
-  marker there.
+- DRC of release 1.1's cluster layout is not complete. Sign-off's draws
+  (the whole run and seeds 1 to 5) took 626 of its 1,140 windows, all
+  clean. Of the other 514, the 76 that touch the spine or a channel were
+  checked by the project's own cut-window check, with no judged marker;
+  the 438 that lie over the lanes alone (the lane's clean layout with the
+  top's M7 wires and M8, M9 straps over it) were checked by neither, for
+  lack of time (`runs/drc_coverage.rst`). The lane's GDS is unchanged, so
+  its coverage (all 130 windows) stands.
+- The number of trunk buffers ahead of the lane pins is a setting
+  (`trunk_lane_stages`), not derived from the top's padding target: if the
+  latest clock gate's tree changes, the lanes move against the top's
+  registers again, as they did by 53.6 ps when the spine went from 96 to
+  48 um. `make targets` (insertion delay) and flat timing catch it, but the
+  flow does not mend it by itself.
+- The 48 um plan was read by its reviewer after the outline trials, not
+  before the layout work; its findings P1 to P4 are in
+  `doc/design_review.rst` with the runs that cover them.
+- Release 1.0.1's DRC coverage of its cluster layout (1,280 of 1,330
+  windows drawn by seeds, the other 50 by the cut-window check) is that of
+  the 96 um layout and does not carry over to 1.1.
 - The cluster's abstract was tried in a parent just larger than the
   block, not in a chip's floorplan, and no sign-off check reads it.
   OpenROAD's router, tried once outside the check, routed that parent with
