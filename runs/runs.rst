@@ -337,3 +337,4 @@ build, DRC seeds 1 to 5 and the cut-window check on the build of ``1bf81a2`` (``
 ``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of ``14fb9f6``, with an empty home folder,
 passed 17 of 17 steps (838 s of steps, 14 min of wall time beside the release runs); the commits after
 it change documents and records only.
+``.ci/run`` on a clean clone of ``2b3c071``, with an empty home folder, passed 17 of 17 steps.
