@@ -202,8 +202,8 @@ Element computation
 The basis table holds 256 values. The 1D basis ``B[q][n]`` (value at
 quadrature point q of the basis function of node n) is at table value
 ``3q + n``, and the derivative ``D[q][n]`` is at table value ``9 + 3q + n``.
-Table values 18 to 255 are not used by the computation, and writes to them
-end with OKAY and have no effect.
+Table values 18 to 255 are not used by the computation. Writes to them are
+answered like other basis writes and leave the table unchanged.
 
 For each element a lane:
 
@@ -428,8 +428,10 @@ Resets
 ------
 
 Each reset is asserted asynchronously at its port and released through a
-two-flop synchronizer in its own domain. In ``test_mode`` the synchronizers
-are bypassed. Both clocks run while their reset is asserted. An output that a
+two-flop synchronizer in its own domain. An assertion of any length, even one
+with no clock edge in it, resets the whole domain, because the synchronizer's
+flops clear asynchronously and its output stays low until the second edge
+after the release. In ``test_mode`` the synchronizers are bypassed. Both clocks run while their reset is asserted. An output that a
 reset changes takes up to one edge of its clock to do so after the assertion.
 
 Core reset alone
@@ -444,8 +446,11 @@ After the release each lane clears its accumulators, which takes 128 cycles.
 the first beat accepted after it is a record header. ``m_axis_tvalid`` is low
 from the assertion until the next drain. The input vector and the basis table
 keep their contents. Until the clear has ended, every AHB access ends with
-ERROR. An AHB access cut by a core reset ends with ERROR, and whether a basis
-write that it carried reached the table is undefined.
+ERROR. An AHB access that the core side has not served when ``core_rst_n`` is
+asserted ends with ERROR. One that it has served may still end with OKAY and
+its read data, if the fabric side sees the acknowledge before it sees the
+core domain in reset, and otherwise ends with ERROR. Whether a basis write that
+ended with ERROR reached the table is undefined.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

@@ -373,7 +373,9 @@ Status
        gather or request is in flight, the sequencer holds an entry, or the
        bank is busy
    * - ``sts_clearing``
-     - the bank clears its accumulators after reset
+     - the bank clears its accumulators after reset, registered, so it is
+       one cycle behind the clear and ``breq_ready`` rises in the last cycle
+       in which it is high
    * - ``sts_element_done``
      - one cycle, after the 27th scatter-add of an element has been taken
 

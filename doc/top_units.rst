@@ -221,8 +221,9 @@ hands it to the bridge and waits for the bridge to end it.
 An OKAY response has ``hreadyout`` high for one cycle with ``hrdata`` loaded
 from the bridge's held read data. An ERROR response has ``hresp`` high for two
 cycles, the first with ``hreadyout`` low. A register read that starts from idle
-has five wait states, and back-to-back accesses have fourteen, because each
-waits for the eight-cycle low acknowledge of the one before.
+has four or five wait states, and back-to-back accesses have fourteen or
+fifteen, by the phase of the two clocks, because each waits for the
+eight-cycle low acknowledge of the one before.
 
 While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is forced high and ``ahb_hresp``
 low by a gate on the port reset itself. After the port is released the
