@@ -13,6 +13,7 @@ module feo_ahb (
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   output logic        start,
+  output logic        start_load,
   output logic [11:2] start_address,
   output logic        start_write,
   input  logic        start_allowed,
@@ -84,7 +85,11 @@ module feo_ahb (
   // which comes later
   assign pending = (state == STATE_DECIDE) & ~hreadyout_q & ~hresp_q & start_allowed;
   assign refuse = ~legal | ~core_ready;
-  assign start = rst_n & pending & ~refuse;
+  // start_load enables the bridge's hold gate and has no reset term, so the
+  // held request data loads at every edge at which request may rise, whatever
+  // the skew of a fabric reset's assertion between the gate and request
+  assign start_load = pending & ~refuse;
+  assign start = rst_n & start_load;
   assign start_address = address[11:2];
   assign start_write = write;
   assign error_begin = rst_n & ((pending & refuse) | ((state == STATE_WAIT) & done & done_error));

@@ -5,6 +5,7 @@ module feo_ahb_bridge (
   input  logic        core_rst_n,
   input  logic        scan_en,
   input  logic        start,
+  input  logic        start_load,
   input  logic [11:2] start_address,
   input  logic        start_write,
   input  logic [31:0] start_wdata,
@@ -28,6 +29,7 @@ module feo_ahb_bridge (
   logic [3:0]  acknowledge_low_count;
   logic        request_core;
   logic        wait_request_low;
+  logic        access_load;
   logic        fabric_hold_clk;
   logic        core_hold_clk;
   logic [11:2] held_address;
@@ -84,10 +86,12 @@ module feo_ahb_bridge (
   end
 
   // held request data has no reset and its gate follows the load alone, so a
-  // fabric reset cannot change it while the core side samples it
+  // fabric reset cannot change it while the core side samples it. The load
+  // (start_load) has no reset term: at any skew of a fabric reset's assertion
+  // the data loads at every edge at which request rises
   feo_clock_gate u_fabric_hold_gate (
     .clk         (fabric_clk),
-    .enable      (start),
+    .enable      (start_load),
     .test_enable (scan_en),
     .gclk        (fabric_hold_clk)
   );
@@ -108,8 +112,12 @@ module feo_ahb_bridge (
     .q     (request_core)
   );
 
-  // after its own reset the core side waits for the request to read low
-  assign access_valid = request_core & ~wait_request_low & core_rst_n;
+  // after its own reset the core side waits for the request to read low.
+  // The held read data loads on access_load, which has no reset term, so at
+  // any skew of a core reset's assertion it loads at every edge at which
+  // acknowledge rises; access_valid, to the registers and acknowledge, has it
+  assign access_load = request_core & ~wait_request_low;
+  assign access_valid = access_load & core_rst_n;
   assign access_address = held_address;
   assign access_write = held_write;
   assign access_wdata = held_wdata;
@@ -129,7 +137,7 @@ module feo_ahb_bridge (
 
   feo_clock_gate u_core_hold_gate (
     .clk         (core_clk),
-    .enable      (access_valid),
+    .enable      (access_load),
     .test_enable (scan_en),
     .gclk        (core_hold_clk)
   );

@@ -75,6 +75,7 @@ module kauai_feo (
   logic               record_error;
 
   logic               bridge_start;
+  logic               bridge_start_load;
   logic [11:2]        bridge_start_address;
   logic               bridge_start_write;
   logic               bridge_start_allowed;
@@ -515,6 +516,7 @@ module kauai_feo (
     .ahb_hreadyout (ahb_hreadyout),
     .ahb_hresp     (ahb_hresp),
     .start         (bridge_start),
+    .start_load    (bridge_start_load),
     .start_address (bridge_start_address),
     .start_write   (bridge_start_write),
     .start_allowed (bridge_start_allowed),
@@ -531,6 +533,7 @@ module kauai_feo (
     .core_rst_n        (core_sync_rst_n),
     .scan_en           (scan_en),
     .start             (bridge_start),
+    .start_load        (bridge_start_load),
     .start_address     (bridge_start_address),
     .start_write       (bridge_start_write),
     .start_wdata       (ahb_hwdata),
