@@ -99,3 +99,22 @@ unit-skid-fails:
 	@grep -q '^drain two-state: feo_skid_tb: cycle [0-9]*: out_data differs' $(BENCH_BUILD)/skid/broken.log \
 	  || { echo "the skid bench failed the broken queue for another reason"; cat $(BENCH_BUILD)/skid/broken.log; exit 1; }
 	@echo "the skid bench rejects the broken queue:"; grep ': FAIL' $(BENCH_BUILD)/skid/broken.log
+
+# the AHB bridge's crossing with the reset's assertion reaching the handshake flops after the hold gates, in both simulators
+.PHONY: unit-bridge unit-bridge-fails
+
+unit-bridge:
+	SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh
+
+# the same bench on a copy whose hold gates take start and access_valid, which carry the reset
+unit-bridge-fails:
+	@mkdir -p $(BENCH_BUILD)/bridge
+	@if SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh --broken > $(BENCH_BUILD)/bridge/broken.log 2>&1; then \
+	  echo "the bridge bench passed hold gates whose enables carry the reset"; exit 1; \
+	fi
+	@for label in two-state four-state; do \
+	  grep -q "^core $$label: [1-9][0-9]* of [0-9]* runs fail .*; OKAY 46454f01 at" $(BENCH_BUILD)/bridge/broken.log \
+	    && grep -q "^fabric $$label: [1-9][0-9]* of [0-9]* runs fail .*; STATUS OKAY 00000000, " $(BENCH_BUILD)/bridge/broken.log \
+	    || { echo "the bridge bench failed the broken hold gates for another reason"; cat $(BENCH_BUILD)/bridge/broken.log; exit 1; }; \
+	done
+	@echo "the bridge bench rejects the broken hold gates:"; grep -E '^(core|fabric) [a-z-]*: ' $(BENCH_BUILD)/bridge/broken.log
