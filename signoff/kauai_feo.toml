@@ -1,4 +1,4 @@
-include = "signoff/kauai_feo.limits.toml"
+include = ["signoff/kauai_feo.limits.toml", "signoff/kauai_feo.sources.toml"]
 design = "designs/kauai_feo.json"
 # the router's rule check of one tile ran past its 30-minute time-out on the
 # cluster's die with the machine loaded

@@ -40,10 +40,10 @@ set m6_width 0.288
 set m6_pitch 6.0
 set m7_width 0.544
 set m7_pitch 6.0
-set m8_width 1.6
-set m8_pitch 12.0
-set m9_width 1.6
-set m9_pitch 8.0
+set m8_width 2.0
+set m8_pitch 6.0
+set m9_width 2.0
+set m9_pitch 6.0
 set m6_m7_cut_pitch {0.34 0.08}
 set m8_m9_cut_pitch {0.114 0.114}
 
@@ -51,7 +51,8 @@ set m8_m9_cut_pitch {0.114 0.114}
 set bump_size 16.0
 set bump_pitch 40.0
 set supply_volts 0.7
-set lane_logic_power_mw 10.0
+# the lane's sign-off power (48.66 mW) less its SRAM estimates
+set lane_logic_power_mw 35.9
 set top_logic_power_mw 20.0
 
 # scan
