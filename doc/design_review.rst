@@ -130,9 +130,13 @@ recorded in ``runs/``, or says that it is still open.
        held read data.
      - serious
      - Held address, control and data on both sides have no reset, their
-       clock gates follow the load enable alone, and they change only when a
-       new access starts.
-     - bench run ``fabric_reset``; crossing check of the held data
+       clock gates follow the load enable alone with no reset term, so each
+       group loads with the flag that announces it at any skew of a reset's
+       assertion, and they change only when a new access starts.
+     - bench run ``fabric_reset``; crossing check of the held data;
+       ``make unit-bridge`` (resets reaching the handshake flops 200 ps
+       after the hold gates; ``make unit-bridge-fails`` shows the gates on
+       ``start`` and ``access_valid`` failing)
    * - S2
      - The first access after a fabric reset falls in the two cycles in
        which the slave is still in reset, and is lost with an OKAY.

@@ -479,8 +479,10 @@ The bridge passes each access by a four-phase request and acknowledge
 handshake with held data. The held address, control and write data on the
 fabric side, and the held read data and response on the core side, are not
 reset and change only when a new access starts. Their clock gates follow the
-load enable alone, so no reset of either domain can change them while the
-other domain samples them.
+load enable alone, which has no reset term. Each held group therefore loads at
+every edge at which the request or acknowledge that announces it rises,
+whatever the skew of a reset's assertion, and no reset of either domain can
+change it while the other domain samples it.
 
 Scan and test
 -------------

@@ -320,8 +320,8 @@ Take the worst case of one fabric cycle of reset at the first fabric edge
 after ``request`` rose. That edge clears ``request``, the slave's state and the
 acknowledge counter, and sets the acknowledge synchronizer to 1. The held
 address, control and write data have no reset and their clock gate follows
-``start`` alone, so they keep the access while the core side may be sampling
-them. The core side may or may not have caught the short request. If it has,
+``start_load`` alone, the slave's start decision without its reset term, so
+they keep the access while the core side may be sampling them. The core side may or may not have caught the short request. If it has,
 it performs the access with the held data, raises ``acknowledge``, sees
 ``request`` low and lowers it again within about five core cycles.
 
@@ -342,8 +342,14 @@ Core reset during an access
 A core reset clears ``acknowledge``, sets ``wait_request_low`` and sets the
 request synchronizer to 1, so after the reset the core side ignores the
 request line until it has read it low. ``held_rdata`` and ``held_error`` have no
-reset and their gate follows ``access_valid`` alone, which is low throughout,
-so they do not change while the fabric side may be taking them.
+reset and their gate follows ``access_load`` (``request_core`` and not
+``wait_request_low``) alone, which has no reset term, while ``access_valid``
+to the register block and ``acknowledge`` is ``access_load`` gated with the
+reset. The reset's assertion reaches each flop and gate at its own time, so
+at the edge that ends a cut access's core cycle the response may load while
+``acknowledge`` stays low, but ``acknowledge`` never rises over an older
+response. After that edge ``access_load`` is low, so the response does not
+change while the fabric side may be taking it.
 
 The register block's ``core_ready`` falls at the first core edge of the reset
 and stays low through the clear that follows it, which lasts more than 128
@@ -464,10 +470,10 @@ reaches the registers behind it.
      - an odd basis write, or reset
    * - bridge
      - fabric ``held_*``
-     - ``start`` alone
+     - ``start_load`` alone, with no reset term
    * - bridge
      - core ``held_*``
-     - ``access_valid`` alone
+     - ``access_load`` alone, with no reset term
 
 Development bench
 -----------------

@@ -343,6 +343,19 @@ The targets below are in ``mk/sim.mk``. Each run's log is written to
        timing moved (``gen_cases.py --skew NAME=CYCLES``) into
        ``build/tb/skew`` and runs the bench on each with ``+cases=FOLDER``.
        It fails unless every one fails a ``CYCLES`` check.
+   * - ``make unit-bridge``
+     - the AHB slave, bridge and register block alone
+       (``tests/unit/run_bridge.sh``), in both simulators, with the
+       synchronized resets' assertion reaching every flop 200 ps after the
+       two hold gates' enables. A CTRL read cut by ``core_rst_n`` 111 ps
+       before the edge that ends its core cycle must end with ERROR or OKAY
+       ``0x00000001``, and a CTRL write cut by ``fabric_rst_n`` 0.1 ns before
+       its start edge must not repeat the STATUS write before it, over 50
+       phases of ``fabric_clk`` and 0 to 3 idle fabric cycles
+   * - ``make unit-bridge-fails``
+     - the same on a copy whose hold gates take ``start`` and
+       ``access_valid``, which carry the reset. It fails unless both cases
+       fail in both simulators.
 
 One run is ``+test=NAME``, with ``+period_ns=P`` for the core period. A
 run also takes ``+seed=N`` for other stall patterns, ``+failures=N`` to
