@@ -280,9 +280,11 @@ through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and 
      - The plan gave no power figure and no IR result for the new outline, whose bumps feed the
        grid at 504 points instead of 576.
      - low
-     - The floorplan IR run at ``6_place`` is stated: 0.657% on VDD and 1.353% on VSS against 2.0%.
-     - ``6_place`` of ``make signoff`` at ``877f423`` and at release 1.1 (``ff91d70``: 0.657% and
-       1.354%); sign-off's ir and power of the release run: 0.39% static drop, 394.3 mW at TT
+     - Sign-off's ir is fed at the strap points under the bumps, and the floorplan IR run takes
+       each lane at its sign-off power (48.7 mW). M8 and M9 straps are 2.0 um at 6 um a net, since
+       the floorplan run read 2.888% on VSS with the earlier straps (``runs/bump_feed.rst``).
+     - ``make signoff`` at release 1.2 (``a40cc2a``): sign-off's bump-fed ir reads 0.73% (VDD) and
+       0.79% (VSS) at 394.2 mW; the floorplan run at ``6_place`` reads 0.864% and 1.403%
        (``runs/signoff.rst``)
 
 The output-buffer change of C1 was read before it landed by a reviewer who

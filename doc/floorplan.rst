@@ -412,8 +412,9 @@ build of ``dadb060``).
 The gather round trip keeps the stages of ``doc/crossbar.rst`` (Gather round trip) for every
 requester and bank, a lane and its own bank included, so the outline changes wire lengths but no
 stage. The farthest pair, lane 0 to bank 7, is about 334 um of wire. The floorplan IR run at
-``6_place``, with 10 mW of logic a lane, the SRAMs at their estimates and 20 mW of top logic, reads
-0.657% on VDD and 1.353% on VSS against the top's 2.0%.
+``6_place``, with each lane at its sign-off power (35.9 mW of logic and 12.8 mW of SRAMs) and 20 mW
+of top logic, reads 0.864% on VDD and 1.403% on VSS against the top's 2.0%. Sign-off's IR check,
+fed at the same bump points at the power it measures, reads 0.73% and 0.79%.
 
 The top routes over the lanes on M7 alone. In the top's floorplan each lane is covered by routing
 obstructions on M1 to M6, but for a strip of 0.6 um along its pin edge, through which the router
@@ -516,12 +517,12 @@ Power grid and bumps
      - 6 um
    * - M8
      - straps over the die
-     - 1.6 um
-     - 12 um
+     - 2.0 um
+     - 6 um
    * - M9
      - straps over the die, fed at the bumps
-     - 1.6 um
-     - 8 um
+     - 2.0 um
+     - 6 um
 
 The lanes' supply pins and the M8 straps both run east to west, so they cannot be joined where they
 cross. The M7 straps cross both, and the via stacks stand on them. They take 2 x 0.544 um of every 6 um
@@ -530,11 +531,22 @@ of M7, and the rest of M7 is left to signals. Vias between M6 and M7 use a cut p
 no resistance in the platform, so the flow sets them to 8.4e-3 and 8.9e-3 per micron for the IR
 analysis.
 
+M8 and M9 straps are as wide as the kit allows (2.0 um, rules M8.W.5 and M9.W.5), and a VDD strap and
+its VSS neighbour are the 1.0 um apart that wide metal needs (M8.S.8 and M9.S.8), which gives a pitch
+of 6 um a net. Most of the top's drop is in carrying each lane's current from the bumps across M9 and
+M8 to the via stacks over its pins, and the worst point is at lane 3's pins in the die's north-east
+corner, whose nearest bump is a VDD one. The floorplan IR run with the lane at its sign-off power
+reads 2.888% on VSS with the straps of 1.6 um at 8 um (M9) and 12 um (M8), 2.202% with M9 alone
+widened, 1.809% with M8 alone, and 1.403% with both (``runs/bump_feed.rst``).
+
 Bumps of 16 um stand on a 40 um grid, their centres 20 um plus whole pitches from the die's lower left
 corner, and alternate VDD and VSS like a checkerboard. The supply is fed at points on the M9 straps of
 the bump's net under each bump, four points a strap, 4 um apart. ``pdn.tcl`` writes them to
-``build/kauai_feo/power_sources.toml`` as the ``[power]`` table's ``sources`` entries, for the sign-off
-configuration to include, and to one file a net for the flow's own IR run.
+``build/kauai_feo/power_sources.toml`` as the ``[power]`` table's ``sources`` entries, and to one file
+a net for the flow's own IR run. ``make power-sources`` copies the table to
+``signoff/kauai_feo.sources.toml``, which the sign-off configuration includes, and ``make
+power-sources-check`` (in ``make checks``) fails when the committed copy differs from the grid's.
+The grid of 2.0 um straps at 6 um gives 300 VDD and 288 VSS feed points under 63 bumps.
 
 Scan
 ~~~~

@@ -6,11 +6,10 @@ copies of one hardened lane, ``feo_lane``, in two rows of four on either side of
 netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
 and their behaviour are specified in the Kauai-FEO interface specification.
 
-Figures in the tables below come from ``make signoff`` at commit ``ff91d70``, release 1.1 (the whole
+Figures in the tables below come from ``make signoff`` at commit ``a40cc2a``, release 1.2 (the whole
 sign-off runs of both levels, ``make flat-timing`` and ``make targets`` on the same build from an empty
-folder), as recorded in Sign-off runs, section Commit ``ff91d70``; the hand-off checks ran on the build
-of ``1bf81a2``, whose final DEF is byte-equal to that build's and whose GDS equals it apart from the
-dates in it. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
+folder), as recorded in Sign-off runs, section Commit ``a40cc2a``, and the hand-off checks ran on the
+same build. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
 the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
 
@@ -64,10 +63,10 @@ cells, because the view writer counts the clock port's driver into every arc.
 Both abstracts join two forms that the writer gives: obstructions merged and bloated everywhere, and as
 drawn within 2 um of the pin edge, the lane's on M2 to M6 along its south edge, the cluster's on M2 to
 M7 along its west edge. In the cluster's strip the drawn shapes that touch a pin on its layer are the
-pin's own wire, and are written into the pin's PORT rather than as obstructions (768 shapes on 390 pins,
+pin's own wire, and are written into the pin's PORT rather than as obstructions (575 shapes on 390 pins,
 supplies included). Release 1.0's cluster abstract was the merged form alone, whose M4 obstructions
 covered all 388 port shapes; the merged form is still written beside the joined one as
-``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``bb2b6511`` on release 1.1's layout). ``make abstract-join-fails`` shows the join refusing a wire that
+``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``f515fdec`` on release 1.2's layout). ``make abstract-join-fails`` shows the join refusing a wire that
 touches two pins.
 
 How the abstracts were checked
@@ -78,7 +77,7 @@ router session a parent 5.76 um larger than the block on every side (a whole num
 layer's pitch, so that the block stays on the kit's tracks) holds one instance of the abstract, with one
 port on the parent's nearest edge for every signal and clock pin, on the pin's layer. The router's pin
 access must find an access point on every such pin, and the parent, routed on M2 to M7, must have no
-violation. Both pass on the hand-off of ``1bf81a2`` (router at 4 threads):
+violation. Both pass on the hand-off of ``a40cc2a`` (router at 4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -93,12 +92,12 @@ violation. Both pass on the hand-off of ``1bf81a2`` (router at 4 threads):
      - 512 nets, 0 violations
    * - cluster
      - 388 of 388
-     - 4,023
+     - 4,099
      - 388 nets, 0 violations
-   * - cluster, merged form of release 1.1's layout (``make handoff-access-fails``)
+   * - cluster, merged form of release 1.2's layout (``make handoff-access-fails``)
      - 388 of 388
-     - 1,422
-     - 388 nets, 3 violations against the obstructions at the pins
+     - 1,332
+     - 388 nets, 14 violations against the obstructions at the pins
    * - cluster, release 1.0 (merged form, on ``7985bc8``)
      - 388 of 388
      - 1,353
@@ -119,7 +118,7 @@ What a parent may route over
 
 ``make handoff-load`` also writes, in ``build/handoff/LEVEL/cover.txt``, the share of each layer that
 the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On the hand-off of
-``1bf81a2``:
+``a40cc2a``:
 
 .. list-table::
    :header-rows: 1
@@ -138,10 +137,10 @@ the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On t
      - reaches the pins on M3 and M5 from the south edge (in the lane's own coordinates); may route over
        the lane on M7 to M9, as the cluster does on M7; joins the supplies on the M6 straps
    * - cluster
-     - 95.8, 96.4, 90.9, 93.6, 91.2, 93.1%
+     - 95.8, 96.3, 90.6, 93.5, 91.2, 93.1%
      - 25.6%
-     - 26.5%
-     - 39.9%
+     - 99.0%
+     - 99.2%
      - reaches the pins on M4 from the west edge only; treats the outline as a keep-out on M1 to M8
        (the free parts of M7 and M8 lie between the cluster's own wires and straps); joins the
        supplies on the M9 straps, which are the cluster's supply pins
@@ -295,8 +294,8 @@ Clocks
 ``shift``. The lane has one clock pin, ``core_clk``. The table gives the mean arrival at the registers
 from the clock pin, which is the insertion delay a parent must allow for, and the port register that
 lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
-registers are clocked at a mean of 482.7 to 486.6 ps from the cluster's ``core_clk`` at SS, against
-492.9 ps for the top's registers (``make targets``, commit ``ff91d70``).
+registers are clocked at a mean of 485.8 to 487.7 ps from the cluster's ``core_clk`` at SS, against
+493.7 ps for the top's registers (``make targets``, commit ``a40cc2a``).
 
 .. include:: tables/clocks.inc
 
@@ -315,16 +314,19 @@ Power
      - M1 and M2 rails (0.018 um, 0.54 um pitch), M5 straps of 0.216 um on a 2.7 um pitch
      - 0.5% of 0.7 V
    * - cluster
-     - VDD and VSS straps on M9, 1.6 um wide on an 8 um pitch, fed at 16 um bumps on a 40 um grid,
+     - VDD and VSS straps on M9, 2.0 um wide on a 6 um pitch, fed at 16 um bumps on a 40 um grid,
        alternating by net
      - rails and M5 (0.12 um, 2.7 um), M6 (0.288 um, 6 um) in the spine, M7 (0.544 um, 6 um), M8
-       (1.6 um, 12 um)
+       (2.0 um, 6 um)
      - 2.0% of 0.7 V
 
 The lanes' M6 pins and the cluster's M8 straps both run east to west, so the cluster joins them through
 via stacks on its M7 straps. Nothing above M9 is used. The drops below are sign-off's static analysis
-with ideal supplies at the pins, using the workload's power at TT (390.6 mW for the cluster, of which
-48.2 mW for each lane, with the SRAMs at the estimates of the limits files).
+using the workload's power at TT (394.2 mW for the cluster, of which 48.7 mW for each lane, with the
+SRAMs at the estimates of the limits files). The lane is fed with ideal supplies over its M6 pins. The
+cluster is fed with ideal supplies at 300 VDD and 288 VSS points on its M9 straps, four a strap under
+each of 63 bumps (``signoff/kauai_feo.sources.toml``), so a chip's bumps must stand over those points
+and its own drop adds to the figures below.
 
 .. include:: tables/ir.inc
 
@@ -359,7 +361,7 @@ Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column
 lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
 order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
 output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
-``ff91d70``. Where a chain passes from one lane into the next it meets one lockup latch.
+``a40cc2a``. Where a chain passes from one lane into the next it meets one lockup latch.
 
 .. list-table:: Mode pins
    :header-rows: 1
@@ -379,11 +381,11 @@ Timing across the lane boundary
 
 Sign-off times the cluster with each lane as its timing view. ``make flat-timing`` times the routed
 netlists of both levels flat, with both levels' parasitics, at SS, TT and FF in each mode (the table
-below is from its runs at ``ff91d70``). Sign-off's worst setup path on the views is a real one, from
-the stream input ``s_axis_tdata[40]`` to ``u_ingress.record_error``. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
+below is from its runs at ``a40cc2a``). Sign-off's worst setup path on the views is a real one, from
+the stream input ``s_axis_tdata[38]`` to the ingress slot register ``u_ingress.g_slot[1].kind[1]``. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
 across the boundary, where every figure is positive. ``make top-margins`` gives the worst slack of each
 group of endpoints at SS, TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``,
-+63.6 ps at the top's flip-flops, +202.7 ps across the lane boundary and +240.3 ps at the output ports.
++53.0 ps at the top's flip-flops, +109.5 ps across the lane boundary and +189.8 ps at the output ports.
 
 .. include:: tables/timing.inc
 
@@ -400,11 +402,11 @@ Performance
    * - gather round trip, each of banks 0 to 7
      - 7 cycles from every requester
      - 8
-     - round-trip bench of ``make targets``, commit ``ff91d70``
+     - round-trip bench of ``make targets``, commit ``a40cc2a``
    * - element rate
      - 775 lane cycles an element
      - 900
-     - workload bench in sign-off's ``bench`` check, whole run at ``ff91d70``
+     - workload bench in sign-off's ``bench`` check, whole run at ``a40cc2a``
 
 Estimates and open items
 ------------------------
@@ -420,18 +422,16 @@ Not checked, or checked in part:
 
 * DRC ran on a draw of windows: 36 of the lane's 130 and 228 of the cluster's 1,140 in each sign-off
   run. Further seeds are recorded in DRC coverage runs: sign-off drew all 130 of the lane's windows
-  (226 seeds on release 1.0's lane, whose GDS release 1.1 keeps) and 626 of release 1.1's cluster
-  windows (the whole run and 5 seeds), all clean. The cluster's other 514 windows were not drawn by sign-off: the 76 that touch the spine
+  (226 seeds on release 1.0's lane, whose GDS release 1.2 keeps) and 679 of release 1.2's cluster
+  windows (the whole run and 6 seeds), all clean. The cluster's other 461 windows were not drawn by sign-off: the 36 that touch the spine
   or a channel were checked by the project's own cut-window check (the flow's deck on each window cut
-  out of the GDS), which is not sign-off and found no judged marker; the 438 over the lanes alone were
+  out of the GDS), which is not sign-off and found no judged marker; the 425 over the lanes alone were
   not checked.
-* The hand-off files were gathered by ``make handoff`` from the build of ``1bf81a2`` and each loaded
+* The hand-off files were gathered by ``make handoff`` from the build of ``a40cc2a`` and each loaded
   once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster,
   and the pin access of both abstracts). The per-corner SPEF files are one extraction each, because
   the kit has one set of extraction rules.
 * The lane's setup margin at SS is +2.3 ps (``drn_ready`` to the drain queue's read slot copies).
-* Two lockup latches stand in series where a scan chain passes from one lane into another; one would
-  do. Their path reads 0 ps by time borrowing and is the top's worst setup path at sign-off. The top's
-  real setup margins are in Margins of the top.
 * The cluster's abstract was tried in a parent just larger than the block, not in a chip's floorplan.
-* Power and IR drop were analysed statically for one workload at TT. No dynamic drop was analysed.
+* Power and IR drop were analysed statically for one workload at TT, with the cluster fed at its bump
+  points. No dynamic drop was analysed, and current density in the straps and vias was not judged.

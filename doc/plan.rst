@@ -306,9 +306,13 @@ specification's estimates, 102 mW for the cluster. With about 10 mW of logic
 a lane, the cluster draws about 1.6 to 1.8 W/mm\ :sup:`2` over 0.113
 mm\ :sup:`2`. The drops of the two levels add, so the static IR-drop limit of
 2.5% a rail is split into 0.5% for the lane and 2.0% for the top, most of
-the top's share being in its thin M9. The top is fed from micro-bumps of 16
+the top's share being in its M8 and M9. The top is fed from micro-bumps of 16
 um on a 40 um grid, alternating VDD and VSS, and sign-off's power sources are
-the strap points under each bump.
+the strap points under each bump. As built, each lane draws 48.7 mW in its
+own sign-off and the cluster 394.2 mW, about 3.5 W/mm\ :sup:`2`, so the M8
+and M9 straps are 2.0 um wide at 6 um a net, the kit's widest. Sign-off's
+bump-fed drop at the top is then 0.73% on VDD and 0.79% on VSS (release 1.2,
+``runs/bump_feed.rst``).
 
 Test
 ----

@@ -773,6 +773,14 @@ rounds of the ``buffers`` run.
        queue marks an entry only on a handshake, so the changed addend is
        never taken.
 
+The control draw is not the same in every whole run of one commit. On the
+design of ``9978b8f`` the release run drew the three survivors 14, 95 and
+105 above, while the recording run before it drew the request-register
+change of lane 6 as 102 as well, which moved the record receiver's change to
+106. Both runs passed the mutant bars: 18 of 20 control mutants caught in
+the release run and 17 of 20 in the recording run, 29 of 30 of all modules
+in each. Why the draws differ was not examined.
+
 What the bench does not check
 -----------------------------
 
@@ -789,7 +797,8 @@ What the bench does not check
   checked. ``make bench-fails`` shows only that a shorter load tail leaves
   the ledger unable to judge.
 - A write cut by a core or a fabric reset, whose effect the specification
-  leaves open. The bench cuts only reads.
+  leaves open. The bench cuts only reads. ``make unit-bridge`` cuts a write
+  at its start edge, at the bridge alone.
 - Whether a lane's request register held a scatter-add at the reset points
   of ``core_reset_stall``, which the ports do not show.
 - ``ahb_hready`` driven low by another slave, since the bench models a bus

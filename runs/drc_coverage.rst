@@ -60,6 +60,82 @@ gives as never drawn, in place of those of the records in the build folder; ``DR
 M2 wire 10 nm wide (the rule asks 18 nm) in a copy of the GDS, in the first window of the last
 ``make drc-clips``, and must see the check fail on that window with an M2.W.1 marker.
 
+Results, release 1.2 layout of ``9978b8f``
+------------------------------------------
+
+Release 1.2 changed the M8 and M9 straps over the whole die, so no window of 1.1's cluster coverage
+carries over. The lane's GDS is release 1.0's (equal apart from its dates), so the lane's coverage
+stands. The runs below are on the build of the record (``9978b8f``'s design, in the working folder);
+the release build at ``a40cc2a`` gave the same final DEF, byte for byte, and a GDS equal apart from its
+dates (``14fdbda7592e8111`` for both). Seed 0 is the whole sign-off run of the record on that build;
+seeds 1 to 6 ran three at a time (``make drc-coverage DRC_LEVEL=kauai_feo DRC_SEEDS=N DRC_CORES=3``)
+beside the release runs, about an hour each. Each run's count of stock markers is about 400,000, against
+about 267,000 on 1.1's layout, in the rules that stock blocks break too. ``make drc-coverage-summary``::
+
+   kauai_feo: layout ede588a2230f, 38 x 30 windows of about 10 um
+   seed  drawn  new  union  drc   judged  stock   seconds  commit
+   0     228    228  228    pass  0       399980  1555.5   9978b8f
+   1     228    120  348    pass  0       408755  4162.4   e015eca
+   2     228    84   432    pass  0       398885  4146.9   e015eca
+   3     228    81   513    pass  0       404099  4113.7   e015eca
+   4     228    65   578    pass  0       402147  3515.7   9978b8f
+   5     228    58   636    pass  0       397655  3529.6   9978b8f
+   6     228    43   679    pass  0       398367  3518.3   9978b8f
+   covered: 679 of 1140 windows (59.6%)
+   not drawn, line 0 (y 0.0 to 9.8 um): columns 0, 2, 7-12, 14-15, 17-18, 20, 22, 29, 32-33, 35, 37
+   not drawn, line 1 (y 9.8 to 19.7 um): columns 0-2, 4, 6, 8, 12-14, 17, 19-21, 24, 26-28, 32-36
+   not drawn, line 2 (y 19.7 to 29.6 um): columns 0, 2, 5, 7-10, 12-14, 16, 23-25, 27-28, 33
+   not drawn, line 3 (y 29.6 to 39.4 um): columns 0-1, 5-8, 10-11, 21, 23, 25, 28-29, 31, 33, 36
+   not drawn, line 4 (y 39.4 to 49.3 um): columns 1-2, 5-6, 8, 10, 13, 17, 19-20, 22-25, 32, 37
+   not drawn, line 5 (y 49.3 to 59.2 um): columns 0, 2, 5, 9, 12, 14, 19, 21, 23, 25, 28-32, 35
+   not drawn, line 6 (y 59.2 to 69.0 um): columns 0, 2-3, 6-7, 9-10, 13-18, 20-23, 25, 27-28, 31, 34, 36-37
+   not drawn, line 7 (y 69.0 to 78.9 um): columns 2-3, 6-7, 9, 14-16, 19, 21, 23, 25-27, 29, 32, 34-35, 37
+   not drawn, line 8 (y 78.9 to 88.8 um): columns 0, 3, 8-9, 11-17, 19-20, 22, 24, 28, 30, 34-37
+   not drawn, line 9 (y 88.8 to 98.6 um): columns 1, 3, 6-7, 12-13, 18, 25-26, 28-30, 34, 36-37
+   not drawn, line 10 (y 98.6 to 108.5 um): columns 0, 6, 8, 10, 12, 14-15, 18-19, 22, 24, 26, 28, 30, 32-37
+   not drawn, line 11 (y 108.5 to 118.4 um): columns 2, 5-6, 9-10, 12-13, 17-20, 25, 27, 31-32, 34, 36-37
+   not drawn, line 13 (y 128.2 to 138.1 um): columns 12
+   not drawn, line 14 (y 138.1 to 148.0 um): columns 32
+   not drawn, line 15 (y 148.0 to 157.8 um): columns 5, 10-11, 28, 35, 37
+   not drawn, line 16 (y 157.8 to 167.7 um): columns 34-36
+   not drawn, line 17 (y 167.7 to 177.5 um): columns 0, 37
+   not drawn, line 18 (y 177.5 to 187.4 um): columns 0, 3-4, 6-10, 12, 14, 18-23, 29-33, 37
+   not drawn, line 19 (y 187.4 to 197.3 um): columns 0, 2-3, 6, 16, 19-20, 23, 26-27, 30-31, 34-35
+   not drawn, line 20 (y 197.3 to 207.1 um): columns 0, 2, 6, 8, 10-20, 23, 25, 27-28, 30, 33-34, 37
+   not drawn, line 21 (y 207.1 to 217.0 um): columns 1-2, 4, 6, 9-13, 16, 20, 22, 24-25, 28-30, 33
+   not drawn, line 22 (y 217.0 to 226.9 um): columns 1-3, 6-10, 13-15, 19, 21-22, 26-27, 29-32, 34, 36
+   not drawn, line 23 (y 226.9 to 236.7 um): columns 0-1, 4, 6, 8-10, 12, 17, 19, 21-23, 26-27, 29-31, 34
+   not drawn, line 24 (y 236.7 to 246.6 um): columns 0-1, 4, 6, 9-10, 13, 16-19, 22-23, 25, 28, 31-32, 35-36
+   not drawn, line 25 (y 246.6 to 256.5 um): columns 0-2, 6, 9-13, 16-17, 19, 21-24, 27, 30-31, 34-37
+   not drawn, line 26 (y 256.5 to 266.3 um): columns 1, 3-7, 9, 13, 15-16, 19, 22-23, 25-27, 29-33, 36
+   not drawn, line 27 (y 266.3 to 276.2 um): columns 1-2, 4-5, 8, 13-14, 17, 19, 21-22, 24, 27
+   not drawn, line 28 (y 276.2 to 286.1 um): columns 0-1, 3-4, 10, 12, 15, 17, 24, 29-30
+   not drawn, line 29 (y 286.1 to 295.9 um): columns 0-2, 5, 8, 10, 12, 18-21, 23-24, 29, 31, 34-37
+   region channels between lanes: 27 of 52 windows covered (51.9%), 51 draws
+   region over the lanes: 511 of 936 windows covered (54.6%), 886 draws
+   region spine: 137 of 148 windows covered (92.6%), 636 draws
+   region spine, west-end pins: 4 of 4 windows covered (100.0%), 23 draws
+
+No seed found a judged marker. 461 windows were not drawn. The cut-window check ran on the 36 of them
+that touch the spine or a channel, with four drawn windows as control (``scripts/drc_clips.py``
+called as for release 1.1, with ``--jobs 4 --control 4``). Its header, the control rows and its end;
+the 36 rows of the undrawn windows, none with a judged marker, are left out::
+
+   kauai_feo: the flow's deck on cut windows, layout ede588a2230f, margin 1 um
+   windows: 1140; drawn by 7 recorded seeds: 679; checked here: 36 given and 4 drawn as control
+   rules that sign-off's passing runs leave unjudged (stock): GATE.S.1, LIG.LISD.S.7, LIG.S.4-5, LIG.SDT.S.8, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V1.S.4, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2, V6.M7.AUX.2, V7.M8.AUX.2
+   column  line  kind     stock  judged  sign-off stock  in margin  judged rules
+   0       4     control  1350   0       1350            796        -
+   9       16    control  1375   0       1375            2068       -
+   18      27    control  1540   0       1540            889        -
+   28      13    control  1536   0       1536            2055       -
+   checked: 40 of 40 windows; judged markers: 0
+   cut again with a 2 um margin: 0 windows; markers of the first cut's edge, not found again: 0
+   PASS drc clips: 36 windows, no marker in a judged rule
+
+The 425 undrawn windows over the lanes alone, where the lane's clean layout lies under the top's M7
+wires and the M8 and M9 straps, were checked by neither.
+
 Results, release 1.1 layout of ``1bf81a2``
 -----------------------------------------
 

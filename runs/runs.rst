@@ -306,6 +306,16 @@ typical-only views and are estimates.
      - 0
      - 0 routing violations; flat timing met
      - 3,608
+   * - bridge hold gates without reset term, M8 and M9 straps 2.0 um at 6 um (``9978b8f``, release
+       1.2 at ``a40cc2a``; ``runs/bump_feed.rst``)
+     - top
+     - final
+     - +46.7
+     - 0
+     - +23.3 (FF +9.0)
+     - 1 track on 1 gcell edge against the adjusted capacity, with free tracks
+     - 0 routing violations; flat timing met
+     - 3,591
 
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain
@@ -338,3 +348,13 @@ build, DRC seeds 1 to 5 and the cut-window check on the build of ``1bf81a2`` (``
 passed 17 of 17 steps (838 s of steps, 14 min of wall time beside the release runs); the commits after
 it change documents and records only.
 ``.ci/run`` on a clean clone of ``2b3c071``, with an empty home folder, passed 17 of 17 steps.
+
+Release 1.2: the grid trials of ``runs/bump_feed.rst`` (``make grid-ir-trial`` on the placed database),
+a layout of the bridge's change with release 1.1's straps and ``signoff run --only power,ir`` on it,
+``signoff run --record`` on the build of ``9978b8f``'s design, then ``make signoff`` at ``a40cc2a`` from
+an empty build folder in a fresh clone beside the locked copy (3,989 s of steps), ``signoff run
+--release`` of both levels, ``make handoff handoff-load`` with its failing cases and ``make
+top-margins`` on the same build (``runs/signoff.rst``), and DRC seeds on the build of the record
+(``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of ``a40cc2a``, with an empty home folder,
+passed 19 of 19 steps (1,501 s of steps beside the release run); the commits after it change documents
+and records only.

@@ -7,6 +7,128 @@ commit named below. ``runs/signoff.csv`` holds the figures that the last
 runs recorded (``--record``), which the check ``record`` compares later
 runs with.
 
+Commit ``a40cc2a``: release 1.2, ``make signoff`` from an empty build folder
+---------------------------------------------------------------------------
+
+``make signoff`` ran at ``a40cc2a`` (the design of ``9978b8f`` with its record) in a fresh clone beside
+the locked copy, so sign-off compared the lock, into an empty build folder, on this machine (15 cores,
+47 GB) with DRC seeds and CI beside it. ``signoff/pending`` is empty. The final DEFs of both levels
+equal those of the record's build byte for byte, and the GDS files are equal apart from their dates
+(``scripts/gds_checksum.py``: lane ``4c7040054ccd27e3``, as in 1.1; cluster ``14fdbda7592e8111``).
+Sign-off's ir fed the cluster at the 300 VDD and 288 VSS points of ``signoff/kauai_feo.sources.toml``
+(``runs/bump_feed.rst``). ``build/signoff_make/summary.txt``::
+
+   commit a40cc2a, build folder empty at start: yes
+   build          pass     484 s
+   lane           pass     821 s  SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   cluster        pass    1599 s  SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks         pass    1045 s
+   checks-fails   pass      39 s
+   total 3989 s
+
+Then ``signoff run --release`` on each level, in the same build folder (``--out build/release/LEVEL``).
+The cluster's first release run ended ``SIGNOFF FAIL`` on its mutants check alone, whose bench did not
+start (``prlimit: failed to execute .../mutants/bench0/test=core_reset.sh: Text file busy``), with the
+machine loaded by DRC seeds and ``make top-margins``; it was run again, unchanged, and passed. The
+verdicts::
+
+   SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Lines of the cluster's run::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  structure    7 of 7 items passed, 49 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 81 s
+   PASS  bench        16 of 16 items passed, 112 s
+   PASS  placement    4 of 4 items passed, 121 s
+   PASS  crossings    5 of 5 items passed, 124 s
+   PASS  equiv        6 of 6 items passed, 167 s
+   PASS  coverage     3 of 3 items passed, 170 s
+   PASS  parasitics   3 of 3 items passed, 247 s
+   PASS  electrical   19 of 19 items passed, 247 s
+   PASS  slack        39 of 39 items passed, 249 s
+   PASS  corners      11 of 11 items passed, 249 s
+   PASS  grid         7 of 7 items passed, 364 s
+   PASS  rtl          6 of 6 items passed, 376 s
+   PASS  gatesim      24 of 24 items passed, 386 s
+   PASS  macros       7 of 7 items passed, 390 s
+   PASS  power        4 of 4 items passed, 541 s
+   PASS  lvs          7 of 7 items passed, 657 s
+   PASS  clocks       16 of 16 items passed, 682 s
+   PASS  constrained  19 of 19 items passed, 682 s
+   PASS  exceptions   3 of 3 items passed, 682 s
+   PASS  sdc          23 of 23 items passed, 683 s
+   PASS  ir           2 of 2 items passed, 999 s
+   PASS  routing      6 of 6 items passed, 1161 s
+   PASS  mutants      2 of 2 items passed, 1452 s
+   PASS  drc          3 of 3 items passed, 1593 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+
+The record of ``runs/signoff.csv`` was written by ``signoff run signoff/kauai_feo.toml --record`` on a
+build of the same design (``9978b8f``), after the lane's own run in that build. The run above compares
+every figure with it (``record``, 16 of 16). Synthesis of the top gives 16,602 cells since the bridge's
+change (16,190 before), 2% more than the record of 1.1 allowed, so the record was written again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - cluster
+     - cluster, release 1.1 (``ff91d70``)
+   * - setup at SS / TT / FF (func)
+     - +2.3 / +40.3 / +59.6 ps
+     - +46.7 / +245.5 / +350.3 ps; at SS from ``s_axis_tdata[38]`` to ``u_ingress.g_slot[1].kind[1]``
+     - +57.1 / +249.1 / +343.0 ps
+   * - hold at SS / TT / FF (func)
+     - +13.4 / +11.0 / +6.4 ps
+     - +23.3 / +16.7 / +9.0 ps
+     - +23.7 / +19.9 / +12.6 ps
+   * - setup in shift at SS
+     - +6,835.6 ps
+     - +633.6 ps
+     - +626.3 ps
+   * - cells at synthesis, placed
+     - 17,951, 22,095
+     - 16,602 top, 25,450 placed at the top
+     - 16,190, 25,198
+   * - cell area of the top
+     - 3,489.0 um2 (lane), utilization 56.5%
+     - 3,590.9 um2
+     - 3,607.9 um2
+   * - die area (goal)
+     - 11,196 um2 (at most 11,200)
+     - 111,490 um2 (at most 111,500, and the locked 129,600)
+     - 111,490 um2
+   * - wire
+     - 136,842 um
+     - 416,694 um
+     - 423,457 um
+   * - power, workload at TT
+     - 48.7 mW
+     - 394.2 mW
+     - 394.3 mW
+   * - static IR drop
+     - 0.40% (limit 0.5%), fed over the M6 pins
+     - 0.73% (VDD), 0.79% (VSS) (limit 2.0%), fed at the bumps
+     - 0.39%, fed over every M9 strap
+   * - clock latency, skew (sign-off, clocks)
+     - 196.4 ps, 24.8 ps
+     - 464.6 ps, 78.1 ps (port skew 10.1 ps)
+     - 463.8 ps, 76.3 ps (port skew 16.4 ps)
+   * - DRC windows drawn in the run
+     - 36 of 130
+     - 228 of 1,140
+     - 228 of 1,140
+
 Commit ``ff91d70``: release 1.1, ``make signoff`` from an empty build folder
 ---------------------------------------------------------------------------
 

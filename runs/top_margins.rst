@@ -1,6 +1,27 @@
 Margins of the top
 ==================
 
+Release 1.2
+-----------
+
+On release 1.2's layout (``make signoff`` at ``a40cc2a``, the design of ``9978b8f``) sign-off's worst
+setup path of the cluster is a real one: the stream input ``s_axis_tdata[38]`` to the ingress slot
+register ``u_ingress.g_slot[1].kind[1]``, +46.7 ps at SS (lanes by their timing views).
+
+Run: ``make top-margins`` in the same build folder, after that ``make signoff``, beside other runs.
+The table below is generated (``runs/top_margins_1_2.inc``, copied from
+``build/margins/final/flat/margins.rst``, which ``scripts/margins_table.py`` writes).
+
+.. include:: top_margins_1_2.inc
+
+* The top's real setup margin at SS is +53.0 ps flat (func), on the same stream input path as in
+  sign-off (+46.7 ps there); +246.6 ps at TT and +350.5 ps at FF.
+* Paths across the lane boundary have +109.5 ps at SS (func), from a lane's ``ing_ready`` to the
+  ingress's lane choice; the output ports +189.8 ps and the lockup latches +263.7 ps.
+* Hold is met in every group: +9.0 ps at FF at the top's flip-flops, +15.2 ps across the lane
+  boundary, +6.4 ps inside the lanes (as in the lane's own sign-off).
+* The lanes' own flip-flops read +61.6 ps flat at SS, as on release 1.1.
+
 Release 1.1
 -----------
 
