@@ -194,7 +194,13 @@ Open:
   passes; the final timing of each stage is taken by OpenROAD, one corner a
   session (`runs/correlation.rst`).
 - The cluster's control draw of mutants differed between two whole runs
-  on the same design (`doc/verification.rst`); both passed.
+  on the same design (`doc/verification.rst`); both passed. The cluster's
+  first `--release` run failed on its mutants check alone, whose bench
+  script could not be executed ("Text file busy") with the machine loaded,
+  and passed when run again unchanged (`runs/signoff.rst`).
+- Global routing of release 1.2's top ends with 1 track over the router's
+  adjusted capacity on one gcell edge, which has free tracks (1.1 ended
+  with none); detailed routing has no violation.
 - Surviving mutants: the lane's mutant 0 and the cluster's 14, 95 and 105,
   each with the reason that no run catches it and the directed stimuli
   tried (`doc/verification.rst`). STATUS.busy holds across the hand-over of
