@@ -422,11 +422,10 @@ Not checked, or checked in part:
 
 * DRC ran on a draw of windows: 36 of the lane's 130 and 228 of the cluster's 1,140 in each sign-off
   run. Further seeds are recorded in DRC coverage runs: sign-off drew all 130 of the lane's windows
-  (226 seeds on release 1.0's lane, whose GDS release 1.2 keeps) and 679 of release 1.2's cluster
-  windows (the whole run and 6 seeds), all clean. The cluster's other 461 windows were not drawn by sign-off: the 36 that touch the spine
-  or a channel were checked by the project's own cut-window check (the flow's deck on each window cut
-  out of the GDS), which is not sign-off and found no judged marker; the 425 over the lanes alone were
-  not checked.
+  (226 seeds on release 1.0's lane, whose GDS release 1.2 keeps) and 801 of release 1.2's cluster
+  windows (the whole run and 9 seeds), all clean. The cluster's other 339 windows were not drawn by
+  sign-off. They were checked by the project's own cut-window check (the flow's deck on each window
+  cut out of the GDS), which is not sign-off and found no judged marker.
 * The hand-off files were gathered by ``make handoff`` from the build of ``a40cc2a`` and each loaded
   once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster,
   and the pin access of both abstracts). The per-corner SPEF files are one extraction each, because

@@ -68,8 +68,8 @@ carries over. The lane's GDS is release 1.0's (equal apart from its dates), so t
 stands. The runs below are on the build of the record (``9978b8f``'s design, in the working folder);
 the release build at ``a40cc2a`` gave the same final DEF, byte for byte, and a GDS equal apart from its
 dates (``14fdbda7592e8111`` for both). Seed 0 is the whole sign-off run of the record on that build;
-seeds 1 to 6 ran three at a time (``make drc-coverage DRC_LEVEL=kauai_feo DRC_SEEDS=N DRC_CORES=3``)
-beside the release runs, about an hour each. Each run's count of stock markers is about 400,000, against
+seeds 1 to 9 ran three at a time (``make drc-coverage DRC_LEVEL=kauai_feo DRC_SEEDS=N DRC_CORES=3``)
+beside the release runs, 50 to 70 minutes each. Each run's count of stock markers is about 400,000, against
 about 267,000 on 1.1's layout, in the rules that stock blocks break too. ``make drc-coverage-summary``::
 
    kauai_feo: layout ede588a2230f, 38 x 30 windows of about 10 um
@@ -81,43 +81,46 @@ about 267,000 on 1.1's layout, in the rules that stock blocks break too. ``make 
    4     228    65   578    pass  0       402147  3515.7   9978b8f
    5     228    58   636    pass  0       397655  3529.6   9978b8f
    6     228    43   679    pass  0       398367  3518.3   9978b8f
-   covered: 679 of 1140 windows (59.6%)
-   not drawn, line 0 (y 0.0 to 9.8 um): columns 0, 2, 7-12, 14-15, 17-18, 20, 22, 29, 32-33, 35, 37
-   not drawn, line 1 (y 9.8 to 19.7 um): columns 0-2, 4, 6, 8, 12-14, 17, 19-21, 24, 26-28, 32-36
-   not drawn, line 2 (y 19.7 to 29.6 um): columns 0, 2, 5, 7-10, 12-14, 16, 23-25, 27-28, 33
-   not drawn, line 3 (y 29.6 to 39.4 um): columns 0-1, 5-8, 10-11, 21, 23, 25, 28-29, 31, 33, 36
-   not drawn, line 4 (y 39.4 to 49.3 um): columns 1-2, 5-6, 8, 10, 13, 17, 19-20, 22-25, 32, 37
-   not drawn, line 5 (y 49.3 to 59.2 um): columns 0, 2, 5, 9, 12, 14, 19, 21, 23, 25, 28-32, 35
-   not drawn, line 6 (y 59.2 to 69.0 um): columns 0, 2-3, 6-7, 9-10, 13-18, 20-23, 25, 27-28, 31, 34, 36-37
-   not drawn, line 7 (y 69.0 to 78.9 um): columns 2-3, 6-7, 9, 14-16, 19, 21, 23, 25-27, 29, 32, 34-35, 37
-   not drawn, line 8 (y 78.9 to 88.8 um): columns 0, 3, 8-9, 11-17, 19-20, 22, 24, 28, 30, 34-37
-   not drawn, line 9 (y 88.8 to 98.6 um): columns 1, 3, 6-7, 12-13, 18, 25-26, 28-30, 34, 36-37
-   not drawn, line 10 (y 98.6 to 108.5 um): columns 0, 6, 8, 10, 12, 14-15, 18-19, 22, 24, 26, 28, 30, 32-37
-   not drawn, line 11 (y 108.5 to 118.4 um): columns 2, 5-6, 9-10, 12-13, 17-20, 25, 27, 31-32, 34, 36-37
+   7     228    45   724    pass  0       402524  2994.8   9978b8f
+   8     228    38   762    pass  0       398046  2965.3   9978b8f
+   9     228    39   801    pass  0       406319  2970.3   9978b8f
+   covered: 801 of 1140 windows (70.3%)
+   not drawn, line 0 (y 0.0 to 9.8 um): columns 0, 8-10, 12, 14-15, 17, 20, 22, 29, 32-33, 35, 37
+   not drawn, line 1 (y 9.8 to 19.7 um): columns 1-2, 4, 6, 12-13, 17, 19-21, 27-28, 32-33, 35-36
+   not drawn, line 2 (y 19.7 to 29.6 um): columns 2, 5, 7, 12-14, 23-24, 28, 33
+   not drawn, line 3 (y 29.6 to 39.4 um): columns 0-1, 6-8, 10, 21, 23, 25, 28-29, 31, 33
+   not drawn, line 4 (y 39.4 to 49.3 um): columns 5-6, 13, 17, 20, 22-23, 32, 37
+   not drawn, line 5 (y 49.3 to 59.2 um): columns 0, 2, 5, 19, 23, 28-30, 32, 35
+   not drawn, line 6 (y 59.2 to 69.0 um): columns 0, 2-3, 6-7, 9-10, 14-18, 20-21, 23, 27-28, 31, 34, 37
+   not drawn, line 7 (y 69.0 to 78.9 um): columns 2, 6, 9, 19, 21, 25, 27, 29, 32, 34, 37
+   not drawn, line 8 (y 78.9 to 88.8 um): columns 8-9, 11-14, 16-17, 19-20, 22, 24, 28, 34-37
+   not drawn, line 9 (y 88.8 to 98.6 um): columns 3, 6-7, 18, 25-26, 28-29, 34, 36-37
+   not drawn, line 10 (y 98.6 to 108.5 um): columns 0, 6, 8, 10, 12, 14-15, 18-19, 22, 24, 26, 28, 30, 32, 34-37
+   not drawn, line 11 (y 108.5 to 118.4 um): columns 6, 9-10, 12-13, 17, 19-20, 25, 27, 31-32, 36-37
    not drawn, line 13 (y 128.2 to 138.1 um): columns 12
    not drawn, line 14 (y 138.1 to 148.0 um): columns 32
-   not drawn, line 15 (y 148.0 to 157.8 um): columns 5, 10-11, 28, 35, 37
-   not drawn, line 16 (y 157.8 to 167.7 um): columns 34-36
+   not drawn, line 15 (y 148.0 to 157.8 um): columns 10-11, 28, 35, 37
+   not drawn, line 16 (y 157.8 to 167.7 um): columns 36
    not drawn, line 17 (y 167.7 to 177.5 um): columns 0, 37
-   not drawn, line 18 (y 177.5 to 187.4 um): columns 0, 3-4, 6-10, 12, 14, 18-23, 29-33, 37
-   not drawn, line 19 (y 187.4 to 197.3 um): columns 0, 2-3, 6, 16, 19-20, 23, 26-27, 30-31, 34-35
-   not drawn, line 20 (y 197.3 to 207.1 um): columns 0, 2, 6, 8, 10-20, 23, 25, 27-28, 30, 33-34, 37
-   not drawn, line 21 (y 207.1 to 217.0 um): columns 1-2, 4, 6, 9-13, 16, 20, 22, 24-25, 28-30, 33
-   not drawn, line 22 (y 217.0 to 226.9 um): columns 1-3, 6-10, 13-15, 19, 21-22, 26-27, 29-32, 34, 36
-   not drawn, line 23 (y 226.9 to 236.7 um): columns 0-1, 4, 6, 8-10, 12, 17, 19, 21-23, 26-27, 29-31, 34
-   not drawn, line 24 (y 236.7 to 246.6 um): columns 0-1, 4, 6, 9-10, 13, 16-19, 22-23, 25, 28, 31-32, 35-36
-   not drawn, line 25 (y 246.6 to 256.5 um): columns 0-2, 6, 9-13, 16-17, 19, 21-24, 27, 30-31, 34-37
-   not drawn, line 26 (y 256.5 to 266.3 um): columns 1, 3-7, 9, 13, 15-16, 19, 22-23, 25-27, 29-33, 36
-   not drawn, line 27 (y 266.3 to 276.2 um): columns 1-2, 4-5, 8, 13-14, 17, 19, 21-22, 24, 27
-   not drawn, line 28 (y 276.2 to 286.1 um): columns 0-1, 3-4, 10, 12, 15, 17, 24, 29-30
-   not drawn, line 29 (y 286.1 to 295.9 um): columns 0-2, 5, 8, 10, 12, 18-21, 23-24, 29, 31, 34-37
-   region channels between lanes: 27 of 52 windows covered (51.9%), 51 draws
-   region over the lanes: 511 of 936 windows covered (54.6%), 886 draws
-   region spine: 137 of 148 windows covered (92.6%), 636 draws
-   region spine, west-end pins: 4 of 4 windows covered (100.0%), 23 draws
+   not drawn, line 18 (y 177.5 to 187.4 um): columns 0, 4, 8-10, 12, 14, 18, 21-23, 29-30, 32-33
+   not drawn, line 19 (y 187.4 to 197.3 um): columns 2-3, 6, 16, 19-20, 23, 26-27, 31, 34
+   not drawn, line 20 (y 197.3 to 207.1 um): columns 0, 2, 10-13, 15, 17-19, 23, 25, 28, 30, 33-34, 37
+   not drawn, line 21 (y 207.1 to 217.0 um): columns 1-2, 9-13, 20, 22, 24-25, 28, 30, 33
+   not drawn, line 22 (y 217.0 to 226.9 um): columns 1-3, 6-8, 10, 13-15, 19, 21-22, 26-27, 29-32, 36
+   not drawn, line 23 (y 226.9 to 236.7 um): columns 0, 4, 6, 8-9, 19, 22-23, 26-27, 29, 34
+   not drawn, line 24 (y 236.7 to 246.6 um): columns 1, 10, 16-17, 19, 25, 28, 31, 35-36
+   not drawn, line 25 (y 246.6 to 256.5 um): columns 0-1, 6, 10-13, 16-17, 19, 22-24, 30, 34-35, 37
+   not drawn, line 26 (y 256.5 to 266.3 um): columns 1, 4-5, 7, 9, 13, 15, 22-23, 25, 29-30, 32, 36
+   not drawn, line 27 (y 266.3 to 276.2 um): columns 2, 5, 8, 13-14, 17, 19, 21, 27
+   not drawn, line 28 (y 276.2 to 286.1 um): columns 0, 3-4, 10, 12, 15, 17, 24, 29-30
+   not drawn, line 29 (y 286.1 to 295.9 um): columns 0-2, 8, 10, 18-21, 23, 29, 31, 34-36
+   region channels between lanes: 32 of 52 windows covered (61.5%), 71 draws
+   region over the lanes: 625 of 936 windows covered (66.8%), 1256 draws
+   region spine: 140 of 148 windows covered (94.6%), 919 draws
+   region spine, west-end pins: 4 of 4 windows covered (100.0%), 34 draws
 
-No seed found a judged marker. 461 windows were not drawn. The cut-window check ran on the 36 of them
-that touch the spine or a channel, with four drawn windows as control (``scripts/drc_clips.py``
+No seed found a judged marker. After seed 6, 461 windows were not drawn, and the cut-window check ran on
+the 36 of them that touch the spine or a channel, with four drawn windows as control (``scripts/drc_clips.py``
 called as for release 1.1, with ``--jobs 4 --control 4``). Its header, the control rows and its end;
 the 36 rows of the undrawn windows, none with a judged marker, are left out::
 
@@ -133,8 +136,21 @@ the 36 rows of the undrawn windows, none with a judged marker, are left out::
    cut again with a 2 um margin: 0 windows; markers of the first cut's edge, not found again: 0
    PASS drc clips: 36 windows, no marker in a judged rule
 
-The 425 undrawn windows over the lanes alone, where the lane's clean layout lies under the top's M7
-wires and the M8 and M9 straps, were checked by neither.
+Seeds 7 to 9 then drew 8 of those 36 and 114 more over the lanes. The 311 windows over the lanes alone
+that no seed drew, where the lane's clean layout lies under the top's M7 wires and the M8 and M9 straps,
+were checked in four batches of 77 or 78 (``--jobs 12 --control 0 --windows ...``, out
+``build/drc_clips_lanes/batchN``). Each batch passed with no judged marker::
+
+   PASS drc clips: 78 windows, no marker in a judged rule
+   PASS drc clips: 78 windows, no marker in a judged rule
+   PASS drc clips: 78 windows, no marker in a judged rule
+   PASS drc clips: 77 windows, no marker in a judged rule
+
+In five windows at the die's south and north edges, (8, 0), (29, 0), (29, 28), (8, 29) and (29, 29), the
+first cut gave 15 FIN.S.1 markers in all, none of which the cut with a 2 um margin gave again, so they
+are listed as made by the cut's edge. Every one of the cluster's 1,140 windows has now been drawn by
+sign-off (801) or checked by the cut-window check (339), with no judged marker; the 339 rest on the
+project's own check, not on sign-off.
 
 Results, release 1.1 layout of ``1bf81a2``
 -----------------------------------------
