@@ -357,4 +357,5 @@ an empty build folder in a fresh clone beside the locked copy (3,989 s of steps)
 top-margins`` on the same build (``runs/signoff.rst``), and DRC seeds on the build of the record
 (``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of ``a40cc2a``, with an empty home folder,
 passed 19 of 19 steps (1,501 s of steps beside the release run); the commits after it change documents
-and records only.
+and records only. ``.ci/run`` on clean clones of ``9f7bba6`` and ``cb8a31f`` passed 19 of 19 steps (841 s
+and 766 s of steps).
