@@ -106,7 +106,7 @@ unit-skid-fails:
 unit-bridge:
 	SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh
 
-# the same bench on a copy whose hold gates take start and access_valid, which carry the reset
+# the same bench on a copy whose hold gates take start and access_valid & core_rst_n, which carry the reset
 unit-bridge-fails:
 	@mkdir -p $(BENCH_BUILD)/bridge
 	@if SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh --broken > $(BENCH_BUILD)/bridge/broken.log 2>&1; then \

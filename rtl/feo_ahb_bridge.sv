@@ -29,7 +29,6 @@ module feo_ahb_bridge (
   logic [3:0]  acknowledge_low_count;
   logic        request_core;
   logic        wait_request_low;
-  logic        access_load;
   logic        fabric_hold_clk;
   logic        core_hold_clk;
   logic [11:2] held_address;
@@ -113,11 +112,11 @@ module feo_ahb_bridge (
   );
 
   // after its own reset the core side waits for the request to read low.
-  // The held read data loads on access_load, which has no reset term, so at
-  // any skew of a core reset's assertion it loads at every edge at which
-  // acknowledge rises; access_valid, to the registers and acknowledge, has it
-  assign access_load = request_core & ~wait_request_low;
-  assign access_valid = access_load & core_rst_n;
+  // access_valid has no reset term, so at any skew of a core reset's
+  // assertion the held response, wait_request_low and the register block's
+  // writes all load at the edge at which acknowledge may rise, and
+  // wait_request_low is set after it
+  assign access_valid = request_core & ~wait_request_low;
   assign access_address = held_address;
   assign access_write = held_write;
   assign access_wdata = held_wdata;
@@ -137,7 +136,7 @@ module feo_ahb_bridge (
 
   feo_clock_gate u_core_hold_gate (
     .clk         (core_clk),
-    .enable      (access_load),
+    .enable      (access_valid),
     .test_enable (scan_en),
     .gclk        (core_hold_clk)
   );

@@ -273,9 +273,11 @@ module feo_ingress (
     end
   end
 
+  // the bus data loads on a forward alone, so that a beat held for a lane
+  // keeps its data at any skew of a reset's assertion
   feo_clock_gate u_bus_gate (
     .clk         (clk),
-    .enable      (forward | ~rst_n),
+    .enable      (forward),
     .test_enable (scan_en),
     .gclk        (bus_clk)
   );

@@ -136,44 +136,35 @@ module feo_regs (
   end
 
   // basis table words, low half staged
+  // no reset, and gates that follow the write alone: at any skew of a core
+  // reset's assertion a pulse carries its own write and comes whenever the
+  // bridge can acknowledge it. The lanes, reset two cycles later, still write
+  // the table from it
   feo_clock_gate u_basis_low_gate (
     .clk         (clk),
-    .enable      (write_basis_low | ~rst_n),
+    .enable      (write_basis_low),
     .test_enable (scan_en),
     .gclk        (basis_low_clk)
   );
 
   always_ff @(posedge basis_low_clk) begin
-    if (!rst_n) begin
-      basis_low <= 32'd0;
-    end else begin
-      basis_low <= access_wdata;
-    end
+    basis_low <= access_wdata;
   end
 
   feo_clock_gate u_basis_word_gate (
     .clk         (clk),
-    .enable      (write_basis_high | ~rst_n),
+    .enable      (write_basis_high),
     .test_enable (scan_en),
     .gclk        (basis_word_clk)
   );
 
   always_ff @(posedge basis_word_clk) begin
-    if (!rst_n) begin
-      cfg_basis_addr <= 7'd0;
-      cfg_basis_data <= 64'd0;
-    end else begin
-      cfg_basis_addr <= access_address[9:3];
-      cfg_basis_data <= {access_wdata, basis_low};
-    end
+    cfg_basis_addr <= access_address[9:3];
+    cfg_basis_data <= {access_wdata, basis_low};
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg_basis_valid <= 1'b0;
-    end else begin
-      cfg_basis_valid <= write_basis_high;
-    end
+    cfg_basis_valid <= write_basis_high;
   end
 
 endmodule

@@ -2,7 +2,8 @@ module feo_skid #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 2,
   parameter bit RING  = 1'b0,
-  parameter bit HEAD  = 1'b0
+  parameter bit HEAD  = 1'b0,
+  parameter bit GATE_IN_RESET = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -329,9 +330,11 @@ module feo_skid #(
       if (WIDTH >= 8) begin : g_gated
         logic entry_clk;
 
+        // without GATE_IN_RESET an entry loads on its own load alone, so
+        // that a held head keeps its data at any skew of a reset's assertion
         feo_clock_gate u_gate (
           .clk         (clk),
-          .enable      (load[i] || !rst_n),
+          .enable      (load[i] || (GATE_IN_RESET && !rst_n)),
           .test_enable (scan_en),
           .gclk        (entry_clk)
         );

@@ -124,8 +124,9 @@ module feo_xbar (
     end
 
     feo_skid #(
-      .WIDTH (42),
-      .DEPTH (2)
+      .WIDTH         (42),
+      .DEPTH         (2),
+      .GATE_IN_RESET (1'b0)
     ) u_skid (
       .clk       (clk),
       .rst_n     (rst_n),
@@ -241,9 +242,11 @@ module feo_xbar (
 
     assign rsp_data[r] = data;
 
+    // loads on a delivery alone, so that a held response keeps its data at
+    // any skew of a reset's assertion
     feo_clock_gate u_gate (
       .clk         (clk),
-      .enable      (delivered[r] || !rst_n),
+      .enable      (delivered[r]),
       .test_enable (scan_en),
       .gclk        (response_clk)
     );

@@ -24,7 +24,8 @@ mkdir -p "$build/rtl"
 # core_rst_n_early, and an enable of u_fabric_hold_gate or u_core_hold_gate
 # that depends on a reset is written out through its assigns, in the bridge
 # and in feo_ahb, with the reset terms on the early ports; nothing else
-# changes. With --broken the enables go back to start and access_valid, which carry the reset.
+# changes. With --broken the enables go back to start and to access_valid & core_rst_n, which
+# carry the reset.
 python3 - rtl/feo_ahb_bridge.sv rtl/feo_ahb.sv "$build/rtl/feo_ahb_bridge.sv" $broken <<'PY'
 import re
 import sys
@@ -61,7 +62,7 @@ def names(expression):
 
 if broken == "yes":
     text = replace_once(text, ".enable      (start_load),", ".enable      (start),", "the fabric hold gate's enable")
-    text = replace_once(text, ".enable      (access_load),", ".enable      (access_valid),", "the core hold gate's enable")
+    text = replace_once(text, ".enable      (access_valid),", ".enable      (access_valid & core_rst_n),", "the core hold gate's enable")
 
 text = replace_once(text, "  input  logic        core_rst_n,\n",
                     "  input  logic        core_rst_n,\n"
