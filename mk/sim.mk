@@ -118,3 +118,23 @@ unit-bridge-fails:
 	    || { echo "the bridge bench failed the broken hold gates for another reason"; cat $(BENCH_BUILD)/bridge/broken.log; exit 1; }; \
 	done
 	@echo "the bridge bench rejects the broken hold gates:"; grep -E '^(core|fabric) [a-z-]*: ' $(BENCH_BUILD)/bridge/broken.log
+
+# basis writes cut by a core reset that reaches each site of the register block and the bridge early or late, in both simulators
+.PHONY: unit-regs unit-regs-fails
+
+unit-regs:
+	SIM4="$(SIM4)" REGS_BUILD=$(abspath $(BENCH_BUILD))/regs tests/unit/run_regs.sh
+
+# the same bench on release 1.2's register block and bridge, whose table word and staging register clear in a core reset
+unit-regs-fails:
+	@mkdir -p $(BENCH_BUILD)/regs
+	@if SIM4="$(SIM4)" REGS_BUILD=$(abspath $(BENCH_BUILD))/regs tests/unit/run_regs.sh --broken > $(BENCH_BUILD)/regs/broken.log 2>&1; then \
+	  echo "the register bench passed release 1.2's register block"; exit 1; \
+	fi
+	@for label in two-state four-state; do \
+	  grep -q "^odd $$label: [1-9][0-9]* of [0-9]* runs fail;.*; FAIL pulse to word 0 with 0000000000000000 at [1-9]" $(BENCH_BUILD)/regs/broken.log \
+	    && grep -q "^odd $$label: [1-9][0-9]* of [0-9]* runs fail;.*; FAIL OKAY without a pulse at [1-9]" $(BENCH_BUILD)/regs/broken.log \
+	    && grep -q "^even $$label: [1-9][0-9]* of [0-9]* runs fail;.*; FAIL cleared low half at [1-9]" $(BENCH_BUILD)/regs/broken.log \
+	    || { echo "the register bench failed release 1.2's register block for another reason"; cat $(BENCH_BUILD)/regs/broken.log; exit 1; }; \
+	done
+	@echo "the register bench rejects release 1.2's register block:"; grep -E '^(odd|even) [a-z-]*: ' $(BENCH_BUILD)/regs/broken.log

@@ -29,6 +29,8 @@ check unit-queues make --no-print-directory unit-skid
 check unit-queues-fails make --no-print-directory unit-skid-fails
 check unit-bridge make --no-print-directory unit-bridge
 check unit-bridge-fails make --no-print-directory unit-bridge-fails
+check unit-regs make --no-print-directory unit-regs
+check unit-regs-fails make --no-print-directory unit-regs-fails
 check synthesis-lane make --no-print-directory synth-feo_lane
 check placement-lane make --no-print-directory build/feo_lane/6_place.odb
 check gate-lane make --no-print-directory gate-feo_lane
