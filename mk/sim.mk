@@ -138,3 +138,24 @@ unit-regs-fails:
 	    || { echo "the register bench failed release 1.2's register block for another reason"; cat $(BENCH_BUILD)/regs/broken.log; exit 1; }; \
 	done
 	@echo "the register bench rejects release 1.2's register block:"; grep -E '^(odd|even) [a-z-]*: ' $(BENCH_BUILD)/regs/broken.log
+
+# the held beats of the ingress bus and the crossbar with the core reset reaching each site early or late, in both simulators
+.PHONY: unit-spine-reset unit-spine-reset-fails
+
+unit-spine-reset:
+	SIM4="$(SIM4)" SPINE_RESET_BUILD=$(abspath $(BENCH_BUILD))/spine_reset tests/unit/run_spine_reset.sh
+
+# the same bench on release 1.2's units, whose data gates load on the reset under a held valid
+unit-spine-reset-fails:
+	@mkdir -p $(BENCH_BUILD)/spine_reset
+	@if SIM4="$(SIM4)" SPINE_RESET_BUILD=$(abspath $(BENCH_BUILD))/spine_reset tests/unit/run_spine_reset.sh --broken > $(BENCH_BUILD)/spine_reset/broken.log 2>&1; then \
+	  echo "the spine reset bench passed release 1.2's units"; exit 1; \
+	fi
+	@for label in two-state four-state; do \
+	  grep -q "^$$label ingress:   lane 5 takes beat 3 with ing_last 0 in place of its held beat 2, at [1-9]" $(BENCH_BUILD)/spine_reset/broken.log \
+	    && grep -q "^$$label xbar:   requester 2 takes the answer to node c27 in place of its held answer to node a13, at [1-9]" $(BENCH_BUILD)/spine_reset/broken.log \
+	    && grep -q "^$$label xbar:   bank 3 takes add 7f1 in place of its held gather 645, at [1-9]" $(BENCH_BUILD)/spine_reset/broken.log \
+	    && grep -q "^$$label: feo_spine_reset_tb: 0 runs could not set up their held beats" $(BENCH_BUILD)/spine_reset/broken.log \
+	    || { echo "the spine reset bench failed release 1.2's units for another reason"; cat $(BENCH_BUILD)/spine_reset/broken.log; exit 1; }; \
+	done
+	@echo "the spine reset bench rejects release 1.2's units:"; grep -E '^(two|four)-state (ingress|xbar): ' $(BENCH_BUILD)/spine_reset/broken.log

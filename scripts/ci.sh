@@ -31,6 +31,8 @@ check unit-bridge make --no-print-directory unit-bridge
 check unit-bridge-fails make --no-print-directory unit-bridge-fails
 check unit-regs make --no-print-directory unit-regs
 check unit-regs-fails make --no-print-directory unit-regs-fails
+check unit-spine-reset make --no-print-directory unit-spine-reset
+check unit-spine-reset-fails make --no-print-directory unit-spine-reset-fails
 check synthesis-lane make --no-print-directory synth-feo_lane
 check placement-lane make --no-print-directory build/feo_lane/6_place.odb
 check gate-lane make --no-print-directory gate-feo_lane
