@@ -6,9 +6,9 @@ copies of one hardened lane, ``feo_lane``, in two rows of four on either side of
 netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
 and their behaviour are specified in the Kauai-FEO interface specification.
 
-Figures in the tables below come from ``make signoff`` at commit ``a40cc2a``, release 1.2 (the whole
+Figures in the tables below come from ``make signoff`` at commit ``55da136``, release 1.3 (the whole
 sign-off runs of both levels, ``make flat-timing`` and ``make targets`` on the same build from an empty
-folder), as recorded in Sign-off runs, section Commit ``a40cc2a``, and the hand-off checks ran on the
+folder), as recorded in Sign-off runs, section Commit ``55da136``, and the hand-off checks ran on the
 same build. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
 the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
@@ -66,7 +66,7 @@ M7 along its west edge. In the cluster's strip the drawn shapes that touch a pin
 pin's own wire, and are written into the pin's PORT rather than as obstructions (575 shapes on 390 pins,
 supplies included). Release 1.0's cluster abstract was the merged form alone, whose M4 obstructions
 covered all 388 port shapes; the merged form is still written beside the joined one as
-``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``f515fdec`` on release 1.2's layout). ``make abstract-join-fails`` shows the join refusing a wire that
+``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``81fea695`` on release 1.3's layout). ``make abstract-join-fails`` shows the join refusing a wire that
 touches two pins.
 
 How the abstracts were checked
@@ -77,7 +77,7 @@ router session a parent 5.76 um larger than the block on every side (a whole num
 layer's pitch, so that the block stays on the kit's tracks) holds one instance of the abstract, with one
 port on the parent's nearest edge for every signal and clock pin, on the pin's layer. The router's pin
 access must find an access point on every such pin, and the parent, routed on M2 to M7, must have no
-violation. Both pass on the hand-off of ``a40cc2a`` (router at 4 threads):
+violation. Both pass on the hand-off of ``55da136`` (router at 4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +92,11 @@ violation. Both pass on the hand-off of ``a40cc2a`` (router at 4 threads):
      - 512 nets, 0 violations
    * - cluster
      - 388 of 388
-     - 4,099
+     - 3,861
      - 388 nets, 0 violations
-   * - cluster, merged form of release 1.2's layout (``make handoff-access-fails``)
+   * - cluster, merged form of release 1.3's layout (``make handoff-access-fails``)
      - 388 of 388
-     - 1,332
+     - 1,378
      - 388 nets, 14 violations against the obstructions at the pins
    * - cluster, release 1.0 (merged form, on ``7985bc8``)
      - 388 of 388
@@ -118,7 +118,7 @@ What a parent may route over
 
 ``make handoff-load`` also writes, in ``build/handoff/LEVEL/cover.txt``, the share of each layer that
 the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On the hand-off of
-``a40cc2a``:
+``55da136``:
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +137,8 @@ the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On t
      - reaches the pins on M3 and M5 from the south edge (in the lane's own coordinates); may route over
        the lane on M7 to M9, as the cluster does on M7; joins the supplies on the M6 straps
    * - cluster
-     - 95.8, 96.3, 90.6, 93.5, 91.2, 93.1%
-     - 25.6%
+     - 95.8, 96.4, 91.1, 94.2, 91.3, 93.7%
+     - 25.3%
      - 99.0%
      - 99.2%
      - reaches the pins on M4 from the west edge only; treats the outline as a keep-out on M1 to M8
@@ -294,8 +294,8 @@ Clocks
 ``shift``. The lane has one clock pin, ``core_clk``. The table gives the mean arrival at the registers
 from the clock pin, which is the insertion delay a parent must allow for, and the port register that
 lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
-registers are clocked at a mean of 485.8 to 487.7 ps from the cluster's ``core_clk`` at SS, against
-493.7 ps for the top's registers (``make targets``, commit ``a40cc2a``).
+registers are clocked at a mean of 493.2 to 495.4 ps from the cluster's ``core_clk`` at SS, against
+459.1 ps for the top's registers (``make targets``, commit ``55da136``).
 
 .. include:: tables/clocks.inc
 
@@ -322,7 +322,7 @@ Power
 
 The lanes' M6 pins and the cluster's M8 straps both run east to west, so the cluster joins them through
 via stacks on its M7 straps. Nothing above M9 is used. The drops below are sign-off's static analysis
-using the workload's power at TT (394.2 mW for the cluster, of which 48.7 mW for each lane, with the
+using the workload's power at TT (393.6 mW for the cluster, of which 48.7 mW for each lane, with the
 SRAMs at the estimates of the limits files). The lane is fed with ideal supplies over its M6 pins. The
 cluster is fed with ideal supplies at 300 VDD and 288 VSS points on its M9 straps, four a strap under
 each of 63 bumps (``signoff/kauai_feo.sources.toml``), so a chip's bumps must stand over those points
@@ -361,7 +361,7 @@ Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column
 lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
 order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
 output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
-``a40cc2a``. Where a chain passes from one lane into the next it meets one lockup latch.
+``55da136``. Where a chain passes from one lane into the next it meets one lockup latch.
 
 .. list-table:: Mode pins
    :header-rows: 1
@@ -381,8 +381,8 @@ Timing across the lane boundary
 
 Sign-off times the cluster with each lane as its timing view. ``make flat-timing`` times the routed
 netlists of both levels flat, with both levels' parasitics, at SS, TT and FF in each mode (the table
-below is from its runs at ``a40cc2a``). Sign-off's worst setup path on the views is a real one, from
-the stream input ``s_axis_tdata[38]`` to the ingress slot register ``u_ingress.g_slot[1].kind[1]``. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
+below is from its runs at ``55da136``). Sign-off's worst setup path on the views is a real one, from
+the stream input ``s_axis_tdata[3]`` to the ingress register ``u_ingress.ready_q``. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
 across the boundary, where every figure is positive. ``make top-margins`` gives the worst slack of each
 group of endpoints at SS, TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``,
 +53.0 ps at the top's flip-flops, +109.5 ps across the lane boundary and +189.8 ps at the output ports.
@@ -402,11 +402,11 @@ Performance
    * - gather round trip, each of banks 0 to 7
      - 7 cycles from every requester
      - 8
-     - round-trip bench of ``make targets``, commit ``a40cc2a``
+     - round-trip bench of ``make targets``, commit ``55da136``
    * - element rate
      - 775 lane cycles an element
      - 900
-     - workload bench in sign-off's ``bench`` check, whole run at ``a40cc2a``
+     - workload bench in sign-off's ``bench`` check, whole run at ``55da136``
 
 Estimates and open items
 ------------------------
@@ -426,7 +426,7 @@ Not checked, or checked in part:
   windows (the whole run and 9 seeds), all clean. The cluster's other 339 windows were not drawn by
   sign-off. They were checked by the project's own cut-window check (the flow's deck on each window
   cut out of the GDS), which is not sign-off and found no judged marker.
-* The hand-off files were gathered by ``make handoff`` from the build of ``a40cc2a`` and each loaded
+* The hand-off files were gathered by ``make handoff`` from the build of ``55da136`` and each loaded
   once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster,
   and the pin access of both abstracts). The per-corner SPEF files are one extraction each, because
   the kit has one set of extraction rules.

@@ -449,8 +449,12 @@ keep their contents. Until the clear has ended, every AHB access ends with
 ERROR. An AHB access that the core side has not served when ``core_rst_n`` is
 asserted ends with ERROR. One that it has served may still end with OKAY and
 its read data, if the fabric side sees the acknowledge before it sees the
-core domain in reset, and otherwise ends with ERROR. Whether a basis write that
-ended with ERROR reached the table is undefined.
+core domain in reset, and otherwise ends with ERROR. A basis write that ends
+with OKAY has reached the table, or the staging register for an even index.
+Whether one that ended with ERROR did is undefined, and no other table word
+changes. The staging register keeps its content. A vector load that the reset
+cuts leaves each of its values either written or unchanged, and changes no
+other value.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~

@@ -341,15 +341,18 @@ Core reset during an access
 
 A core reset clears ``acknowledge``, sets ``wait_request_low`` and sets the
 request synchronizer to 1, so after the reset the core side ignores the
-request line until it has read it low. ``held_rdata`` and ``held_error`` have no
-reset and their gate follows ``access_load`` (``request_core`` and not
-``wait_request_low``) alone, which has no reset term, while ``access_valid``
-to the register block and ``acknowledge`` is ``access_load`` gated with the
-reset. The reset's assertion reaches each flop and gate at its own time, so
-at the edge that ends a cut access's core cycle the response may load while
-``acknowledge`` stays low, but ``acknowledge`` never rises over an older
-response. After that edge ``access_load`` is low, so the response does not
-change while the fabric side may be taking it.
+request line until it has read it low. ``access_valid`` (``request_core`` and
+not ``wait_request_low``) has no reset term. It opens the gate of
+``held_rdata`` and ``held_error``, which have no reset, sets
+``wait_request_low`` and ``acknowledge``, and makes the register block's
+writes. The reset's assertion reaches each flop and gate at its own time, so
+at the edge that ends a cut access's core cycle the response loads and a
+basis write pulses to the lanes, while ``acknowledge`` may rise or stay low.
+``acknowledge`` therefore never rises over an older response or over a basis
+write that was not made. After that edge ``wait_request_low`` is set whether
+or not its flop saw the reset, so ``access_valid`` is low, the write is made
+once, and the response does not change while the fabric side may be taking
+it.
 
 The register block's ``core_ready`` falls at the first core edge of the reset
 and stays low through the clear that follows it, which lasts more than 128
@@ -404,6 +407,15 @@ the staging register, and pulses ``cfg_basis_valid`` for one cycle to all eight
 lanes. A refused basis write changes neither the staging register nor the
 table.
 
+The staging register, ``cfg_basis_addr``, ``cfg_basis_data`` and
+``cfg_basis_valid`` have no reset, and their gates follow the decoded write
+alone. A basis write that the core side serves in the cycle in which a core
+reset is asserted therefore loads and pulses at any skew of the reset, with
+its own address and data, and the lanes, which take their reset two cycles
+later, write the table from the pulse. ``cfg_basis_valid`` is low from the
+second edge of a reset on, because ``access_valid`` is then low. The staging
+register keeps its content through a core reset.
+
 Resets
 ------
 
@@ -424,10 +436,28 @@ spine. The eight registers are equal and must be kept apart in synthesis.
      - they must capture an access while the slave's own reset is held
    * - bridge ``held_*``
      - no reset of either domain may change them while the other samples them
-   * - buffer and bus data of the ingress and egress, with their tags
+   * - register block staging register, ``cfg_basis_addr``,
+       ``cfg_basis_data`` and ``cfg_basis_valid``
+     - a basis write in the cycle of a core reset's assertion must reach the
+       lanes whole whenever it can be acknowledged
+   * - buffer and bus data of the ingress, the crossbar and the egress, with
+       their tags
      - data only, qualified by valid registers that are reset
    * - ``lane_rst_n``
      - a delayed copy of the reset itself
+
+The lanes take their reset two core cycles after the top's units, so in the
+cycle after a core reset's assertion edge they still take what the top
+offers. Every group at the lanes' ports keeps its data in registers without
+reset behind a gate that follows its load alone: the ingress bus, the
+crossbar's responses and bank requests, and the basis word. A valid that
+survives the edge therefore carries its own beat, and one that the edge
+resets offers none. The single flags at those ports (``cfg_drain``,
+``xreq_ready``, ``brsp_ready`` and ``drn_ready``) carry no data, and what a
+lane does on them before its own reset is undone by that reset or by the
+clear of the accumulators after the release. Groups inside the top's units
+may take wrong data at the assertion edge, but only registers of the top
+sample them, and every valid among those is reset at the next edge.
 
 ``s_axis_tready`` and ``m_axis_tvalid`` are gated with the synchronized core
 reset, so both fall when ``core_rst_n`` is asserted rather than at the next
@@ -437,9 +467,11 @@ edge. ``s_axis_tready`` then stays low until ``core_ready``, and
 Clock gates
 -----------
 
-Wide register groups are clocked through ``feo_clock_gate``. Every gate but
-the bridge's two is opened while its domain is in reset, so that the reset
-reaches the registers behind it.
+Wide register groups are clocked through ``feo_clock_gate``. The gates in
+front of the groups that the lanes take, the basis registers and the bridge's
+held data follow their load alone. The others are also opened while their
+domain is in reset, so that the reset reaches the registers behind them that
+have one.
 
 .. list-table::
    :header-rows: 1
@@ -452,7 +484,19 @@ reaches the registers behind it.
      - write to the slot, or reset
    * - ingress
      - broadcast bus data and ``ing_last``
-     - a beat moving onto the bus, or reset
+     - a beat moving onto the bus alone
+   * - crossbar
+     - input queue entries, 45 bits
+     - a load of the entry, or reset
+   * - crossbar
+     - bank-request queue entries, 42 bits
+     - a load of the entry alone
+   * - crossbar
+     - held bank response, 32 bits
+     - a response taken from the bank, or reset
+   * - crossbar
+     - response to each requester, 32 bits
+     - a delivery alone
    * - egress stage
      - output register, 130 bits
      - a load of the output register, or reset
@@ -464,16 +508,16 @@ reaches the registers behind it.
      - an OKAY read response, or reset
    * - register block
      - basis staging register
-     - an even basis write, or reset
+     - an even basis write alone
    * - register block
      - ``cfg_basis_addr`` and ``cfg_basis_data``
-     - an odd basis write, or reset
+     - an odd basis write alone
    * - bridge
      - fabric ``held_*``
      - ``start_load`` alone, with no reset term
    * - bridge
      - core ``held_*``
-     - ``access_load`` alone, with no reset term
+     - ``access_valid`` alone, with no reset term
 
 Development bench
 -----------------

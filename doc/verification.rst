@@ -354,8 +354,41 @@ The targets below are in ``mk/sim.mk``. Each run's log is written to
        phases of ``fabric_clk`` and 0 to 3 idle fabric cycles
    * - ``make unit-bridge-fails``
      - the same on a copy whose hold gates take ``start`` and
-       ``access_valid``, which carry the reset. It fails unless both cases
-       fail in both simulators.
+       ``access_valid & core_rst_n``, which carry the reset. It fails unless
+       both cases fail in both simulators.
+   * - ``make unit-regs``
+     - the AHB slave, bridge and register block (``tests/unit/run_regs.sh``)
+       in both simulators, with each use of the core reset in the register
+       block and the bridge's core side given its own copy of the reset by
+       ``tests/unit/reset_sites.py``, asserted at once or 200 ps late. Masks
+       are all at once, each alone late, each alone early and 16 random
+       ones, over 50 phases of ``fabric_clk`` and 0 to 3 idle fabric cycles.
+       ``core_rst_n`` falls 111 ps before the edge that ends the core cycle
+       of a basis write to value 9 (and, in a second case, to value 8). Every
+       ``cfg_basis_valid`` pulse must carry word 4 with the write's own data,
+       the odd write may end with OKAY only if its pulse came, and the even
+       write must leave the staging register with its own or the earlier
+       value, never a cleared one
+   * - ``make unit-regs-fails``
+     - the same on release 1.2's register block and bridge
+       (``tests/cases/release_1_2``), whose basis registers clear in a core
+       reset. It fails unless the bench reports a pulse to word 0 with zero
+       data, an OKAY without a pulse and a cleared low half, in both
+       simulators.
+   * - ``make unit-spine-reset``
+     - the ingress and the crossbar (``tests/unit/run_spine_reset.sh``) in
+       both simulators, each elaborated use of ``rst_n`` given its own copy
+       of the reset by ``tests/unit/spine_reset_copy.py``, with the same
+       masks. A vector-load beat is held for lane 5, a response for
+       requester 2 and two requests for bank 3, the core reset is asserted
+       40, 111, 180 or 500 ps before a core edge, and the ready rises after
+       that edge. The lane, requester or bank must take exactly the beat
+       that was held
+   * - ``make unit-spine-reset-fails``
+     - the same on release 1.2's ingress, crossbar and queue
+       (``tests/cases/release_1_2``), whose data gates open on the reset.
+       It fails unless the bench reports each of the three groups taking
+       another beat, in both simulators.
 
 One run is ``+test=NAME``, with ``+period_ns=P`` for the core period. A
 run also takes ``+seed=N`` for other stall patterns, ``+failures=N`` to
@@ -779,7 +812,10 @@ design of ``9978b8f`` the release run drew the three survivors 14, 95 and
 change of lane 6 as 102 as well, which moved the record receiver's change to
 106. Both runs passed the mutant bars: 18 of 20 control mutants caught in
 the release run and 17 of 20 in the recording run, 29 of 30 of all modules
-in each. Why the draws differ was not examined.
+in each. On the design of ``d285c01`` (release 1.3) the same happened: the
+run in ``make signoff`` at ``55da136`` drew the change of lane 6 as 102
+(17 of 20 caught) and the release run drew 14, 95 and 105 (18 of 20). Why
+the draws differ was not examined.
 
 What the bench does not check
 -----------------------------
@@ -796,9 +832,16 @@ What the bench does not check
   and seven cycles after a vector load's last beat are relied on, not
   checked. ``make bench-fails`` shows only that a shorter load tail leaves
   the ledger unable to judge.
-- A write cut by a core or a fabric reset, whose effect the specification
-  leaves open. The bench cuts only reads. ``make unit-bridge`` cuts a write
-  at its start edge, at the bridge alone.
+- A write cut by a core or a fabric reset. The bench cuts only reads.
+  ``make unit-bridge`` cuts a write at its start edge at the bridge, and
+  ``make unit-regs`` cuts basis writes at the register block's outputs.
+  That the lanes then write the table from a pulse taken in the cycle after
+  the assertion, and a held vector-load beat into the input vector, rests on
+  their reset being a registered copy that every lane flop takes at one
+  edge. No bench looks into the lanes' memories after a cut write.
+- A skew of the reset's release, or skew between the copies of one line of
+  RTL in a generate loop. The unit benches delay only the assertion, one
+  copy of the reset for each line.
 - Whether a lane's request register held a scatter-add at the reset points
   of ``core_reset_stall``, which the ports do not show.
 - ``ahb_hready`` driven low by another slave, since the bench models a bus

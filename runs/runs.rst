@@ -316,6 +316,16 @@ typical-only views and are estimates.
      - 1 track on 1 gcell edge against the adjusted capacity, with free tracks
      - 0 routing violations; flat timing met
      - 3,591
+   * - groups at the lanes' ports without reset terms (``d285c01``, release 1.3 at ``55da136``;
+       ``runs/core_reset_skew.rst``)
+     - top
+     - final
+     - +96.1
+     - 0
+     - +36.1 (FF +6.2)
+     - 1 track on 1 gcell edge against the adjusted capacity, with free tracks
+     - 0 routing violations; flat timing met
+     - 3,591
 
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain

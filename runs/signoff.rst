@@ -7,6 +7,128 @@ commit named below. ``runs/signoff.csv`` holds the figures that the last
 runs recorded (``--record``), which the check ``record`` compares later
 runs with.
 
+Commit ``55da136``: release 1.3, ``make signoff`` from an empty build folder
+---------------------------------------------------------------------------
+
+``make signoff`` ran at ``55da136`` (the design of ``d285c01`` with its record) in a fresh clone beside
+the locked copy, so sign-off compared the lock, into an empty build folder, on this machine (15 cores,
+47 GB) with three DRC seeds and other runs beside it. ``signoff/pending`` is empty. The final DEFs of
+both levels equal those of the record's build at ``d285c01`` byte for byte, and the lane's equals
+release 1.2's. The GDS checksums (``scripts/gds_checksum.py``) are ``4c7040054ccd27e3`` for the lane,
+as in 1.1 and 1.2, and ``32d36b1035a7c84f`` for the cluster. ``build/signoff_make/summary.txt``::
+
+   commit 55da136, build folder empty at start: yes
+   build          pass     457 s
+   lane           pass     558 s  SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   cluster        pass    1784 s  SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks         pass    2100 s
+   checks-fails   pass      94 s
+   total 4993 s
+
+Then ``signoff run --release`` on each level, in the same build folder (``--out build/release/LEVEL``),
+each on its first try::
+
+   SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Lines of the cluster's run in ``make signoff``::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 36 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  placement    4 of 4 items passed, 87 s
+   PASS  crossings    5 of 5 items passed, 92 s
+   PASS  bench        16 of 16 items passed, 121 s
+   PASS  coverage     3 of 3 items passed, 143 s
+   PASS  parasitics   3 of 3 items passed, 158 s
+   PASS  electrical   19 of 19 items passed, 159 s
+   PASS  equiv        6 of 6 items passed, 160 s
+   PASS  slack        39 of 39 items passed, 161 s
+   PASS  corners      11 of 11 items passed, 161 s
+   PASS  rtl          6 of 6 items passed, 164 s
+   PASS  grid         7 of 7 items passed, 197 s
+   PASS  gatesim      24 of 24 items passed, 278 s
+   PASS  macros       7 of 7 items passed, 333 s
+   PASS  power        4 of 4 items passed, 347 s
+   PASS  clocks       16 of 16 items passed, 407 s
+   PASS  constrained  19 of 19 items passed, 407 s
+   PASS  exceptions   3 of 3 items passed, 409 s
+   PASS  sdc          23 of 23 items passed, 409 s
+   PASS  lvs          7 of 7 items passed, 588 s
+   PASS  ir           2 of 2 items passed, 723 s
+   PASS  mutants      2 of 2 items passed, 753 s
+   PASS  routing      6 of 6 items passed, 1021 s
+   PASS  drc          3 of 3 items passed, 1775 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+
+The record of ``runs/signoff.csv`` was written by ``signoff run signoff/kauai_feo.toml --record`` on the
+build of ``make signoff`` at ``d285c01``, after the lane's own run in that build, where the cluster had
+failed on ``record`` alone (synthesis 16,231 cells against the recorded 16,602, setup and wire length
+beyond their tolerances). The run above compares every figure with it (``record``, 16 of 16).
+
+The control draw of mutants again differed between runs of one design. The run in ``make signoff`` drew
+the request-register change of lane 6 as 102, which survived (17 of 20 control mutants caught); the
+release run drew the known survivors 14, 95 and 105 (18 of 20). Both passed the bar of 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - cluster
+     - cluster, release 1.2 (``a40cc2a``)
+   * - setup at SS / TT / FF (func)
+     - +2.3 / +40.3 / +59.6 ps
+     - +96.1 / +254.1 / +337.4 ps; at SS from ``s_axis_tdata[3]`` to ``u_ingress.ready_q``
+     - +46.7 / +245.5 / +350.3 ps
+   * - hold at SS / TT / FF (func)
+     - +13.4 / +11.0 / +6.4 ps
+     - +36.1 / +19.0 / +6.2 ps; at FF from ``scan_in[4]`` to an egress spare register's scan input
+     - +23.3 / +16.7 / +9.0 ps
+   * - setup in shift at SS
+     - +6,835.6 ps
+     - +647.8 ps
+     - +633.6 ps
+   * - cells at synthesis, placed
+     - 17,951, 22,095
+     - 16,231 top, 24,959 placed at the top
+     - 16,602, 25,450
+   * - cell area of the top
+     - 3,489.0 um2 (lane), utilization 56.5%
+     - 3,590.5 um2
+     - 3,590.9 um2
+   * - die area (goal)
+     - 11,196 um2 (at most 11,200)
+     - 111,490 um2 (at most 111,500, and the locked 129,600)
+     - 111,490 um2
+   * - wire
+     - 136,842 um
+     - 430,233 um
+     - 416,694 um
+   * - power, workload at TT
+     - 48.7 mW
+     - 393.6 mW
+     - 394.2 mW
+   * - static IR drop
+     - 0.40% (limit 0.5%), fed over the M6 pins
+     - 0.73% (VDD), 0.79% (VSS) (limit 2.0%), fed at the bumps
+     - 0.73%, 0.79%
+   * - clock latency, skew (sign-off, clocks)
+     - 196.4 ps, 24.8 ps
+     - 431.7 ps, 80.0 ps (port skew 12.8 ps)
+     - 464.6 ps, 78.1 ps (port skew 10.1 ps)
+   * - DRC windows drawn in the run
+     - 36 of 130
+     - 228 of 1,140
+     - 228 of 1,140
+
 Commit ``a40cc2a``: release 1.2, ``make signoff`` from an empty build folder
 ---------------------------------------------------------------------------
 

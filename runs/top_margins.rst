@@ -1,6 +1,29 @@
 Margins of the top
 ==================
 
+Release 1.3
+-----------
+
+On release 1.3's layout (``make signoff`` at ``55da136``, the design of ``d285c01``) sign-off's worst
+setup path of the cluster is a real one: the stream input ``s_axis_tdata[3]`` to the ingress register
+``u_ingress.ready_q``, +96.1 ps at SS (lanes by their timing views).
+
+Run: ``make top-margins`` in the same build folder, after that ``make signoff``, beside other runs.
+The table below is generated (``runs/top_margins_1_3.inc``, copied from
+``build/margins/final/flat/margins.rst``, which ``scripts/margins_table.py`` writes).
+
+.. include:: top_margins_1_3.inc
+
+* The top's real setup margin at SS is +66.0 ps flat (func), on the same stream input path as in
+  sign-off (+96.1 ps there); +227.9 ps at TT and +315.7 ps at FF.
+* Paths across the lane boundary have +173.9 ps at SS (func), from a lane's ``ing_ready`` to the
+  ingress's lane choice; the output ports +258.6 ps and the lockup latches +259.2 ps.
+* Hold is met in every group: +10.2 ps at FF at the top's flip-flops, +9.1 ps across the lane
+  boundary (a lockup latch's input), +6.4 ps inside the lanes. Across the boundary it is 6.1 ps less
+  than in release 1.2, because the lanes' registers now come 36.3 ps after the top's
+  (``runs/core_reset_skew.rst``).
+* The lanes' own flip-flops read +61.6 ps flat at SS, as before.
+
 Release 1.2
 -----------
 

@@ -1,0 +1,132 @@
+Core reset at the lanes' ports
+==============================
+
+The synchronized core reset falls asynchronously when ``core_rst_n`` is
+asserted, and every register of the top's units takes it as a synchronous
+reset. At the first core edge after the assertion each flop and each clock
+gate therefore sees the reset or not, by the skew of the reset net. The lanes
+take their reset two core cycles later, through ``lane_rst_n`` and their own
+``reset_n`` register, so in the cycle after that edge they still take what
+the top offers them.
+
+In release 1.2 (``a40cc2a``) two kinds of group broke under that skew:
+
+- the basis word of the register block. ``cfg_basis_addr``,
+  ``cfg_basis_data`` and the staging register reset to 0 behind gates that
+  opened on the reset, ``cfg_basis_valid`` took the reset in its own logic,
+  and ``access_valid`` from the bridge held a reset term of its own. A basis
+  write cut in its core-side cycle could pulse with address and data already
+  cleared, and the lanes then wrote 0 into table word 0, or it could end
+  with OKAY while its pulse had been reset. A cut low-half write could end
+  with OKAY and leave the staging register cleared;
+- beats held for a lane: the ingress bus, the crossbar's responses and its
+  bank requests. Their data registers have no reset, but their gates opened
+  on the reset, so the data changed under a valid that stayed high.
+
+Fix (``d285c01``)
+-----------------
+
+The staging register, ``cfg_basis_addr``, ``cfg_basis_data`` and
+``cfg_basis_valid`` have no reset, and their gates follow the decoded write
+alone. ``access_valid`` is ``request_core`` and not ``wait_request_low``, with
+no reset term, and it sets ``wait_request_low``, so a write is made once and
+``acknowledge`` can only rise together with it. The gates of the ingress
+bus, of the crossbar's responses and of its bank-request queues follow their
+load alone (``feo_skid`` takes ``GATE_IN_RESET``, which stays on for every
+other queue, so the lane's netlist is unchanged byte for byte). Synthesis of
+the top gives 16,231 cells, against 16,602.
+
+Unit benches
+------------
+
+Both benches give each use of the reset in the units' text its own copy of
+the reset, asserted at once or 200 ps late, and try all at once, each alone
+late, each alone early and 16 random masks (``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2 (``-fails`` target)
+     - mended RTL
+   * - ``make unit-regs``, odd write
+     - 719 of 8,200 runs fail: a pulse to word 0 with zero data (614), OKAY
+       without a pulse (105)
+     - 0 of 5,800 fail: OKAY with its pulse 390, ERROR with its pulse 5,410
+   * - ``make unit-regs``, even write
+     - 8,200 of 8,200 fail: the staging register cleared
+     - 0 of 5,800 fail: OKAY 484, ERROR 5,316, the staged half kept in each
+   * - ``make unit-spine-reset``, ingress bus
+     - 21 of 140 fail: lane 5 takes beat 3 for its held beat 2
+     - 0 of 132 fail
+   * - ``make unit-spine-reset``, crossbar
+     - 39 of 156 fail: a response to node ``c27`` for one to ``a13``, an add
+       for a held gather
+     - 0 of 148 fail for responses and 0 of 148 for bank requests
+
+The runs that fail on release 1.2 are those in which a valid's reset is late
+and its data's gate or reset early. The fewer runs on the mended RTL are the
+fewer sites it has. The four-state simulator gives the same counts as
+Verilator in every line. The locked cluster bench passes 16 of 16 items at
+775 cycles an element, and the round trip is 7 cycles for every requester
+and bank (``tests/roundtrip/run.sh``). ``make xcheck``, ``make unit-bridge``
+and the development bench (``tests/top/run.sh``, both simulators) pass.
+
+Layout
+------
+
+The top was laid out again from the new netlist, with no change of flow or
+settings. ``make signoff`` at ``d285c01``, in a fresh clone beside the locked
+copy and into an empty build folder, passed every check of both levels but
+the cluster's ``record``, whose figures moved::
+
+   build          pass     329 s
+   lane           pass     328 s  SIGNOFF PASS feo_lane: 29 passed; ...
+   cluster        FAIL     863 s  SIGNOFF FAIL kauai_feo (not signed off): 29 passed; failed: record; ...
+   checks         pass    1221 s
+   checks-fails   pass      41 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - ``d285c01``
+   * - cells at synthesis
+     - 16,602
+     - 16,231
+   * - setup slack, SS (sign-off)
+     - +46.7 ps
+     - +96.1 ps
+   * - hold slack, FF (sign-off)
+     - +9.0 ps
+     - +6.2 ps (``scan_in[4]`` into an egress spare register)
+   * - wire length
+     - 416,694 um
+     - 430,233 um
+   * - power, workload at TT
+     - 394.2 mW
+     - 393.6 mW
+   * - lanes' registers against the top's, SS
+     - 7.9 ps before
+     - 36.3 ps after (top 459.1 ps, was 493.7)
+
+``signoff run --record`` in the same build wrote ``runs/signoff.csv``
+(``55da136``). The top's tree to its registers is 34.6 ps shorter, while the
+trunk ahead of the lane pins is the fixed setting ``trunk_lane_stages``, so
+the lanes now sit 36.3 ps after the top's registers, inside the 55.6 ps
+bound. Flat timing passes in both modes at SS, TT and FF, and the worst
+hold across the lane boundary is +9.1 ps at FF (+15.2 ps in release 1.2,
+``runs/top_margins.rst``).
+
+Not checked
+-----------
+
+- The lanes' side. That they write the table from a pulse taken in the
+  cycle after the assertion, and a vector-load beat into the input vector,
+  rests on their registered reset, which every lane flop takes at one edge.
+- A skew of the reset's release, and skew between copies of one line in a
+  generate loop.
+- Groups inside the top's units. They may take wrong data at the assertion
+  edge, but only registers of the top sample them, and every valid among
+  those is reset at the next edge. This was reasoned, not simulated.
