@@ -369,3 +369,13 @@ top-margins`` on the same build (``runs/signoff.rst``), and DRC seeds on the bui
 passed 19 of 19 steps (1,501 s of steps beside the release run); the commits after it change documents
 and records only. ``.ci/run`` on clean clones of ``9f7bba6`` and ``cb8a31f`` passed 19 of 19 steps (841 s
 and 766 s of steps).
+
+Release 1.3: ``make signoff`` at ``d285c01`` from an empty build folder in a fresh clone beside the
+locked copy (2,782 s of steps; the cluster failed on ``record`` alone), ``signoff run --record`` on that
+build, then ``make signoff`` at ``55da136`` in the same way (4,993 s of steps, beside DRC seeds),
+``signoff run --release`` of both levels, ``make handoff handoff-load`` with its failing cases, ``make
+top-margins`` and ``make layout-pictures`` on the same build (``runs/signoff.rst``), and DRC seeds 1 to 3
+with the cut-window check on the build of the record (``runs/drc_coverage.rst``). The unit benches of
+``runs/core_reset_skew.rst`` ran on the mended RTL and on release 1.2's units. ``.ci/run`` on a clean
+clone of ``76b4efc``, with an empty home folder, passed 23 of 23 steps (920 s of steps, beside the
+cut-window check); the commits after it change documents and records only.

@@ -75,7 +75,7 @@ in `tools/README.rst`.
 | SLVT share | at most 35% of cells | lane 22.2%, top 2.6%, cluster 19.8% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | lane 0.40% (fed over its M6 pins); cluster 0.73% (VDD) and 0.79% (VSS), fed at the 588 strap points under its 63 bumps; floorplan IR run at `6_place`, lanes at their sign-off power, 0.864% and 1.403% | sign-off, ir; layout flow `6_place` (`runs/bump_feed.rst`) |
 | power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 393.6 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.2 keeps), cluster 801 of 1,140 (the whole run and 9 seeds); the other 339 cluster windows clean in the project's own cut-window check | sign-off; `make drc-coverage`, `scripts/drc_clips.py` on the build of the record (`9978b8f`'s design, GDS equal to the release build's apart from dates) |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.3 keeps), cluster 506 of 1,140 (the whole run and 3 seeds); the other 634 cluster windows clean in the project's own cut-window check | sign-off; `make drc-coverage`, `make drc-clips` on the build of the record (`d285c01`, GDS equal to the release build's apart from dates) |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
 | cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.7 ps between the top's registers; lanes' registers 36.3 ps after the top's (top 459.1 ps, lane pins 303.0 ps, lanes' trees 192.4 ps) | `make targets` |
@@ -158,18 +158,20 @@ reset's assertion, and every basis write, keeps its valid, data and
 acknowledge together at any skew of that assertion, shown by
 `make unit-regs` and `make unit-spine-reset` with their failing cases on
 1.2's units (`runs/core_reset_skew.rst`); the whole sign-off of both levels
-with `--release` and every project script on the new layout of the top.
+with `--release` and every project script on the new layout of the top;
+and DRC of every cluster window, 506 by sign-off's draws and 634 by the
+cut-window check (`runs/drc_coverage.rst`).
 
 Open:
 
 - The lane's setup margin at SS is thin (+2.3 ps, `drn_ready` to the drain
   queue's read slot copies), so a change of logic or flow can reopen it.
-- DRC of release 1.2's cluster layout rests in part on the project's own
-  check. Sign-off's draws (the whole run and seeds 1 to 9) took 801 of its
-  1,140 windows, all clean; the other 339 were checked only by the
-  cut-window check, with no judged marker (`runs/drc_coverage.rst`). The
-  lane's GDS is unchanged, so its coverage (all 130 windows, by sign-off)
-  stands.
+- DRC of release 1.3's cluster layout rests for the most part on the
+  project's own check. Sign-off's draws (the whole run and seeds 1 to 3)
+  took 506 of its 1,140 windows, all clean; the other 634 were checked only
+  by the cut-window check, with no judged marker (`runs/drc_coverage.rst`).
+  The lane's GDS is unchanged, so its coverage (all 130 windows, by
+  sign-off) stands.
 - The number of trunk buffers ahead of the lane pins is a setting
   (`trunk_lane_stages`), not derived from the top's padding target: if the
   latest clock gate's tree changes, the lanes move against the top's
