@@ -102,8 +102,12 @@ module feo_ahb_bridge (
   end
 
   // core side
+  // the request synchronizer resets to 0 and wait_request_low to 1: each flop
+  // that makes access_valid takes at its reset the value that holds it low,
+  // so at any skew of a core reset's assertion access_valid can fall but
+  // never rise, and a core reset alone starts no access
   feo_sync #(
-    .RESET_VALUE (1'b1)
+    .RESET_VALUE (1'b0)
   ) u_request_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
@@ -111,11 +115,12 @@ module feo_ahb_bridge (
     .q     (request_core)
   );
 
-  // after its own reset the core side waits for the request to read low.
   // access_valid has no reset term, so at any skew of a core reset's
   // assertion the held response, wait_request_low and the register block's
   // writes all load at the edge at which acknowledge may rise, and
-  // wait_request_low is set after it
+  // wait_request_low is set after it. A request still high after the reset
+  // is served while the register block's core_ready is low, so it writes
+  // nothing and ends with ERROR
   assign access_valid = request_core & ~wait_request_low;
   assign access_address = held_address;
   assign access_write = held_write;
