@@ -119,13 +119,15 @@ unit-bridge-fails:
 	done
 	@echo "the bridge bench rejects the broken hold gates:"; grep -E '^(core|fabric) [a-z-]*: ' $(BENCH_BUILD)/bridge/broken.log
 
-# basis writes cut by a core reset that reaches each site of the register block and the bridge early or late, in both simulators
+# basis writes cut by a core reset, and a core reset after a basis write refused while busy, with the reset reaching each site
+# of the register block and the bridge early or late, in both simulators
 .PHONY: unit-regs unit-regs-fails
 
 unit-regs:
 	SIM4="$(SIM4)" REGS_BUILD=$(abspath $(BENCH_BUILD))/regs tests/unit/run_regs.sh
 
-# the same bench on release 1.2's register block and bridge, whose table word and staging register clear in a core reset
+# the same bench on release 1.2's register block and bridge, whose table word and staging register clear in a core reset,
+# and on release 1.3's, whose request synchronizer resets to 1 and serves the refused write again in a core reset
 unit-regs-fails:
 	@mkdir -p $(BENCH_BUILD)/regs
 	@if SIM4="$(SIM4)" REGS_BUILD=$(abspath $(BENCH_BUILD))/regs tests/unit/run_regs.sh --broken > $(BENCH_BUILD)/regs/broken.log 2>&1; then \
@@ -138,6 +140,17 @@ unit-regs-fails:
 	    || { echo "the register bench failed release 1.2's register block for another reason"; cat $(BENCH_BUILD)/regs/broken.log; exit 1; }; \
 	done
 	@echo "the register bench rejects release 1.2's register block:"; grep -E '^(odd|even) [a-z-]*: ' $(BENCH_BUILD)/regs/broken.log
+	@if SIM4="$(SIM4)" REGS_BUILD=$(abspath $(BENCH_BUILD))/regs tests/unit/run_regs.sh --release 1.3 > $(BENCH_BUILD)/regs/release_1_3.log 2>&1; then \
+	  echo "the register bench passed release 1.3's bridge"; exit 1; \
+	fi
+	@for label in two-state four-state; do \
+	  grep -q "^odd $$label: 0 of [1-9][0-9]* runs fail;" $(BENCH_BUILD)/regs/release_1_3.log \
+	    && grep -q "^even $$label: 0 of [1-9][0-9]* runs fail;" $(BENCH_BUILD)/regs/release_1_3.log \
+	    && grep -q "^refused-odd $$label: \([1-9][0-9]*\) of [0-9]* runs fail;.*; FAIL pulse to word 4 with cccccccc33333333 after the refused write at \1;.* sites elee/el at [1-9]" $(BENCH_BUILD)/regs/release_1_3.log \
+	    && grep -q "^refused-even $$label: \([1-9][0-9]*\) of [0-9]* runs fail;.*; FAIL staging register changed to dddddddd at \1;.* sites elee/el at [1-9]" $(BENCH_BUILD)/regs/release_1_3.log \
+	    || { echo "the register bench failed release 1.3's bridge for another reason"; cat $(BENCH_BUILD)/regs/release_1_3.log; exit 1; }; \
+	done
+	@echo "the register bench rejects release 1.3's bridge:"; grep -E '^refused-(odd|even) [a-z-]*: ' $(BENCH_BUILD)/regs/release_1_3.log
 
 # the held beats of the ingress bus and the crossbar with the core reset reaching each site early or late, in both simulators
 .PHONY: unit-spine-reset unit-spine-reset-fails

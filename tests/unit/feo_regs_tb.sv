@@ -2,6 +2,8 @@ module feo_regs_tb #(
   parameter int PHASES = 50,
   parameter int GAPS = 4,
   parameter int RANDOM_MASKS = 16,
+  parameter int REFUSED_PHASES = 5,
+  parameter int COMBINATION_SITES = 8,
   parameter real RESET_SKEW = 0.2
 );
 
@@ -10,6 +12,9 @@ module feo_regs_tb #(
 
   localparam int SITES = REGS_SITES + BRIDGE_SITES;
   localparam int MASKS = 1 + 2 * SITES + RANDOM_MASKS;
+  localparam bit COMBINATIONS = SITES <= COMBINATION_SITES;
+  localparam int REFUSED_MASKS = COMBINATIONS ? 2 ** SITES : MASKS;
+  localparam int REFUSED_STEP = PHASES > REFUSED_PHASES ? PHASES / REFUSED_PHASES : 1;
   localparam real CORE_PERIOD = 1.111;
   localparam real FABRIC_PERIOD = 2.5;
   localparam real CORE_CUT_AHEAD = 0.111;
@@ -17,7 +22,8 @@ module feo_regs_tb #(
   localparam int CLEAR_START = 2;
   localparam int CLEAR_END = 6;
   localparam int WAIT_LIMIT = 200;
-  localparam real RUN_LIMIT = 3000.0 * PHASES * GAPS * MASKS;
+  localparam int REFUSED_IDLE = 400;
+  localparam real RUN_LIMIT = 3000.0 * (PHASES * GAPS * MASKS + 2 * REFUSED_PHASES * REFUSED_MASKS);
   localparam logic [31:0] MASK_SEED = 32'h2545_f491;
 
   localparam logic [1:0] IDLE = 2'd0;
@@ -36,6 +42,11 @@ module feo_regs_tb #(
   localparam logic [31:0] NEXT_HIGH = 32'hdddd_dddd;
   localparam logic [11:0] SETUP_ADDRESS [5] = '{BASIS_0, BASIS_1, BASIS_8, BASIS_9, BASIS_8};
   localparam logic [31:0] SETUP_DATA [5] = '{32'h1111_1111, 32'h2222_2222, 32'h3333_3333, 32'h4444_4444, STAGED};
+  localparam logic [31:0] KEPT_LOW = 32'h3333_3333;
+  localparam logic [31:0] KEPT_HIGH = 32'h4444_4444;
+  localparam logic [31:0] REFUSED_HIGH = 32'hcccc_cccc;
+  localparam logic [31:0] REFUSED_LOW = 32'hdddd_dddd;
+  localparam logic [31:0] LATER_HIGH = 32'h5555_5555;
 
   // clocks
 
@@ -148,6 +159,7 @@ module feo_regs_tb #(
   wire access_error;
   wire core_ready;
 
+  logic [7:0] lane_busy = 8'h00;
   logic [7:0] lane_clearing;
   wire ingress_enable;
   wire cluster_busy;
@@ -219,7 +231,7 @@ module feo_regs_tb #(
     .access_wdata      (access_wdata),
     .access_rdata      (access_rdata),
     .access_error      (access_error),
-    .lane_busy         (8'd0),
+    .lane_busy         (lane_busy),
     .lane_clearing     (lane_clearing),
     .lane_element_done (8'd0),
     .xbar_busy         (1'b0),
@@ -246,6 +258,22 @@ module feo_regs_tb #(
   end
 
   assign lane_clearing = (release_age >= CLEAR_START && release_age < CLEAR_END) ? 8'hff : 8'h00;
+
+  // lanes' busy, cleared by a reset that reaches the lanes a cycle after the
+  // register block, as lane_rst_n does in the cluster. It falls at the second
+  // edge of a reset at the soonest, so its own site time cannot change what
+  // lane_busy_q holds between the first two edges
+  logic lane_rst_n = 1'b0;
+  logic lanes_loaded = 1'b0;
+
+  always @(posedge core_clk) begin
+    lane_rst_n <= core_sync_rst_n;
+    if (lane_rst_n !== 1'b1) begin
+      lane_busy <= 8'h00;
+    end else if (lanes_loaded) begin
+      lane_busy <= 8'hff;
+    end
+  end
 
   // table word writes as the lanes take them, read ahead of each core edge's update
   bit watching = 1'b0;
@@ -578,6 +606,119 @@ module feo_regs_tb #(
     report("even", phase, gap, mask, outcome, fault);
   endtask
 
+  // refused cases: a basis write refused while busy stays the bridge's held
+  // access, and a core reset with no access in flight cuts the busy cluster
+  // long after. The reset must neither serve the held write again nor change
+  // the staging register, which a later odd write alone shows
+  task automatic refused_case(input string label, input int phase, input logic [SITES-1:0] mask, input string text);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic error;
+    bit timed_out;
+    bit fine;
+    bit quiet;
+    bit cleared;
+    int refused_pulses;
+    logic [31:0] low;
+    string outcome;
+    string fault;
+    string later_fault;
+
+    address = label == "refused-odd" ? BASIS_9 : BASIS_8;
+    data = label == "refused-odd" ? REFUSED_HIGH : REFUSED_LOW;
+    late_mask = mask;
+    start_up(phase, fine);
+    if (!fine) begin
+      report(label, phase, 0, text, "no start-up", "core_ready or start_allowed stayed low");
+      return;
+    end
+
+    // table setup, then word 4 with the cluster idle
+    fault = "";
+    foreach (SETUP_ADDRESS[index]) begin
+      if (fault.len() == 0) begin
+        write_okay(SETUP_ADDRESS[index], SETUP_DATA[index], fault);
+      end
+    end
+    if (fault.len() == 0) begin
+      write_okay(BASIS_8, KEPT_LOW, fault);
+    end
+    if (fault.len() == 0) begin
+      write_okay(BASIS_9, KEPT_HIGH, fault);
+    end
+    if (fault.len() > 0) begin
+      report(label, phase, 0, text, "setup", fault);
+      return;
+    end
+
+    // busy lanes
+    @(negedge core_clk);
+    lanes_loaded = 1'b1;
+    @(negedge core_clk);
+    lanes_loaded = 1'b0;
+    repeat (2) begin
+      @(posedge core_clk);
+    end
+
+    watch_start();
+    transfer(1'b1, address, data, error, timed_out);
+    repeat (REFUSED_IDLE) begin
+      @(posedge core_clk);
+    end
+
+    // core_rst_n falls CORE_CUT_AHEAD ahead of a core edge
+    #(CORE_PERIOD - CORE_CUT_AHEAD);
+    quiet = core_ready === 1'b1 && cluster_busy === 1'b1 && access_valid === 1'b0 && start_allowed === 1'b1;
+    core_rst_n = 1'b0;
+    repeat (RESET_CYCLES) begin
+      @(posedge core_clk);
+    end
+    #(CORE_PERIOD * 0.25);
+    core_rst_n = 1'b1;
+    wait_clear(cleared);
+    watching = 1'b0;
+    refused_pulses = pulse_valid.size();
+
+    fault = "";
+    if (timed_out || error !== 1'b1) begin
+      fault = $sformatf("the write of %08h to %03h while busy ended %s", data, address, response(error, timed_out));
+    end else if (!quiet) begin
+      fault = "busy was low or an access was in flight at the reset";
+    end else if (refused_pulses > 0) begin
+      fault = {pulse_text(0), " after the refused write"};
+    end else if (!cleared) begin
+      fault = "no clear after the reset";
+    end
+    outcome = {response(error, timed_out), ", ", pulse_count(refused_pulses)};
+    if (!cleared) begin
+      report(label, phase, 0, text, outcome, fault);
+      return;
+    end
+
+    // the staging register through a later odd write alone
+    watch_start();
+    write_okay(BASIS_9, LATER_HIGH, later_fault);
+    repeat (2) begin
+      @(posedge core_clk);
+    end
+    watching = 1'b0;
+
+    low = pulse_valid.size() == 1 ? pulse_data[0][31:0] : 'x;
+    outcome = $sformatf("%s, low half %08h", outcome, low);
+    if (fault.len() == 0) begin
+      if (later_fault.len() > 0) begin
+        fault = later_fault;
+      end else if (pulse_valid.size() != 1) begin
+        fault = {pulse_count(pulse_valid.size()), " from the later write of index 9"};
+      end else if (pulse_valid[0] !== 1'b1 || pulse_word[0] !== CUT_WORD || pulse_data[0][63:32] !== LATER_HIGH) begin
+        fault = pulse_text(0);
+      end else if (low !== KEPT_LOW) begin
+        fault = $sformatf("staging register changed to %08h", low);
+      end
+    end
+    report(label, phase, 0, text, outcome, fault);
+  endtask
+
   // one run: start-up, the table set up, then the odd case and the even case
   task automatic run(input int phase, input int gap, input logic [SITES-1:0] mask, input string label);
     string text;
@@ -623,14 +764,29 @@ module feo_regs_tb #(
     logic [SITES-1:0] mask;
     string label;
 
-    $display("feo_regs_tb: %0d sites in the register block, %0d in the bridge, %0d masks a phase", REGS_SITES,
-             BRIDGE_SITES, MASKS);
+    $display("feo_regs_tb: %0d sites in the register block, %0d in the bridge, %0d masks a phase, %0d for the refused cases",
+             REGS_SITES, BRIDGE_SITES, MASKS, REFUSED_MASKS);
     for (int gap = 0; gap < GAPS; gap++) begin
       for (int phase = 0; phase < PHASES; phase++) begin
         for (int number = 0; number < MASKS; number++) begin
           pick_mask(number, mask, label);
           run(phase, gap, mask, label);
         end
+      end
+    end
+
+    // refused cases, over every combination of sites when there are few
+    for (int phase = 0; phase < PHASES; phase += REFUSED_STEP) begin
+      for (int number = 0; number < REFUSED_MASKS; number++) begin
+        if (COMBINATIONS) begin
+          mask = number[SITES-1:0];
+          label = "sites";
+        end else begin
+          pick_mask(number, mask, label);
+        end
+        label = $sformatf("%s %s", label, mask_text(mask));
+        refused_case("refused-odd", phase, mask, label);
+        refused_case("refused-even", phase, mask, label);
       end
     end
     if (failures > 0 || cases == 0) begin

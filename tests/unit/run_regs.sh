@@ -12,10 +12,27 @@ if [ -z "${SIM4:-}" ]; then
 fi
 
 origin=rtl
-if [ "${1:-}" = "--broken" ]; then
-  build=$build/broken
-  origin=tests/cases/release_1_2
-fi
+case "${1:-}" in
+  "")
+    ;;
+  --broken)
+    build=$build/broken
+    origin=tests/cases/release_1_2
+    ;;
+  --release)
+    release=${2:-}
+    build=$build/release_${release//./_}
+    origin=tests/cases/release_${release//./_}
+    if [ -z "$release" ] || [ ! -d "$origin" ]; then
+      echo "no copies of release '$release' in tests/cases" >&2
+      exit 1
+    fi
+    ;;
+  *)
+    echo "usage: $0 [--broken | --release VERSION]" >&2
+    exit 1
+    ;;
+esac
 mkdir -p "$build/rtl"
 
 # copies whose reset sites each read a bit of their own
@@ -33,7 +50,7 @@ sources="rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/AO22x1_ASAP7_75t_L.sv rtl/sim/INVx
 # one line a case: the runs that fail, by reason and by mask, and the count of each outcome
 summary() {
   local log=$1 label=$2
-  for case in odd even; do
+  for case in odd even refused-odd refused-even; do
     awk -v case=$case -v label="$label" '
       $1 == "feo_regs_tb:" && $2 == case && $3 == "phase" {
         runs++
@@ -43,6 +60,7 @@ summary() {
           failed++
           reason[substr(parts[4], 7)]++
           mask = $11 == "random" ? "random" : $11 " " $12
+          sub(/:$/, "", mask)
           masks[mask]++
         }
       }
