@@ -269,12 +269,12 @@ data. Each level crosses through a ``feo_sync`` of two flops.
      - ``core_ready`` into the fabric domain
    * - ``u_request_sync``
      - core
-     - 1
+     - 0
      - request into the core domain
    * - ``wait_request_low``
      - core
      - 1
-     - set while the acknowledge is high and after a reset
+     - set while the acknowledge is high and in reset
    * - ``acknowledge``
      - core
      - 0
@@ -339,20 +339,28 @@ start.
 Core reset during an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears ``acknowledge``, sets ``wait_request_low`` and sets the
-request synchronizer to 1, so after the reset the core side ignores the
-request line until it has read it low. ``access_valid`` (``request_core`` and
-not ``wait_request_low``) has no reset term. It opens the gate of
-``held_rdata`` and ``held_error``, which have no reset, sets
-``wait_request_low`` and ``acknowledge``, and makes the register block's
-writes. The reset's assertion reaches each flop and gate at its own time, so
-at the edge that ends a cut access's core cycle the response loads and a
-basis write pulses to the lanes, while ``acknowledge`` may rise or stay low.
+A core reset clears ``acknowledge`` and the request synchronizer and sets
+``wait_request_low``. ``access_valid`` (``request_core`` and not
+``wait_request_low``) has no reset term. It opens the gate of ``held_rdata``
+and ``held_error``, which have no reset, sets ``wait_request_low`` and
+``acknowledge``, and makes the register block's writes. The reset's assertion
+reaches each flop and gate at its own time, at the first core edge of the
+reset or at the next. Each flop that makes ``access_valid`` takes at its reset
+the value that holds it low, so ``access_valid`` can fall at either edge but
+never rises because of the reset, and a core reset alone starts no access.
+``access_valid`` is high at one of these edges only for an access that the
+fabric side has started and the core side has not yet served.
+
+At the edge that ends a cut access's core cycle the response loads and a basis
+write pulses to the lanes, while ``acknowledge`` may rise or stay low.
 ``acknowledge`` therefore never rises over an older response or over a basis
 write that was not made. After that edge ``wait_request_low`` is set whether
 or not its flop saw the reset, so ``access_valid`` is low, the write is made
 once, and the response does not change while the fabric side may be taking
-it.
+it. An access whose request reaches ``request_core`` at the first edge of the
+reset, where the synchronizer's second stage sees the reset at the next edge,
+is served at that next edge, with ``acknowledge`` already in reset, so it ends
+with ERROR.
 
 The register block's ``core_ready`` falls at the first core edge of the reset
 and stays low through the clear that follows it, which lasts more than 128
@@ -360,8 +368,10 @@ core cycles. The fabric side sees it low within three fabric cycles. An access
 waiting for its acknowledge then ends with ERROR and ``request`` falls. New
 accesses end with ERROR in the slave without crossing until ``core_ready``
 is seen high again. The core side also answers ERROR for any access it
-receives while ``core_ready`` is low, which covers a request raised by the
-fabric side just before it saw ``core_ready`` fall.
+receives while ``core_ready`` is low. This covers a request raised by the
+fabric side just before it saw ``core_ready`` fall, and a request still high
+when the core reset ends, which the core side serves once
+``wait_request_low`` has fallen at the first edge after the release.
 
 Register block
 --------------
@@ -412,9 +422,16 @@ The staging register, ``cfg_basis_addr``, ``cfg_basis_data`` and
 alone. A basis write that the core side serves in the cycle in which a core
 reset is asserted therefore loads and pulses at any skew of the reset, with
 its own address and data, and the lanes, which take their reset two cycles
-later, write the table from the pulse. ``cfg_basis_valid`` is low from the
-second edge of a reset on, because ``access_valid`` is then low. The staging
-register keeps its content through a core reset.
+later, write the table from the pulse. ``access_valid`` is high at the first two
+edges of a reset only for an access that the fabric side has started, so a
+core reset that meets no access leaves the staging register and every table
+word as they were, and ``cfg_basis_valid`` is low from the third edge of a
+reset on. A basis write served at the second edge is decided on status
+registers that may already be in reset, so it can be accepted while the
+cluster was busy. It then ends with ERROR, because ``acknowledge`` is in reset
+by that edge, and the interface specification leaves open whether a basis
+write that ended with ERROR reached the table. The staging register keeps its
+content through a core reset.
 
 Resets
 ------

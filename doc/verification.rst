@@ -368,13 +368,23 @@ The targets below are in ``mk/sim.mk``. Each run's log is written to
        ``cfg_basis_valid`` pulse must carry word 4 with the write's own data,
        the odd write may end with OKAY only if its pulse came, and the even
        write must leave the staging register with its own or the earlier
-       value, never a cleared one
+       value, never a cleared one. Two more cases make a basis write of
+       value 9 (and of value 8) refused with ERROR while the lanes are busy,
+       the last access, and assert ``core_rst_n`` 400 core cycles later with
+       no access in flight, over all 64 combinations of the six sites and 5
+       phases. No ``cfg_basis_valid`` pulse may come, and a later write of
+       value 9 alone must show the staging register unchanged. The lanes'
+       busy is cleared by a reset one cycle behind the register block's
    * - ``make unit-regs-fails``
      - the same on release 1.2's register block and bridge
        (``tests/cases/release_1_2``), whose basis registers clear in a core
-       reset. It fails unless the bench reports a pulse to word 0 with zero
-       data, an OKAY without a pulse and a cleared low half, in both
-       simulators.
+       reset, and on release 1.3's (``tests/cases/release_1_3``), whose
+       request synchronizer resets to 1. It fails unless the bench reports,
+       in both simulators, a pulse to word 0 with zero data, an OKAY without
+       a pulse and a cleared low half on 1.2, and on 1.3 a pulse to word 4
+       with the refused data and a staging register holding the refused
+       value, at the masks with the request synchronizer and the status
+       registers early and ``wait_request_low`` and ``core_ready`` late.
    * - ``make unit-spine-reset``
      - the ingress and the crossbar (``tests/unit/run_spine_reset.sh``) in
        both simulators, each elaborated use of ``rst_n`` given its own copy
@@ -834,7 +844,10 @@ What the bench does not check
   the ledger unable to judge.
 - A write cut by a core or a fabric reset. The bench cuts only reads.
   ``make unit-bridge`` cuts a write at its start edge at the bridge, and
-  ``make unit-regs`` cuts basis writes at the register block's outputs.
+  ``make unit-regs`` cuts basis writes at the register block's outputs,
+  and asserts a core reset after a refused one. Of the sources of
+  ``STATUS.busy`` only the lanes' busy is driven there, and only one
+  assertion time, one skew and one idle length are tried.
   That the lanes then write the table from a pulse taken in the cycle after
   the assertion, and a held vector-load beat into the input vector, rests on
   their reset being a registered copy that every lane flop takes at one
