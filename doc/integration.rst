@@ -6,10 +6,10 @@ copies of one hardened lane, ``feo_lane``, in two rows of four on either side of
 netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
 and their behaviour are specified in the Kauai-FEO interface specification.
 
-Figures in the tables below come from ``make signoff`` at commit ``55da136``, release 1.3 (the whole
-sign-off runs of both levels, ``make flat-timing`` and ``make targets`` on the same build from an empty
-folder), as recorded in Sign-off runs, section Commit ``55da136``, and the hand-off checks ran on the
-same build. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
+Figures in the tables below come from ``make signoff`` at commit ``c49c861``, release 1.4 (the whole
+sign-off runs of both levels, ``make flat-timing``, ``make targets`` and ``make scan-shift`` on the
+same build from an empty folder), as recorded in Sign-off runs, section Commit ``c49c861``, and the
+hand-off checks ran on the same build. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
 the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
 
@@ -66,7 +66,7 @@ M7 along its west edge. In the cluster's strip the drawn shapes that touch a pin
 pin's own wire, and are written into the pin's PORT rather than as obstructions (575 shapes on 390 pins,
 supplies included). Release 1.0's cluster abstract was the merged form alone, whose M4 obstructions
 covered all 388 port shapes; the merged form is still written beside the joined one as
-``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``81fea695`` on release 1.3's layout). ``make abstract-join-fails`` shows the join refusing a wire that
+``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``42b5ad53`` on release 1.4's layout). ``make abstract-join-fails`` shows the join refusing a wire that
 touches two pins.
 
 How the abstracts were checked
@@ -77,7 +77,7 @@ router session a parent 5.76 um larger than the block on every side (a whole num
 layer's pitch, so that the block stays on the kit's tracks) holds one instance of the abstract, with one
 port on the parent's nearest edge for every signal and clock pin, on the pin's layer. The router's pin
 access must find an access point on every such pin, and the parent, routed on M2 to M7, must have no
-violation. Both pass on the hand-off of ``55da136`` (router at 4 threads):
+violation. Both pass on the hand-off of ``c49c861`` (router at 4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -92,12 +92,12 @@ violation. Both pass on the hand-off of ``55da136`` (router at 4 threads):
      - 512 nets, 0 violations
    * - cluster
      - 388 of 388
-     - 3,861
+     - 3,674
      - 388 nets, 0 violations
-   * - cluster, merged form of release 1.3's layout (``make handoff-access-fails``)
+   * - cluster, merged form of release 1.4's layout (``make handoff-access-fails``)
      - 388 of 388
-     - 1,378
-     - 388 nets, 14 violations against the obstructions at the pins
+     - 1,370
+     - 388 nets, 1 violation, a short on M3 between two nets at the pins on the west edge (release 1.3's layout: 14)
    * - cluster, release 1.0 (merged form, on ``7985bc8``)
      - 388 of 388
      - 1,353
@@ -118,7 +118,7 @@ What a parent may route over
 
 ``make handoff-load`` also writes, in ``build/handoff/LEVEL/cover.txt``, the share of each layer that
 the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On the hand-off of
-``55da136``:
+``c49c861``:
 
 .. list-table::
    :header-rows: 1
@@ -137,8 +137,8 @@ the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On t
      - reaches the pins on M3 and M5 from the south edge (in the lane's own coordinates); may route over
        the lane on M7 to M9, as the cluster does on M7; joins the supplies on the M6 straps
    * - cluster
-     - 95.8, 96.4, 91.1, 94.2, 91.3, 93.7%
-     - 25.3%
+     - 95.8, 96.1, 90.6, 94.2, 91.1, 93.8%
+     - 24.7%
      - 99.0%
      - 99.2%
      - reaches the pins on M4 from the west edge only; treats the outline as a keep-out on M1 to M8
@@ -294,8 +294,8 @@ Clocks
 ``shift``. The lane has one clock pin, ``core_clk``. The table gives the mean arrival at the registers
 from the clock pin, which is the insertion delay a parent must allow for, and the port register that
 lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
-registers are clocked at a mean of 493.2 to 495.4 ps from the cluster's ``core_clk`` at SS, against
-459.1 ps for the top's registers (``make targets``, commit ``55da136``).
+registers are clocked at a mean of 488.4 to 490.2 ps from the cluster's ``core_clk`` at SS, against
+468.3 ps for the top's registers (``make targets``, commit ``c49c861``).
 
 .. include:: tables/clocks.inc
 
@@ -333,35 +333,22 @@ and its own drop adds to the figures below.
 Scan and mode pins
 ------------------
 
-.. list-table::
-   :header-rows: 1
+.. include:: tables/scan.inc
 
-   * - level
-     - chains
-     - length (flops)
-     - lockup latches
-     - order file
-   * - lane
-     - 4, ``scan_in[3:0]`` to ``scan_out[3:0]`` on ``core_clk``
-     - 1,081 to 1,085
-     - none
-     - ``build/feo_lane/scan_chains.txt``
-   * - cluster
-     - 16 on ``core_clk``, ``scan_in[15:0]`` to ``scan_out[15:0]``
-     - 2,420 to 2,438, of which 258 to 274 in the top and two lane chains
-     - 64, where a chain enters or leaves a lane (inserted as ``DLLx1``; in the final layout 38 ``DLLx1``, 25 ``DLLx2`` and 1 ``DLLx3`` after sizing)
-     - ``build/kauai_feo/scan_chains.txt``
-   * - cluster
-     - 1 on ``fabric_clk``, ``scan_in[16]`` to ``scan_out[16]``
-     - 104
-     - none
-     - ``build/kauai_feo/scan_chains.txt``
+Chains ``scan_in[15:0]`` to ``scan_out[15:0]`` run on ``core_clk`` and pass
+through two lanes each. ``scan_in[16]`` to ``scan_out[16]`` is the top's
+chain on ``fabric_clk``. The chain order is in ``build/feo_lane/scan_chains.txt``
+and ``build/kauai_feo/scan_chains.txt``. A lockup latch stands in front of a
+chain's first lane, between its two lanes and behind its second lane. The scan
+stitch inserts them as ``DLLx1_ASAP7_75t_L``, and later repair resizes some.
+
+.. include:: tables/lockup.inc
 
 Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column ``c / 4`` and of the
 lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
 order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
 output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
-``55da136``. Where a chain passes from one lane into the next it meets one lockup latch.
+``c49c861``.
 
 .. list-table:: Mode pins
    :header-rows: 1
@@ -381,11 +368,12 @@ Timing across the lane boundary
 
 Sign-off times the cluster with each lane as its timing view. ``make flat-timing`` times the routed
 netlists of both levels flat, with both levels' parasitics, at SS, TT and FF in each mode (the table
-below is from its runs at ``55da136``). Sign-off's worst setup path on the views is a real one, from
-the stream input ``s_axis_tdata[3]`` to the ingress register ``u_ingress.ready_q``. Flat timing clamps its worst slack at zero too, and the table gives its worst paths
-across the boundary, where every figure is positive. ``make top-margins`` gives the worst slack of each
-group of endpoints at SS, TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``,
-+53.0 ps at the top's flip-flops, +109.5 ps across the lane boundary and +189.8 ps at the output ports.
+below is from its runs at ``c49c861``). Sign-off's worst setup path on the views is a real one, from
+the stream input ``s_axis_tdata[2]`` to the ingress register ``u_ingress.record_error``. Flat timing
+clamps its worst slack at zero too, and the table gives its worst paths across the boundary, where
+every figure is positive. ``make top-margins`` gives the worst slack of each group of endpoints at SS,
+TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``, +76.6 ps at the top's
+flip-flops, +148.2 ps across the lane boundary and +234.1 ps at the output ports.
 
 .. include:: tables/timing.inc
 
@@ -402,11 +390,11 @@ Performance
    * - gather round trip, each of banks 0 to 7
      - 7 cycles from every requester
      - 8
-     - round-trip bench of ``make targets``, commit ``55da136``
+     - round-trip bench of ``make targets``, commit ``c49c861``
    * - element rate
      - 775 lane cycles an element
      - 900
-     - workload bench in sign-off's ``bench`` check, whole run at ``55da136``
+     - workload bench in sign-off's ``bench`` check, whole run at ``c49c861``
 
 Estimates and open items
 ------------------------
@@ -426,7 +414,7 @@ Not checked, or checked in part:
   windows (the whole run and 3 seeds), all clean. The cluster's other 634 windows were not drawn by
   sign-off. They were checked by the project's own cut-window check (the flow's deck on each window
   cut out of the GDS), which is not sign-off and found no judged marker.
-* The hand-off files were gathered by ``make handoff`` from the build of ``55da136`` and each loaded
+* The hand-off files were gathered by ``make handoff`` from the build of ``c49c861`` and each loaded
   once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster,
   and the pin access of both abstracts). The per-corner SPEF files are one extraction each, because
   the kit has one set of extraction rules.

@@ -115,6 +115,88 @@ def flat_slacks(folder, mode, corner):
     return [min(slacks[i:i + 5]) for i in range(0, 20, 5)]
 
 
+def read_chains(path):
+    """{chain input: (declared length, [(instance, master, other words)])}"""
+    chains, chain = {}, None
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "chain":
+            chain = words[1]
+            chains[chain] = (int(words[3]), [])
+        elif chain is None or len(words) < 2:
+            sys.exit(f"{path}: unparsed line {line!r}")
+        else:
+            chains[chain][1].append((words[0], words[1], words[2:]))
+    if not chains:
+        sys.exit(f"{path}: no chain")
+    return chains
+
+
+def read_shift(path):
+    """[flops of each chain], from a scan shift log whose every chain passed"""
+    text = path.read_text()
+    lengths = [int(n) for n in re.findall(r"^scan chain \d+: PASS, (\d+) flops", text, re.M)]
+    verdict = re.search(r"^scan shift: (\d+) of (\d+) chains passed", text, re.M)
+    if not verdict or verdict.group(1) != verdict.group(2) or int(verdict.group(2)) != len(lengths):
+        sys.exit(f"{path}: not every chain passed the scan shift")
+    return lengths
+
+
+def span(values):
+    low, high = min(values), max(values)
+    return f"{low:,}" if low == high else f"{low:,} to {high:,}"
+
+
+def scan_rows(build):
+    lane_chains = read_chains(build / "feo_lane" / "scan_chains.txt")
+    cluster_chains = read_chains(build / "kauai_feo" / "scan_chains.txt")
+    lane_shift = read_shift(build / "checks" / "final" / "scan_feo_lane" / "shift.log")
+    cluster_shift = read_shift(build / "checks" / "final" / "scan_kauai_feo" / "shift.log")
+    if len(lane_shift) != len(lane_chains) or len(cluster_shift) != len(cluster_chains):
+        sys.exit("the scan shift logs and the chain files differ in their number of chains")
+
+    lane_length = {}
+    for index, (chain, (declared, members)) in enumerate(lane_chains.items()):
+        if not declared == len(members) == lane_shift[index]:
+            sys.exit(f"lane chain {chain}: {declared} declared, {len(members)} listed, {lane_shift[index]} shifted")
+        lane_length[chain] = declared
+    rows = [["lane", f"{len(lane_chains)}", span(lane_shift), "all", "none"]]
+
+    groups = defaultdict(lambda: [[], [], []])
+    for index, (chain, (declared, members)) in enumerate(cluster_chains.items()):
+        lanes = [pins[0] for _, master, pins in members if master == "feo_lane"]
+        latches = [name for name, master, _ in members if master.startswith("DLL")]
+        flops = [name for name, master, _ in members if master.startswith("SDF")]
+        if declared != len(members) or len(lanes) + len(latches) + len(flops) != declared:
+            sys.exit(f"cluster chain {chain}: {declared} declared, {len(members)} listed, some of an unknown kind")
+        # a lane element names the lane chain by its input
+        if any(lane not in lane_length for lane in lanes):
+            sys.exit(f"cluster chain {chain}: a lane element names no lane chain")
+        shifted = len(flops) + sum(lane_length[lane] for lane in lanes)
+        if shifted != cluster_shift[index]:
+            sys.exit(f"cluster chain {chain}: {shifted} flops listed, {cluster_shift[index]} shifted")
+        group = groups["with lanes" if lanes else "top only"]
+        group[0].append(cluster_shift[index])
+        group[1].append(len(flops))
+        group[2].append(len(latches))
+    for kind, (lengths, flops, latches) in groups.items():
+        rows.append([f"cluster, {kind}", f"{len(lengths)}", span(lengths), span(flops),
+                     f"{sum(latches)} ({span(latches)} a chain)" if sum(latches) else "none"])
+    return rows
+
+
+def lockup_cells(netlist):
+    cells = defaultdict(int)
+    for master in re.findall(r"^\s*(DLLx\d+_ASAP7_75t_\w+)\s+\\?scan_lockup_", netlist.read_text(), re.M):
+        cells[master] += 1
+    if not cells:
+        sys.exit(f"{netlist}: no lockup latch")
+    named = [f"{count} ``{master}``" for master, count in sorted(cells.items())]
+    return ", ".join(named[:-1]) + f" and {named[-1]}" if len(named) > 1 else named[0]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--commit", required=True, help="the commit that built the layout")
@@ -160,6 +242,14 @@ def main():
             where = re.search(r"([\d.]+ mV) at (\S+)", text)
             rows.append([name, net.split("/")[1], where.group(1), f"{value:.2f}%", f"{limit}%", f"``{where.group(2)}``"])
     write(out, "ir.inc", run, table(f"Static IR drop ({run})", ["level", "net", "drop", "share", "limit", "worst at"], rows))
+
+    rows = scan_rows(build)
+    write(out, "scan.inc", f"the chain files and make scan-shift of the build at {commit}", table(
+        f"Scan chains (chain files and ``make scan-shift`` on the routed netlists at ``{commit}``)",
+        ["level", "chains", "length (flops)", "top flops a chain", "lockup latches"], rows))
+    write(out, "lockup.inc", f"the cluster's routed netlist at {commit}",
+          f"The routed netlist at ``{commit}`` holds {lockup_cells(build / 'kauai_feo' / 'final' / 'kauai_feo.v')} "
+          "as lockup latches.\n")
 
     rows = []
     slack = items(reports["kauai_feo"], "slack")
