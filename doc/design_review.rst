@@ -275,8 +275,9 @@ through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and 
        by 2.7 ps on an input port. A second buffer ahead of the lane pins mends it (``1bf81a2``).
      - ``make targets`` and ``make flat-timing`` of ``make signoff`` at ``dadb060`` (the miss) and
        at release 1.1 (``ff91d70``: lanes' registers 10.2 ps before the top's at SS, flat timing met
-       in both modes at SS, TT and FF) and at release 1.3 (``55da136``: 36.3 ps after the top's,
-       whose tree is shorter since the top's gates changed, flat timing met)
+       in both modes at SS, TT and FF), at release 1.3 (``55da136``: 36.3 ps after the top's,
+       whose tree is shorter since the top's gates changed, flat timing met) and at release 1.4
+       (``c49c861``: 21.9 ps after the top's, flat timing met)
    * - P4
      - The plan gave no power figure and no IR result for the new outline, whose bumps feed the
        grid at 504 points instead of 576.
@@ -284,8 +285,8 @@ through the plan by hand. It found the cuts at 0.58 of the tracks at worst, and 
      - Sign-off's ir is fed at the strap points under the bumps, and the floorplan IR run takes
        each lane at its sign-off power (48.7 mW). M8 and M9 straps are 2.0 um at 6 um a net, since
        the floorplan run read 2.888% on VSS with the earlier straps (``runs/bump_feed.rst``).
-     - ``make signoff`` at release 1.3 (``55da136``): sign-off's bump-fed ir reads 0.73% (VDD) and
-       0.79% (VSS) at 393.6 mW; the floorplan run at ``6_place`` reads 0.864% and 1.403%
+     - ``make signoff`` at release 1.4 (``c49c861``): sign-off's bump-fed ir reads 0.73% (VDD) and
+       0.79% (VSS) at 393.7 mW; the floorplan run at ``6_place`` reads 0.864% and 1.403%
        (``runs/signoff.rst``)
 
 The output-buffer change of C1 was read before it landed by a reviewer who

@@ -410,8 +410,8 @@ Not checked, or checked in part:
 
 * DRC ran on a draw of windows: 36 of the lane's 130 and 228 of the cluster's 1,140 in each sign-off
   run. Further seeds are recorded in DRC coverage runs: sign-off drew all 130 of the lane's windows
-  (226 seeds on release 1.0's lane, whose GDS release 1.3 keeps) and 506 of release 1.3's cluster
-  windows (the whole run and 3 seeds), all clean. The cluster's other 634 windows were not drawn by
+  (226 seeds on release 1.0's lane, whose GDS release 1.4 keeps) and 514 of release 1.4's cluster
+  windows (the whole run and 3 seeds), all clean. The cluster's other 626 windows were not drawn by
   sign-off. They were checked by the project's own cut-window check (the flow's deck on each window
   cut out of the GDS), which is not sign-off and found no judged marker.
 * The hand-off files were gathered by ``make handoff`` from the build of ``c49c861`` and each loaded

@@ -309,9 +309,9 @@ mm\ :sup:`2`. The drops of the two levels add, so the static IR-drop limit of
 the top's share being in its M8 and M9. The top is fed from micro-bumps of 16
 um on a 40 um grid, alternating VDD and VSS, and sign-off's power sources are
 the strap points under each bump. As built, each lane draws 48.7 mW in its
-own sign-off and the cluster 393.6 mW, about 3.5 W/mm\ :sup:`2`, so the M8
+own sign-off and the cluster 393.7 mW, about 3.5 W/mm\ :sup:`2`, so the M8
 and M9 straps are 2.0 um wide at 6 um a net, the kit's widest. Sign-off's
-bump-fed drop at the top is then 0.73% on VDD and 0.79% on VSS (release 1.3,
+bump-fed drop at the top is then 0.73% on VDD and 0.79% on VSS (release 1.4,
 ``runs/signoff.rst``).
 
 Test

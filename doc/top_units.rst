@@ -358,9 +358,9 @@ write that was not made. After that edge ``wait_request_low`` is set whether
 or not its flop saw the reset, so ``access_valid`` is low, the write is made
 once, and the response does not change while the fabric side may be taking
 it. An access whose request reaches ``request_core`` at the first edge of the
-reset, where the synchronizer's second stage sees the reset at the next edge,
-is served at that next edge, with ``acknowledge`` already in reset, so it ends
-with ERROR.
+reset, where the synchronizer's second stage and ``wait_request_low`` see the
+reset only at the next edge, is served at that next edge, with
+``acknowledge`` already in reset, so it ends with ERROR.
 
 The register block's ``core_ready`` falls at the first core edge of the reset
 and stays low through the clear that follows it, which lasts more than 128

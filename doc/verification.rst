@@ -824,8 +824,11 @@ change of lane 6 as 102 as well, which moved the record receiver's change to
 the release run and 17 of 20 in the recording run, 29 of 30 of all modules
 in each. On the design of ``d285c01`` (release 1.3) the same happened: the
 run in ``make signoff`` at ``55da136`` drew the change of lane 6 as 102
-(17 of 20 caught) and the release run drew 14, 95 and 105 (18 of 20). Why
-the draws differ was not examined.
+(17 of 20 caught) and the release run drew 14, 95 and 105 (18 of 20). On
+the design of ``5c2fbdc`` (release 1.4) the recording run drew 14, 95 and
+105 (18 of 20), while the run in ``make signoff`` at ``c49c861`` and the
+release run both drew the change of lane 6 as 108 (17 of 20). Why the draws
+differ was not examined.
 
 What the bench does not check
 -----------------------------

@@ -130,3 +130,112 @@ Not checked
 - Groups inside the top's units. They may take wrong data at the assertion
   edge, but only registers of the top sample them, and every valid among
   those is reset at the next edge. This was reasoned, not simulated.
+
+Core reset with no access in flight (release 1.4)
+=================================================
+
+Release 1.3 took the reset term out of ``access_valid``. Its request
+synchronizer reset to 1 and ``wait_request_low`` to 1, each in its own
+flops. Where the synchronizer's second stage saw the assertion at the first
+edge and ``wait_request_low`` at the next, ``access_valid`` was high for the
+cycle between with no access in flight, and the register block served the
+held access, the last one that the fabric side had started, once more. A
+replayed read or CTRL write is undone by the reset. A replayed basis write is
+not, and if it had been refused while busy, and ``core_ready`` saw the reset
+late while the sources of ``STATUS.busy`` saw it early, the refused write took
+effect: the odd write pulsed word 4 with its data to every lane, the even
+write loaded the staging register.
+
+Fix (``5c2fbdc``)
+-----------------
+
+The request synchronizer resets to 0. Every flop that makes ``access_valid``
+now takes at its reset the value that holds it low, so at any skew of the
+assertion ``access_valid`` can fall but never rise, and a core reset alone
+starts no access. A request still high when the reset ends is served while
+``core_ready`` is low, so it writes nothing and ends with ERROR. No other
+file changed.
+
+.. list-table:: ``make unit-regs``, refused-write cases (64 masks, 5 phases)
+   :header-rows: 1
+
+   * - case
+     - release 1.3 (``-fails`` target)
+     - ``5c2fbdc``
+   * - odd, index 9 refused
+     - 20 of 320 runs fail: word 4 pulsed with ``cccccccc33333333``
+     - 0 of 320 fail: ERROR, no pulse, staging register ``33333333``
+   * - even, index 8 refused
+     - 20 of 320 runs fail: staging register ``dddddddd``
+     - 0 of 320 fail: ERROR, no pulse, staging register ``33333333``
+
+The 20 failing runs are the four masks with the request synchronizer and the
+status registers early and ``wait_request_low`` and ``core_ready`` late, at
+each of the five phases, in both simulators. The cut-write cases of release
+1.3 print the same lines as before on the mended bridge (odd: 0 of 5,800
+fail, OKAY with its pulse 390, ERROR with its pulse 5,410; even: 0 of 5,800,
+the staged half kept), so a basis write cut by a core reset still reaches the
+table whenever it ends with OKAY. The locked cluster bench passes 12 of 12
+runs at 775 cycles an element, and ``make unit-bridge`` and ``make
+unit-spine-reset`` pass unchanged.
+
+Other flags whose reset value stands for a request or a valid were read in
+the RTL. In the top's core domain only ``u_request_sync`` did.
+``wait_request_low`` (1) holds ``access_valid`` low, ``CTRL.ingress_enable``
+(1) reaches only the ingress's ``ready_q``, which is itself in reset by the
+second edge, and the ingress's ``record_kind`` (drop) reaches only slots
+read behind a count that resets to 0. The egress's ``source_lane`` selects
+the lane whose drain beat is taken, so at the second edge a lane may give up
+a beat of a drain that the reset abandons anyway. The queues' ``read_slot_0``
+is built only in the lanes' queues, and the lane resets from its registered
+``reset_n`` at one edge. In the fabric domain the acknowledge synchronizer (1) makes ``done``,
+which only clears ``request`` and the slave's state, both in reset too, while
+the slave's ``finish`` and ``error_begin`` carry the reset.
+
+Layout
+------
+
+The top was laid out again from the new netlist, with no change of flow or settings. Synthesis gave
+16,657 cells against 16,231, with the same 4,376 registers: the change of one reset value moved the
+synthesizer's mapping by 2.6%. ``make signoff`` at ``5c2fbdc``, in a fresh clone beside the locked
+copy and into an empty build folder, passed every check of both levels but the cluster's
+``record``, on its cell count and cell area::
+
+   build          pass     400 s
+   lane           pass     496 s  SIGNOFF PASS feo_lane: 29 passed; ...
+   cluster        FAIL     969 s  SIGNOFF FAIL kauai_feo (not signed off): 29 passed; failed: record; ...
+   checks         pass    1358 s
+   checks-fails   pass      72 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - ``5c2fbdc``
+   * - cells at synthesis, placed at the top
+     - 16,231, 24,959
+     - 16,657, 26,178
+   * - setup slack, SS (sign-off)
+     - +96.1 ps
+     - +94.1 ps (``s_axis_tdata[2]`` to ``u_ingress.record_error``)
+   * - hold slack, FF (sign-off)
+     - +6.2 ps
+     - +10.7 ps (``u_regs.cfg_basis_data[31]`` into lane 0's port)
+   * - wire length
+     - 430,233 um
+     - 427,144 um
+   * - power, workload at TT
+     - 393.6 mW
+     - 393.7 mW
+   * - lanes' registers against the top's, SS
+     - 36.3 ps after
+     - 21.9 ps after (top 468.3 ps, was 459.1)
+   * - SLVT share of the top's placed cells
+     - 2.6%
+     - 7.1%
+
+``signoff run --record`` in the same build wrote ``runs/signoff.csv`` (``c49c861``). The ECO stage
+changed no cell, as in 1.3, so no ECO or metal-change script became unneeded. Flat timing passes in
+both modes at SS, TT and FF, and the worst hold across the lane boundary is +11.7 ps at FF
+(``runs/top_margins.rst``).

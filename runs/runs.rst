@@ -326,6 +326,16 @@ typical-only views and are estimates.
      - 1 track on 1 gcell edge against the adjusted capacity, with free tracks
      - 0 routing violations; flat timing met
      - 3,591
+   * - request synchronizer reset to 0 (``5c2fbdc``, release 1.4 at ``c49c861``;
+       ``runs/core_reset_skew.rst``)
+     - top
+     - final
+     - +94.1
+     - 0
+     - +36.0 (FF +10.7)
+     - 1 track on 1 gcell edge against the adjusted capacity, with free tracks
+     - 0 routing violations; flat timing met
+     - 3,735
 
 The global-route run missed setup on lane ports into the bank's queues.
 ``drn_ready`` and ``brsp_ready`` reached the clock-gate enables of the drain
@@ -379,3 +389,14 @@ with the cut-window check on the build of the record (``runs/drc_coverage.rst``)
 ``runs/core_reset_skew.rst`` ran on the mended RTL and on release 1.2's units. ``.ci/run`` on a clean
 clone of ``76b4efc``, with an empty home folder, passed 23 of 23 steps (920 s of steps, beside the
 cut-window check); the commits after it change documents and records only.
+
+Release 1.4: ``make signoff`` at ``5c2fbdc`` from an empty build folder in a fresh clone beside the
+locked copy (3,295 s of steps; the cluster failed on ``record`` alone), ``signoff run --record`` on that
+build, then ``make signoff`` at ``c49c861`` in the same way (3,773 s of steps, beside DRC seeds),
+``signoff run --release`` of both levels, ``make handoff handoff-load`` with its failing cases and
+``make layout-pictures`` on the same build (``runs/signoff.rst``), and ``make top-margins``, DRC seeds 1
+to 3 and the cut-window check on the build of the record (``runs/top_margins.rst``,
+``runs/drc_coverage.rst``). The unit benches of ``runs/core_reset_skew.rst`` ran on the mended RTL and
+on release 1.3's bridge and register block. ``.ci/run`` on a clean clone of ``a0b7fb2``, with an empty home
+folder, passed 23 of 23 steps (968 s of steps, beside the cut-window check and the release run); the
+commits after it change documents and records only.

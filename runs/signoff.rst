@@ -7,8 +7,135 @@ commit named below. ``runs/signoff.csv`` holds the figures that the last
 runs recorded (``--record``), which the check ``record`` compares later
 runs with.
 
+Commit ``c49c861``: release 1.4, ``make signoff`` from an empty build folder
+----------------------------------------------------------------------------
+
+``make signoff`` ran at ``c49c861`` (the design of ``5c2fbdc`` with its record) in a fresh clone beside
+the locked copy, so sign-off compared the lock, into an empty build folder, on this machine (15 cores,
+47 GB) with DRC seeds and other runs beside it. ``signoff/pending`` is empty. The final DEFs of
+both levels equal those of the record's build at ``5c2fbdc`` byte for byte, and the lane's equals
+release 1.3's. The GDS checksums (``scripts/gds_checksum.py``) are ``4c7040054ccd27e3`` for the lane,
+as in 1.1 to 1.3, and ``454a5850b6c8bae8`` for the cluster. ``build/signoff_make/summary.txt``::
+
+   commit c49c861, build folder empty at start: yes
+   build          pass     440 s
+   lane           pass     600 s  SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   cluster        pass    1352 s  SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   checks         pass    1342 s
+   checks-fails   pass      39 s
+   total 3773 s
+
+Then ``signoff run --release`` on each level, in the same build folder (``--out build/release/LEVEL``)::
+
+   SIGNOFF PASS feo_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS kauai_feo: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The cluster's first ``--release`` run, started beside the lane's and the checks of ``make signoff``
+with two DRC seeds running, was killed by the kernel's out-of-memory killer during its ``bench``
+check (exit 137, no verdict). It was run again unchanged, with the checks finished, and is the run
+above.
+
+Lines of the cluster's run in ``make signoff``::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 39 s
+   PASS  structure    7 of 7 items passed, 45 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  crossings    5 of 5 items passed, 85 s
+   PASS  placement    4 of 4 items passed, 91 s
+   PASS  bench        16 of 16 items passed, 120 s
+   PASS  equiv        6 of 6 items passed, 158 s
+   PASS  parasitics   3 of 3 items passed, 165 s
+   PASS  rtl          6 of 6 items passed, 165 s
+   PASS  electrical   19 of 19 items passed, 166 s
+   PASS  slack        39 of 39 items passed, 167 s
+   PASS  corners      11 of 11 items passed, 169 s
+   PASS  coverage     3 of 3 items passed, 169 s
+   PASS  grid         7 of 7 items passed, 223 s
+   PASS  gatesim      24 of 24 items passed, 276 s
+   PASS  macros       7 of 7 items passed, 290 s
+   PASS  power        4 of 4 items passed, 439 s
+   PASS  constrained  19 of 19 items passed, 474 s
+   PASS  clocks       16 of 16 items passed, 474 s
+   PASS  exceptions   3 of 3 items passed, 475 s
+   PASS  sdc          23 of 23 items passed, 475 s
+   PASS  lvs          7 of 7 items passed, 556 s
+   PASS  ir           2 of 2 items passed, 780 s
+   PASS  routing      6 of 6 items passed, 1006 s
+   PASS  mutants      2 of 2 items passed, 1274 s
+   PASS  drc          3 of 3 items passed, 1348 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+
+The record of ``runs/signoff.csv`` was written by ``signoff run signoff/kauai_feo.toml --record`` on the
+build of ``make signoff`` at ``5c2fbdc``, after the lane's own run in that build, where the cluster had
+failed on ``record`` alone (synthesis 16,657 cells against the recorded 16,231, and cell area 3,735.4
+against 3,590.5 um2). The run above compares every figure with it (``record``, 16 of 16).
+
+The control draw of mutants again differed between runs of one design. The recording run at ``5c2fbdc``
+drew the known survivors 14, 95 and 105 (18 of 20 control mutants caught); the run in ``make signoff``
+and the release run both drew lane 6's request-register change as well, as 108, which survived (17 of
+20). Every run passed the bar of 70%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - cluster
+     - cluster, release 1.3 (``55da136``)
+   * - setup at SS / TT / FF (func)
+     - +2.3 / +40.3 / +59.6 ps
+     - +94.1 / +259.0 / +344.8 ps; at SS from ``s_axis_tdata[2]`` to ``u_ingress.record_error``
+     - +96.1 / +254.1 / +337.4 ps
+   * - hold at SS / TT / FF (func)
+     - +13.4 / +11.0 / +6.4 ps
+     - +36.0 / +20.2 / +10.7 ps; at FF from ``u_regs.cfg_basis_data[31]`` into lane 0's port
+     - +36.1 / +19.0 / +6.2 ps
+   * - setup in shift at SS
+     - +6,835.6 ps
+     - +679.0 ps
+     - +647.8 ps
+   * - cells at synthesis, placed
+     - 17,951, 22,095
+     - 16,657 top, 26,178 placed at the top
+     - 16,231, 24,959
+   * - cell area of the top
+     - 3,489.0 um2 (lane), utilization 56.5%
+     - 3,735.4 um2
+     - 3,590.5 um2
+   * - die area (goal)
+     - 11,196 um2 (at most 11,200)
+     - 111,490 um2 (at most 111,500, and the locked 129,600)
+     - 111,490 um2
+   * - wire
+     - 136,842 um
+     - 427,144 um
+     - 430,233 um
+   * - power, workload at TT
+     - 48.7 mW
+     - 393.7 mW
+     - 393.6 mW
+   * - static IR drop
+     - 0.40% (limit 0.5%), fed over the M6 pins
+     - 0.73% (VDD), 0.79% (VSS) (limit 2.0%), fed at the bumps
+     - 0.73%, 0.79%
+   * - clock latency, skew (sign-off, clocks)
+     - 196.4 ps, 24.8 ps
+     - 440.6 ps, 78.1 ps (port skew 17.2 ps)
+     - 431.7 ps, 80.0 ps (port skew 12.8 ps)
+   * - DRC windows drawn in the run
+     - 36 of 130
+     - 228 of 1,140
+     - 228 of 1,140
+
 Commit ``55da136``: release 1.3, ``make signoff`` from an empty build folder
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 ``make signoff`` ran at ``55da136`` (the design of ``d285c01`` with its record) in a fresh clone beside
 the locked copy, so sign-off compared the lock, into an empty build folder, on this machine (15 cores,
@@ -130,7 +257,7 @@ release run drew the known survivors 14, 95 and 105 (18 of 20). Both passed the 
      - 228 of 1,140
 
 Commit ``a40cc2a``: release 1.2, ``make signoff`` from an empty build folder
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 ``make signoff`` ran at ``a40cc2a`` (the design of ``9978b8f`` with its record) in a fresh clone beside
 the locked copy, so sign-off compared the lock, into an empty build folder, on this machine (15 cores,
@@ -252,7 +379,7 @@ change (16,190 before), 2% more than the record of 1.1 allowed, so the record wa
      - 228 of 1,140
 
 Commit ``ff91d70``: release 1.1, ``make signoff`` from an empty build folder
----------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 ``make signoff`` ran at ``ff91d70`` (the design of ``1bf81a2`` with its record) in a fresh clone
 beside the locked copy, so sign-off compared the lock, into an empty build folder, on this machine

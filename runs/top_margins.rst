@@ -1,6 +1,29 @@
 Margins of the top
 ==================
 
+Release 1.4
+-----------
+
+On release 1.4's layout (the design of ``5c2fbdc``) sign-off's worst setup path of the cluster is
+a real one: the stream input ``s_axis_tdata[2]`` to the ingress register ``u_ingress.record_error``,
++94.1 ps at SS (lanes by their timing views).
+
+Run: ``make top-margins`` in the build of ``make signoff`` at ``5c2fbdc``, which wrote the record
+and whose final DEFs equal the release build's byte for byte, beside DRC seeds. The table below is
+generated (``runs/top_margins_1_4.inc``, copied from ``build/margins/final/flat/margins.rst``,
+which ``scripts/margins_table.py`` writes).
+
+.. include:: top_margins_1_4.inc
+
+* The top's real setup margin at SS is +76.6 ps flat (func), on the same stream input path as in
+  sign-off; +243.4 ps at TT and +331.4 ps at FF.
+* Paths across the lane boundary have +148.2 ps at SS (func), from a lane's ``ing_ready`` to the
+  ingress's lane choice; the output ports +234.1 ps and the lockup latches +251.2 ps.
+* Hold is met in every group: +11.1 ps at FF at the top's flip-flops, +11.7 ps across the lane
+  boundary, +6.4 ps inside the lanes. The lanes' registers now come 21.9 ps after the top's
+  (36.3 ps in release 1.3), since the top's tree to its registers is 468.3 ps (459.1 ps).
+* The lanes' own flip-flops read +61.6 ps flat at SS, as before.
+
 Release 1.3
 -----------
 

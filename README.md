@@ -14,37 +14,33 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Release 1.3.** Commit `55da136` is release 1.3: the design of commit
-`d285c01` with the sign-off record of its layout. Later commits add a unit
-bench and change documents and records only, and build the same layout.
-What changed from release 1.2 is the top's RTL alone (`d285c01`): every
-group that the lanes take in the cycle after a core reset's assertion keeps
-its valid, data and acknowledge together at any skew of that assertion.
+**Release 1.4.** Commit `c49c861` is release 1.4: the design of commit
+`5c2fbdc` with the sign-off record of its layout. Later commits change
+documents and records only, and build the same layout. What changed from
+release 1.3 is one reset value in the top's RTL (`5c2fbdc`): the AHB
+bridge's request synchronizer resets to 0, so a core reset alone never
+starts an access. In 1.3 it reset to 1, and where it saw a core reset's
+assertion one edge before `wait_request_low`, the register block served the
+last access again with no access in flight: a basis write refused while the
+cluster was busy then reached the table or the staging register.
+`make unit-regs` and its failing case on 1.3's bridge show it.
 
-- The register block's basis word and staging register have no reset and
-  their gates follow the write alone, and the bridge's `access_valid` has
-  no reset term, so a basis write cut by a core reset pulses with its own
-  address and data whenever it can end with OKAY. In 1.2 such a write could
-  zero table word 0 in every lane, or end with OKAY and not reach the table.
-  `make unit-regs` and its failing case on 1.2's register block show it.
-- The ingress bus and the crossbar's responses and bank requests load
-  their data on their own load alone, so a beat held for a lane keeps its
-  data. `make unit-spine-reset` and its failing case show it.
+Synthesis gives 16,657 cells (16,231 in 1.3) from that one change. The top
+was laid out again with the flow and settings of 1.3
+(`runs/core_reset_skew.rst`). The lane is unchanged: its final DEF is
+byte-equal to 1.3's and its GDS equal apart from the dates in it
+(`scripts/gds_checksum.py` gives `4c7040054ccd27e3`), so its DRC coverage
+stands.
 
-Synthesis gives 16,231 cells (16,602 in 1.2). The top was laid out again
-with the flow and settings of 1.2 (`runs/core_reset_skew.rst`). The lane is
-unchanged: its final DEF is byte-equal to 1.2's and its GDS equal apart from
-the dates in it (`scripts/gds_checksum.py` gives `4c7040054ccd27e3`), so its
-DRC coverage stands.
-
-Earlier releases: 1.2 (`a40cc2a`, the bridge's hold gates and the bump-fed
+Earlier releases: 1.3 (`55da136`, groups at the lanes' ports at a core
+reset's assertion), 1.2 (`a40cc2a`, the bridge's hold gates and the bump-fed
 grid), 1.1 (`ff91d70`, the 48 um spine), 1.0.1 (views and DRC coverage of
 1.0's layout) and 1.0 (`7985bc8`, the 96 um spine); their runs
 are in `runs/signoff.rst`, `runs/spine_sizing.rst` and
 `runs/drc_coverage.rst`. Each builds with `git checkout COMMIT`, then
 `make synth layout` or `make signoff` into an empty build folder.
 
-**Status: release 1.3 signed off.** At commit `55da136`, one `make signoff`
+**Status: release 1.4 signed off.** At commit `c49c861`, one `make signoff`
 from an empty build folder, in a fresh clone beside the locked copy, built
 both levels to GDS (the ECO stage included), and the whole `signoff run`
 (every check, func and shift, SS, TT and FF) said `SIGNOFF PASS` for the
@@ -63,27 +59,27 @@ in `tools/README.rst`.
 | gather round trip, every bank | at most 8 cycles, equal | 7 cycles for every requester and bank | `make targets` |
 | lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +2.3 ps (TT +40.3, FF +59.6) | lane sign-off |
 | lane hold, SS / TT / FF | slack at least 0 | +13.4 / +11.0 / +6.4 ps | lane sign-off |
-| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup +96.1 / +254.1 / +337.4 ps (SS / TT / FF), at SS from `s_axis_tdata[3]` to the ingress register `u_ingress.ready_q`; hold +36.1 / +19.0 / +6.2 ps, at FF from `scan_in[4]` to an egress spare register's scan input | cluster sign-off |
-| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +66.0 / +227.9 / +315.7 ps; across the lane boundary +173.9 / +353.1 / +403.7; output ports +258.6 / +374.5 / +439.3; lockup latches +259.2 / +333.5 / +380.0 | `make top-margins` on sign-off's parasitics (`runs/top_margins.rst`) |
-| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +858.8 ps; across the boundary +4,701.2; output ports +6,725.1 | `make top-margins` |
-| flat timing, both levels, func and shift | slack at least 0 | met in both modes at SS, TT and FF; hold +10.2 ps at the top's flip-flops and +9.1 ps across the lane boundary at worst (func, FF) | `make flat-timing` (in `make signoff`), `make top-margins` |
+| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup +94.1 / +259.0 / +344.8 ps (SS / TT / FF), at SS from `s_axis_tdata[2]` to the ingress register `u_ingress.record_error`; hold +36.0 / +20.2 / +10.7 ps, at FF from `u_regs.cfg_basis_data[31]` into lane 0's port | cluster sign-off |
+| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +76.6 / +243.4 / +331.4 ps; across the lane boundary +148.2 / +350.1 / +400.3; output ports +234.1 / +359.3 / +425.1; lockup latches +251.2 / +328.9 / +376.4 | `make top-margins` on sign-off's parasitics in the build of the record (`5c2fbdc`, final DEF equal to the release build's; `runs/top_margins.rst`) |
+| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +869.5 ps; across the boundary +4,703.5; output ports +6,701.6 | `make top-margins` |
+| flat timing, both levels, func and shift | slack at least 0 | met in both modes at SS, TT and FF; hold +11.1 ps at the top's flip-flops and +11.7 ps across the lane boundary at worst (func, FF) | `make flat-timing` (in `make signoff`), `make top-margins` |
 | port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 10.1 ps at SS | lane sign-off, clocks |
 | partition utilization | 56% | 54.2% placed, 56.5% routed | layout flow `6_place`, `10_eco`; `make targets` |
 | lane aspect ratio | 1:1 to 1.5:1 | 1.372 (90.342 x 123.930 um) | floorplan check |
 | die area, lane / cluster (goals) | at most 11,200 / 129,600 um2 (locked); cluster at most 111,500 um2 (the project's goal) | 11,196 / 111,490 um2 (90.342 x 123.930, 376.758 x 295.920 um); release 1.0's cluster 129,597 um2 (376.758 x 343.980 um) | sign-off, goals |
 | channels between partitions | at most 10 um | 5.13 um | `make targets` |
-| SLVT share | at most 35% of cells | lane 22.2%, top 2.6%, cluster 19.8% | `make targets` |
+| SLVT share | at most 35% of cells | lane 22.2%, top 7.1%, cluster 20.3% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | lane 0.40% (fed over its M6 pins); cluster 0.73% (VDD) and 0.79% (VSS), fed at the 588 strap points under its 63 bumps; floorplan IR run at `6_place`, lanes at their sign-off power, 0.864% and 1.403% | sign-off, ir; layout flow `6_place` (`runs/bump_feed.rst`) |
-| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 393.6 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.3 keeps), cluster 506 of 1,140 (the whole run and 3 seeds); the other 634 cluster windows clean in the project's own cut-window check | sign-off; `make drc-coverage`, `make drc-clips` on the build of the record (`d285c01`, GDS equal to the release build's apart from dates) |
+| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 393.7 mW | sign-off, power |
+| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.4 keeps), cluster 514 of 1,140 (the whole run and 3 seeds); the other 626 cluster windows clean in the project's own cut-window check | sign-off; `make drc-coverage`, `make drc-clips` on the build of the record (`5c2fbdc`, GDS equal to the release build's apart from dates) |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
-| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 28.7 ps between the top's registers; lanes' registers 36.3 ps after the top's (top 459.1 ps, lane pins 303.0 ps, lanes' trees 192.4 ps) | `make targets` |
-| scan shift, every chain, routed netlists | pattern through | lane 4 of 4, cluster 17 of 17 (one lockup latch between lanes) | `make scan-shift` |
+| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 33.4 ps between the top's registers; lanes' registers 21.9 ps after the top's (top 468.3 ps, lane pins 297.8 ps, lanes' trees 192.4 ps) | `make targets` |
+| scan shift, every chain, routed netlists | pattern through | lane 4 of 4 (1,085 to 1,089 flops), cluster 17 of 17 (2,427 to 2,446 flops on the core chains, 104 on the fabric chain; a lockup latch before, between and after the two lanes of a chain) | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,951 / 16,231 at synthesis | sign-off, size |
+| cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,951 / 16,657 at synthesis | sign-off, size |
 | coverage | 90% lines and branches | 99.94% / 99.85% (cluster run) | sign-off |
-| mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 96.7% / 85% (17 of 20 control mutants; the draw took the surviving request-register change of lane 6) | sign-off |
+| mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 96.7% / 85% (17 of 20 control mutants; the draw took the surviving request-register change of lane 6, as 108) | sign-off |
 
 Every lane register hangs on the balanced tree. The drain and response
 queues offer their head from a two-slot output buffer, so `drn_ready` and
@@ -111,8 +107,9 @@ C2), the output queues (`246e079`, `2b4859f`, C1) and the bank's
 `breq_ready` (`a8d04fa`, C1), for a fault of the AHB bridge at a
 reset's assertion, the hold gates' enables (`afe7ea3`), and for the same
 cause at the lanes' ports, the basis registers, `access_valid` and the data
-gates of the ingress bus and the crossbar (`d285c01`); each commit names
-its finding or fault.
+gates of the ingress bus and the crossbar (`d285c01`), and for a core
+reset that met no access, the request synchronizer's reset value
+(`5c2fbdc`); each commit names its finding or fault.
 
 ## Closed and open
 
@@ -161,14 +158,23 @@ acknowledge together at any skew of that assertion, shown by
 with `--release` and every project script on the new layout of the top;
 and DRC of every cluster window, 506 by sign-off's draws and 634 by the
 cut-window check (`runs/drc_coverage.rst`).
+For release 1.4: a core reset that meets no access starts none, so a basis
+write refused while busy never reaches the table or the staging register,
+shown by `make unit-regs` with its failing case on 1.3's bridge
+(`runs/core_reset_skew.rst`); the whole sign-off of both levels with
+`--release` and every project script on the new layout of the top; the
+scan-chain lengths of the integration notes generated from the chain files
+and the scan shift (`doc/integration.rst`); and DRC of the new cluster
+layout, 514 windows by sign-off's draws and 626 by the
+cut-window check (`runs/drc_coverage.rst`).
 
 Open:
 
 - The lane's setup margin at SS is thin (+2.3 ps, `drn_ready` to the drain
   queue's read slot copies), so a change of logic or flow can reopen it.
-- DRC of release 1.3's cluster layout rests for the most part on the
+- DRC of release 1.4's cluster layout rests for the most part on the
   project's own check. Sign-off's draws (the whole run and seeds 1 to 3)
-  took 506 of its 1,140 windows, all clean; the other 634 were checked only
+  took 514 of its 1,140 windows, all clean; the other 626 were checked only
   by the cut-window check, with no judged marker (`runs/drc_coverage.rst`).
   The lane's GDS is unchanged, so its coverage (all 130 windows, by
   sign-off) stands.
@@ -176,11 +182,11 @@ Open:
   (`trunk_lane_stages`), not derived from the top's padding target: if the
   latest clock gate's tree changes, the lanes move against the top's
   registers again, as they did by 53.6 ps when the spine went from 96 to
-  48 um, and by 44.2 ps in release 1.3, whose changed gates left the top's
-  tree 34.6 ps shorter (lanes' registers now 36.3 ps after the top's, within
-  the 55.6 ps bound, hold across the boundary +9.1 ps at FF against +15.2 in
-  1.2). `make targets` (insertion delay) and flat timing catch it, but the
-  flow does not mend it by itself.
+  48 um, by 44.2 ps in release 1.3, whose changed gates left the top's tree
+  34.6 ps shorter, and back by 14.4 ps in release 1.4 (lanes' registers now
+  21.9 ps after the top's, within the 55.6 ps bound, hold across the
+  boundary +11.7 ps at FF). `make targets` (insertion delay) and flat timing
+  catch it, but the flow does not mend it by itself.
 - The 48 um plan was read by its reviewer after the outline trials, not
   before the layout work; its findings P1 to P4 are in
   `doc/design_review.rst` with the runs that cover them.
@@ -203,24 +209,37 @@ Open:
   passes; the final timing of each stage is taken by OpenROAD, one corner a
   session (`runs/correlation.rst`).
 - The cluster's control draw of mutants differs between whole runs on the
-  same design (`doc/verification.rst`); every run passed. In release 1.3
-  the run in `make signoff` drew the surviving request-register change of
-  lane 6 (17 of 20 control mutants caught) and the release run did not (18
-  of 20). In release 1.2 the cluster's first `--release` run failed on its
-  mutants check alone, whose bench script could not be executed ("Text
-  file busy") with the machine loaded, and passed when run again unchanged
-  (`runs/signoff.rst`).
+  same design (`doc/verification.rst`); every run passed. In release 1.4
+  the recording run drew the known survivors 14, 95 and 105 (18 of 20
+  control mutants caught), and the run in `make signoff` and the release
+  run drew the surviving request-register change of lane 6 as well, as 108
+  (17 of 20). In release 1.2 the cluster's first `--release` run failed on
+  its mutants check alone, whose bench script could not be executed ("Text
+  file busy") with the machine loaded, and passed when run again unchanged;
+  in release 1.4 the cluster's first `--release` run was killed by the
+  kernel's out-of-memory killer, with the machine loaded, and passed when
+  run again unchanged (`runs/signoff.rst`).
 - Global routing of the top ends with 1 track over the router's adjusted
-  capacity on one gcell edge, which has free tracks, in release 1.3 as in
-  1.2 (1.1 ended with none); detailed routing has no violation.
+  capacity on one gcell edge, which has free tracks, in release 1.4 as in
+  1.2 and 1.3 (1.1 ended with none); detailed routing has no violation.
 - The reset benches give each line of a unit's text one copy of the reset,
   delay only the assertion, by one amount (200 ps), and check the top's
   side of the lanes' ports. That the lanes write the table or the input
   vector from what they take in the cycle after the assertion rests on
   their registered reset, by reasoning, and so does the claim that groups
-  inside the top's units need no mend (`runs/core_reset_skew.rst`).
-- Surviving mutants: the lane's mutant 0 and the cluster's 14, 95 and 105,
-  each with the reason that no run catches it and the directed stimuli
+  inside the top's units need no mend (`runs/core_reset_skew.rst`). The
+  cases of a core reset after a refused basis write drive only the lanes'
+  busy among the sources of `STATUS.busy`, at one assertion time.
+- A basis write whose request reaches the core side at the first edge of a
+  core reset is served at the next edge, on status registers that may
+  already be in reset, so it can be accepted although the cluster was busy.
+  It then ends with ERROR, and the interface specification (Core reset
+  alone) leaves open whether such a write reached the table. Found by
+  reasoning, not simulated, and left as it is (`doc/top_units.rst`,
+  Register block).
+- Surviving mutants: the lane's mutant 0, the cluster's 14, 95 and 105,
+  and lane 6's request-register change (drawn as 101, 102 or 108), each
+  with the reason that no run catches it and the directed stimuli
   tried (`doc/verification.rst`). STATUS.busy holds across the hand-over of
   a final scatter-add into a bank with no cycle to spare.
 - The SRAMs are the kit's stand-ins, with typical-only timing and no
@@ -245,7 +264,7 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 | `make drc-clips DRC_LEVEL=LEVEL` | the project's own check: the flow's deck on each window that no recorded seed drew, cut out of the GDS (`drc-clips-fails` shows it failing a planted fault) |
 | `make bench` / `make bench4` | the twelve testbench runs in two-state / four-state simulation |
 | `make unit-skid` / `make unit-bridge` | the queue's bench, and the AHB bridge's bench with the resets reaching the handshake flops after the hold gates, in both simulators (`-fails` targets show each rejecting a broken copy) |
-| `make unit-regs` / `make unit-spine-reset` | basis writes, and beats held for a lane at the ingress and the crossbar, cut by a core reset that reaches each reset site early or late, in both simulators (`-fails` targets run them on release 1.2's units) |
+| `make unit-regs` / `make unit-spine-reset` | basis writes, and beats held for a lane at the ingress and the crossbar, cut by a core reset that reaches each reset site early or late, and a core reset after a refused basis write, in both simulators (`-fails` targets run them on release 1.2's units, and `unit-regs-fails` also on release 1.3's bridge and register block) |
 | `make power-sources` | copies the grid's bump feed points from the build to `signoff/kauai_feo.sources.toml`, which sign-off includes; `make power-sources-check` (in `make checks`) fails when they differ |
 | `make grid-ir-trial GRID_TRIAL=NAME GRID_OVERRIDES="..."` | the top's grid rebuilt on the placed database with settings overridden, and the floorplan IR run on it (`runs/bump_feed.rst`) |
 | `make model` | the two protocol models (outside CI) |
