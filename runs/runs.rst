@@ -399,4 +399,4 @@ to 3 and the cut-window check on the build of the record (``runs/top_margins.rst
 ``runs/drc_coverage.rst``). The unit benches of ``runs/core_reset_skew.rst`` ran on the mended RTL and
 on release 1.3's bridge and register block. ``.ci/run`` on a clean clone of ``a0b7fb2``, with an empty home
 folder, passed 23 of 23 steps (968 s of steps, beside the cut-window check and the release run); the
-commits after it change documents and records only.
+commits after it change documents, records and ``scripts/integration_tables.py``, which no CI step runs.

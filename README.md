@@ -16,7 +16,8 @@ cluster `kauai_feo`.
 
 **Release 1.4.** Commit `c49c861` is release 1.4: the design of commit
 `5c2fbdc` with the sign-off record of its layout. Later commits change
-documents and records only, and build the same layout. What changed from
+documents, records and the script that writes the integration notes' tables,
+and build the same layout. What changed from
 release 1.3 is one reset value in the top's RTL (`5c2fbdc`): the AHB
 bridge's request synchronizer resets to 0, so a core reset alone never
 starts an access. In 1.3 it reset to 1, and where it saw a core reset's
