@@ -400,3 +400,5 @@ to 3 and the cut-window check on the build of the record (``runs/top_margins.rst
 on release 1.3's bridge and register block. ``.ci/run`` on a clean clone of ``a0b7fb2``, with an empty home
 folder, passed 23 of 23 steps (968 s of steps, beside the cut-window check and the release run); the
 commits after it change documents, records and ``scripts/integration_tables.py``, which no CI step runs.
+``.ci/run`` on a clean clone of ``d03442f``, with an empty home folder, passed 23 of 23 steps (809 s of
+steps); the commit after it adds only this record.
