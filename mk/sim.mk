@@ -172,3 +172,23 @@ unit-spine-reset-fails:
 	    || { echo "the spine reset bench failed release 1.2's units for another reason"; cat $(BENCH_BUILD)/spine_reset/broken.log; exit 1; }; \
 	done
 	@echo "the spine reset bench rejects release 1.2's units:"; grep -E '^(two|four)-state (ingress|xbar): ' $(BENCH_BUILD)/spine_reset/broken.log
+
+# the lane alone with one and two pipes, every scatter-add against the model, in both simulators
+.PHONY: unit-lane unit-lane-fails
+
+unit-lane:
+	SIM4="$(SIM4)" LANE_BUILD=$(BENCH_BUILD)/lane tests/lane/run.sh
+
+# the same bench on a copy whose single pipe takes the second role's coefficient at the wrong index
+unit-lane-fails:
+	@mkdir -p $(BENCH_BUILD)/lane
+	@if SIM4="$(SIM4)" LANE_BUILD=$(BENCH_BUILD)/lane tests/lane/run.sh --broken > $(BENCH_BUILD)/lane/broken.log 2>&1; then \
+	  echo "the lane bench passed a single pipe with the wrong coefficient index"; exit 1; \
+	fi
+	@grep -q '^one_pipe_fixed: error at cycle [0-9]*: scatter-add [0-9]* (element 0 node [0-9]*): got node' $(BENCH_BUILD)/lane/broken.log \
+	  && grep -q '^one_pipe_fixed: FAIL' $(BENCH_BUILD)/lane/broken.log \
+	  && ! grep -q '^two_pipes_[a-z]*: FAIL\|^four_state_random: FAIL\|^schedule: FAIL' $(BENCH_BUILD)/lane/broken.log \
+	  || { echo "the lane bench failed the broken sequencer for another reason"; cat $(BENCH_BUILD)/lane/broken.log; exit 1; }
+	@echo "the lane bench rejects the broken sequencer:"; grep -m 1 '^one_pipe_fixed: error' $(BENCH_BUILD)/lane/broken.log; \
+	  grep -c '^one_pipe_fixed: error' $(BENCH_BUILD)/lane/broken.log | sed 's/$$/ scatter-adds of one_pipe_fixed differ/'; \
+	  grep ': FAIL' $(BENCH_BUILD)/lane/broken.log

@@ -33,6 +33,8 @@ check unit-regs make --no-print-directory unit-regs
 check unit-regs-fails make --no-print-directory unit-regs-fails
 check unit-spine-reset make --no-print-directory unit-spine-reset
 check unit-spine-reset-fails make --no-print-directory unit-spine-reset-fails
+check unit-lane make --no-print-directory unit-lane
+check unit-lane-fails make --no-print-directory unit-lane-fails
 check synthesis-lane make --no-print-directory synth-feo_lane
 check placement-lane make --no-print-directory build/feo_lane/6_place.odb
 check gate-lane make --no-print-directory gate-feo_lane

@@ -1,5 +1,8 @@
 #!/bin/bash
-# the four-state simulator's command comes from SIM4
+# The lane bench: five runs with one or two pipes, in the two-state and the four-state simulator,
+# whose command comes from SIM4. With --broken every run takes a copy of the sequencer whose single
+# pipe reads the wrong coefficient for the second role (next_phase + 3 in place of next_phase - 3),
+# and the runs with one pipe must fail.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -7,6 +10,28 @@ build=${LANE_BUILD:-build/lane}
 mkdir -p "$build"
 sources=($(python3 -c 'import json; print(" ".join(json.load(open("designs/feo_lane.json"))["files"]))') rtl/sim/*.sv)
 status=0
+
+if [ "${1:-}" = "--broken" ]; then
+  build=$build/broken
+  mkdir -p "$build"
+  python3 - rtl/feo_seq.sv "$build/feo_seq.sv" <<'PY' || exit 1
+import sys
+text = open(sys.argv[1]).read()
+good = ("next_role = (next_phase >= 3'd3);\n"
+        "        next_index = 2'((next_phase >= 3'd3) ? next_phase - 3'd3 : next_phase);")
+bad = good.replace("next_phase - 3'd3", "next_phase + 3'd3")
+if text.count(good) != 1:
+    sys.exit("run.sh: the single pipe's coefficient index is not found in rtl/feo_seq.sv, so no broken copy is made")
+open(sys.argv[2], "w").write(text.replace(good, bad))
+PY
+  for i in "${!sources[@]}"; do
+    [ "${sources[$i]}" = rtl/feo_seq.sv ] && sources[$i]=$build/feo_seq.sv
+  done
+  if ! printf '%s\n' "${sources[@]}" | grep -qx "$build/feo_seq.sv"; then
+    echo "run.sh: rtl/feo_seq.sv is not among the lane's sources"
+    exit 1
+  fi
+fi
 
 python3 tests/lane/gen_lane_cases.py || exit 1
 
