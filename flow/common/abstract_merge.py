@@ -7,8 +7,11 @@ but holds every shape of the block (some 735,000 rectangles for the lane), and
 the router's rule checker then spends minutes on each tile over the block.
 
 The result keeps the merged obstructions everywhere except in a strip along
-the pin edge, where it takes the drawn ones for the layers named. Everything
-is clipped to the block's outline. Pins, size and header come from the merged
+the pin edge, where it takes the drawn ones for the layers named. Nothing is
+clipped to the block's outline: where the block's metal reaches past it (the
+via stacks on the rails of its first and last rows do), the obstructions do
+too, so that a parent keeps its spacing from that metal. Pins, size and header
+come from the merged
 abstract; the pins of both must agree. Any statement in an OBS section other
 than LAYER and RECT is an error, so nothing is dropped unseen.
 
@@ -170,12 +173,14 @@ def main():
     if [p for p in pins if not p.startswith("# ")] != [p for p in drawn_pins if not p.startswith("# ")]:
         sys.exit("the two abstracts' pins differ")
 
-    outline = (0.0, 0.0, width, height)
+    # the strip and the rest part the plane across the pin edge alone, and reach past the outline
+    far = 1.0e6
+    everywhere = (-far, -far, far, far)
     s = args.strip
-    inside = {"bottom": (0, 0, width, s), "top": (0, height - s, width, height),
-              "left": (0, 0, s, height), "right": (width - s, 0, width, height)}[args.edge]
-    outside = {"bottom": (0, s, width, height), "top": (0, 0, width, height - s),
-               "left": (s, 0, width, height), "right": (0, 0, width - s, height)}[args.edge]
+    inside = {"bottom": (-far, -far, far, s), "top": (-far, height - s, far, far),
+              "left": (-far, -far, s, far), "right": (width - s, -far, far, far)}[args.edge]
+    outside = {"bottom": (-far, s, far, far), "top": (-far, -far, far, height - s),
+               "left": (s, -far, far, far), "right": (-far, -far, width - s, far)}[args.edge]
     exact = set(args.layers.split(","))
     missing = exact - set(drawn)
     if missing:
@@ -183,7 +188,7 @@ def main():
 
     result = {}
     for layer, rects in merged.items():
-        area = outside if layer in exact else outline
+        area = outside if layer in exact else everywhere
         result[layer] = [r for r in (clip(rect, area) for rect in rects) if r]
     in_strip = {layer: [r for r in (clip(rect, inside) for rect in drawn[layer]) if r] for layer in exact}
     joined = {}
