@@ -210,5 +210,5 @@ targets-fails:
 	done
 	@echo "targets rejects the bad case:"; grep '^FAIL' $(CHECKS_BUILD)/cases/targets_bad.log
 
-checks: scan-shift xcheck flat-timing lane-clocks targets power-sources-check
-checks-fails: scan-shift-fails xcheck-fails flat-timing-fails targets-fails top-margins-fails power-sources-fails
+checks: scan-shift xcheck flat-timing lane-clocks targets power-sources-check drc-short-edges abstract-true
+checks-fails: scan-shift-fails xcheck-fails flat-timing-fails targets-fails top-margins-fails power-sources-fails drc-short-edges-fails abstract-true-fails

@@ -35,6 +35,8 @@ check unit-spine-reset make --no-print-directory unit-spine-reset
 check unit-spine-reset-fails make --no-print-directory unit-spine-reset-fails
 check unit-lane make --no-print-directory unit-lane
 check unit-lane-fails make --no-print-directory unit-lane-fails
+check short-edges-fails make --no-print-directory drc-short-edges-fails
+check abstract-true-fails make --no-print-directory abstract-true-fails
 check synthesis-lane make --no-print-directory synth-feo_lane
 check placement-lane make --no-print-directory build/feo_lane/6_place.odb
 check gate-lane make --no-print-directory gate-feo_lane

@@ -6,6 +6,11 @@ synth = "build/feo_lane/synth/feo_lane.v"
 def = "build/feo_lane/final/feo_lane.def"
 gds = "build/feo_lane/final/feo_lane.gds"
 
+# The project's own deck, beside the kit's: M1 to M3 spacing at every edge length, which the kit's deck
+# leaves out where a short edge faces a long one (rules/short_edges.drc)
+[decks]
+own = ["rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/feo_lane_func.sdc"]

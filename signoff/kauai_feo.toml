@@ -9,6 +9,11 @@ synth = "build/kauai_feo/synth/kauai_feo.v"
 def = "build/kauai_feo/final/kauai_feo.def"
 gds = "build/kauai_feo/final/kauai_feo.gds"
 
+# The project's own deck, beside the kit's: M1 to M3 spacing at every edge length, which the kit's deck
+# leaves out where a short edge faces a long one (rules/short_edges.drc)
+[decks]
+own = ["rules/short_edges.drc"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kauai_feo_func.sdc"]
