@@ -75,3 +75,12 @@ reason = "scan chains are swapped in and stitched by the layout flow"
 what = "unread_input"
 names = ["test_mode"]
 reason = "the lane's test_mode pin is part of its scan interface, as the plan declares it on both levels; the lane has no test logic of its own that reads it"
+
+# The project's own faults: each, planted in a copy, must fail an own test that passes without it.
+# The lane bench at one pipe catches a single pipe that takes the second role's coefficient at the wrong
+# index, code that the design's two pipes switch off.
+[[fault]]
+name = "one_pipe_coefficient_index"
+patch = "tests/faults/one_pipe_coefficient_index.patch"
+command = "make --no-print-directory unit-lane"
+says = "one_pipe_fixed: FAIL"

@@ -102,3 +102,13 @@ reason = "held from the request until the acknowledge, and read only behind the 
 [[goal]]
 figure = "die_area_um2"
 max = 111500
+
+# The project's own faults: each, planted in a copy, must fail an own test that passes without it.
+# The own deck on the whole die catches a top wire's end 14 nm from a lane's via pad, the gap of
+# release 1.4's layout, which the kit's deck leaves out.
+[[fault]]
+name = "short_edge_gap"
+build = "python3 tests/faults/short_edge_gap.py build/kauai_feo/final/kauai_feo.gds"
+command = "make --no-print-directory drc-short-edges-kauai_feo"
+says = "FAIL drc short edges kauai_feo: M3.S.1: 1 markers"
+needs = ["build/kauai_feo/final/kauai_feo.gds"]
