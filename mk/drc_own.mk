@@ -1,5 +1,5 @@
 # The project's own layout checks beside sign-off's deck: M1 to M3 spacing at every edge length on the
-# whole die of each level (rules/short_edges.drc, which sign-off also runs on its windows), and each
+# whole die of each level (rules/short_edges.drc, which sign-off also runs, on one thread), and each
 # level's abstract held to its layout, past the outline too (scripts/abstract_true.py)
 OWN_DRC_LEVELS := feo_lane kauai_feo
 SHORT_EDGES_DECK := rules/short_edges.drc

@@ -7,9 +7,10 @@
 # two polygons or inside one, corners included: so a wire's end or a via's
 # pad short of 18 nm from a long edge is a marker.
 #
-# Sign-off runs it on its windows, with the input and the report that it
-# gives. make drc-short-edges runs it on the whole die, with the variables
-# threads and tile_um set.
+# Sign-off runs it on the whole GDS of a level, beside the kit's deck on its
+# windows, with the input, the report and one thread as it gives them (the
+# cluster took 6.5 minutes). make drc-short-edges runs it on the whole GDS in
+# tiles, with the variables threads and tile_um set.
 source($input, $top_cell)
 report("M1 to M3 spacing at every edge length", $report)
 if $threads
