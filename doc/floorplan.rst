@@ -673,7 +673,11 @@ the pin edge it keeps the lane's obstructions on M2 to M6 as drawn, and elsewher
 as the writer does by default. Merged up to the edge, the lane's wires up from its pins through the
 pin-edge strip became M5 blocks over the pins, and the top's router left shorts against them; drawn
 everywhere (735,000 rectangles), they made the router's rule checker take minutes for each tile over
-a lane, and the cluster's routing check ran out of time. The joined abstract has about 18,500. The
+a lane, and the cluster's routing check ran out of time. The joined abstract has about 18,500. Nothing
+in it is clipped to the outline: the rails of the lane's first and last rows reach 9 nm past it on M1
+and M2, and the via stacks on them 17 nm on M3 and 12 nm on M4 and M5 (57 each), and the abstract's
+obstructions reach there too, so that the top's wires keep their spacing from that metal.
+``make abstract-true`` holds every M1 to M9 shape of each level's GDS to its abstract. The
 top reads the views of all three corners. Each level's GDS is its routed DEF with the
 cells' layouts merged in by ``flow/common/gds_merge.py``, which copies pin shapes from the pin
 datatype (251) to the drawing datatype so that the top's wires end on the lane's pins. The SRAMs

@@ -6,9 +6,9 @@ copies of one hardened lane, ``feo_lane``, in two rows of four on either side of
 netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
 and their behaviour are specified in the Kauai-FEO interface specification.
 
-Figures in the tables below come from ``make signoff`` at commit ``c49c861``, release 1.4 (the whole
+Figures in the tables below come from ``make signoff`` at commit ``969463d``, release 1.5 (the whole
 sign-off runs of both levels, ``make flat-timing``, ``make targets`` and ``make scan-shift`` on the
-same build from an empty folder), as recorded in Sign-off runs, section Commit ``c49c861``, and the
+same build from an empty folder), as recorded in Sign-off runs, section Commit ``969463d``, and the
 hand-off checks ran on the same build. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
 the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
@@ -66,8 +66,17 @@ M7 along its west edge. In the cluster's strip the drawn shapes that touch a pin
 pin's own wire, and are written into the pin's PORT rather than as obstructions (575 shapes on 390 pins,
 supplies included). Release 1.0's cluster abstract was the merged form alone, whose M4 obstructions
 covered all 388 port shapes; the merged form is still written beside the joined one as
-``build/kauai_feo/views/kauai_feo.merged.lef`` (sha256 ``42b5ad53`` on release 1.4's layout). ``make abstract-join-fails`` shows the join refusing a wire that
+``build/kauai_feo/views/kauai_feo.merged.lef``. ``make abstract-join-fails`` shows the join refusing a wire that
 touches two pins.
+
+Neither abstract is clipped to its outline. The lanes' first and last rows put their rails and the via
+stacks on them past the lane's outline, by 9 nm on M1 and M2 and by up to 17 nm on M3 to M5, and the
+cluster's south row of lanes puts them past the cluster's south edge. The cluster's abstract has
+obstructions there, below its south edge by up to 17 nm: 4 on M1, 74 on M2, 136 on M3, 189 on M4, 136
+on M5 and 1 on M9. A parent's floorplan must leave that room below the block, and its router keeps its
+spacing from those obstructions as from any other. ``make abstract-true`` checks that every M1 to M9
+shape of each level's GDS lies under its abstract's obstructions or pins, past the outline too, and
+``make abstract-true-fails`` shows it failing an abstract clipped to the outline.
 
 How the abstracts were checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -77,7 +86,7 @@ router session a parent 5.76 um larger than the block on every side (a whole num
 layer's pitch, so that the block stays on the kit's tracks) holds one instance of the abstract, with one
 port on the parent's nearest edge for every signal and clock pin, on the pin's layer. The router's pin
 access must find an access point on every such pin, and the parent, routed on M2 to M7, must have no
-violation. Both pass on the hand-off of ``c49c861`` (router at 4 threads):
+violation. Both pass on the hand-off of ``969463d`` (router at 4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -94,10 +103,10 @@ violation. Both pass on the hand-off of ``c49c861`` (router at 4 threads):
      - 388 of 388
      - 3,674
      - 388 nets, 0 violations
-   * - cluster, merged form of release 1.4's layout (``make handoff-access-fails``)
+   * - cluster, merged form of release 1.5's layout (``make handoff-access-fails``)
      - 388 of 388
      - 1,370
-     - 388 nets, 1 violation, a short on M3 between two nets at the pins on the west edge (release 1.3's layout: 14)
+     - 388 nets, 1 violation, a short on M3 between two nets at the pins on the west edge (release 1.4's layout: 1; 1.3's: 14)
    * - cluster, release 1.0 (merged form, on ``7985bc8``)
      - 388 of 388
      - 1,353
@@ -118,7 +127,7 @@ What a parent may route over
 
 ``make handoff-load`` also writes, in ``build/handoff/LEVEL/cover.txt``, the share of each layer that
 the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On the hand-off of
-``c49c861``:
+``969463d``:
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +146,7 @@ the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On t
      - reaches the pins on M3 and M5 from the south edge (in the lane's own coordinates); may route over
        the lane on M7 to M9, as the cluster does on M7; joins the supplies on the M6 straps
    * - cluster
-     - 95.8, 96.1, 90.6, 94.2, 91.1, 93.8%
+     - 95.8, 96.2, 90.6, 94.2, 91.1, 93.8%
      - 24.7%
      - 99.0%
      - 99.2%
@@ -295,7 +304,7 @@ Clocks
 from the clock pin, which is the insertion delay a parent must allow for, and the port register that
 lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
 registers are clocked at a mean of 488.4 to 490.2 ps from the cluster's ``core_clk`` at SS, against
-468.3 ps for the top's registers (``make targets``, commit ``c49c861``).
+468.3 ps for the top's registers (``make targets``, commit ``969463d``).
 
 .. include:: tables/clocks.inc
 
@@ -348,7 +357,7 @@ Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column
 lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
 order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
 output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
-``c49c861``.
+``969463d``.
 
 .. list-table:: Mode pins
    :header-rows: 1
@@ -368,12 +377,12 @@ Timing across the lane boundary
 
 Sign-off times the cluster with each lane as its timing view. ``make flat-timing`` times the routed
 netlists of both levels flat, with both levels' parasitics, at SS, TT and FF in each mode (the table
-below is from its runs at ``c49c861``). Sign-off's worst setup path on the views is a real one, from
+below is from its runs at ``969463d``). Sign-off's worst setup path on the views is a real one, from
 the stream input ``s_axis_tdata[2]`` to the ingress register ``u_ingress.record_error``. Flat timing
 clamps its worst slack at zero too, and the table gives its worst paths across the boundary, where
 every figure is positive. ``make top-margins`` gives the worst slack of each group of endpoints at SS,
-TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``, +76.6 ps at the top's
-flip-flops, +148.2 ps across the lane boundary and +234.1 ps at the output ports.
+TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``, +76.3 ps at the top's
+flip-flops, +148.2 ps across the lane boundary and +234.3 ps at the output ports.
 
 .. include:: tables/timing.inc
 
@@ -390,11 +399,11 @@ Performance
    * - gather round trip, each of banks 0 to 7
      - 7 cycles from every requester
      - 8
-     - round-trip bench of ``make targets``, commit ``c49c861``
+     - round-trip bench of ``make targets``, commit ``969463d``
    * - element rate
      - 775 lane cycles an element
      - 900
-     - workload bench in sign-off's ``bench`` check, whole run at ``c49c861``
+     - workload bench in sign-off's ``bench`` check, whole run at ``969463d``
 
 Estimates and open items
 ------------------------
@@ -414,7 +423,7 @@ Not checked, or checked in part:
   windows (the whole run and 3 seeds), all clean. The cluster's other 626 windows were not drawn by
   sign-off. They were checked by the project's own cut-window check (the flow's deck on each window
   cut out of the GDS), which is not sign-off and found no judged marker.
-* The hand-off files were gathered by ``make handoff`` from the build of ``c49c861`` and each loaded
+* The hand-off files were gathered by ``make handoff`` from the build of ``969463d`` and each loaded
   once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster,
   and the pin access of both abstracts). The per-corner SPEF files are one extraction each, because
   the kit has one set of extraction rules.

@@ -382,7 +382,7 @@ Status
 Measurements
 ------------
 
-The lane testbench (``tests/lane/run.sh``) feeds 24 or 16 element records
+The lane testbench (``tests/lane/run.sh``, ``make unit-lane``, a CI step) feeds 24 or 16 element records
 back to back from cases generated with the reference model, answers gathers
 from the whole input vector after a fixed or random delay, checks every
 scatter-add bit for bit against the model, checks a sample of the bank after
@@ -418,6 +418,15 @@ sequencer runs dry and restarts. All runs pass. Every run with full buffers
 saw buffer 0 refilled while buffer 1 held an element 4 to 7 times, and the
 testbench checks that the receiver's factor writes stay inside the buffer it
 fills.
+
+The run with one pipe is the only test of the sequencer's single-pipe code, which the design's two
+pipes switch off: the cluster bench, and so sign-off's coverage and mutants, build the lane with two.
+``make unit-lane-fails`` runs the bench on a copy of the sequencer whose single pipe takes the second
+role's coefficient at ``next_phase + 3`` in place of ``next_phase - 3``; the run with one pipe fails,
+with scatter-adds that differ from the model from the first element on, and the runs with two pipes
+pass. The special-value case (``b``) is weak for this: all 432 of its expected scatter-adds are
+infinite or NaN, and with one pipe it passes with that change planted (run by hand, not a bench run),
+so the value checks of the runs on case ``b`` rest on the finite-value case ``a``.
 
 In the cluster testbench's workload run, 160 element records spread over
 the eight lanes give 775 cycles an element.

@@ -399,6 +399,17 @@ The targets below are in ``mk/sim.mk``. Each run's log is written to
        (``tests/cases/release_1_2``), whose data gates open on the reset.
        It fails unless the bench reports each of the three groups taking
        another beat, in both simulators.
+   * - ``make unit-lane``
+     - the lane alone (``tests/lane/run.sh``): five runs with two pipes and
+       one, every scatter-add checked bit for bit against the model, four in
+       Verilator and one in the four-state simulator (``doc/lane.rst``,
+       Measurements). It is the only test of the code that only one pipe
+       builds
+   * - ``make unit-lane-fails``
+     - the same on a copy of the sequencer whose single pipe takes the
+       second role's coefficient at ``next_phase + 3``. It fails unless the
+       run with one pipe reports scatter-adds that differ from the model and
+       the runs with two pipes pass.
 
 One run is ``+test=NAME``, with ``+period_ns=P`` for the core period. A
 run also takes ``+seed=N`` for other stall patterns, ``+failures=N`` to
@@ -827,7 +838,9 @@ run in ``make signoff`` at ``55da136`` drew the change of lane 6 as 102
 (17 of 20 caught) and the release run drew 14, 95 and 105 (18 of 20). On
 the design of ``5c2fbdc`` (release 1.4) the recording run drew 14, 95 and
 105 (18 of 20), while the run in ``make signoff`` at ``c49c861`` and the
-release run both drew the change of lane 6 as 108 (17 of 20). Why the draws
+release run both drew the change of lane 6 as 108 (17 of 20). On the same
+design with release 1.5's layout, the run in ``make signoff`` at ``969463d``
+and the release run both drew 14, 95 and 105 (18 of 20). Why the draws
 differ was not examined.
 
 What the bench does not check
@@ -914,6 +927,26 @@ fails and says which input is missing.
        55.6 ps of the top's. The uncontended gather round trip at most 8
        cycles and equal for every bank and requester, in both simulators.
        The workload run's element rate at most 900 cycles.
+   * - ``make drc-short-edges``
+     - The project's own deck ``rules/short_edges.drc`` on the whole GDS of
+       each level, in tiles of 40 um on 8 threads: on M1, M2 and M3 no two
+       edges may be closer than 18 nm, whatever their lengths, between two
+       polygons or inside one. The kit's rules ask 18 nm where both edges are
+       longer than 36 nm and 25 to 31 nm where one or both are shorter; the
+       flow's deck, which sign-off runs, leaves out a marker that touches a
+       short edge and a long one, so a wire's end facing a long edge is in
+       none of its rules. Sign-off runs this deck too (``[decks] own``), on
+       the whole GDS on one thread, beside the flow's deck on its windows. The failing case draws, on each layer, a wire's
+       end 14 nm from a long pad edge and two wire ends 14 nm apart, with
+       the same shapes at 18 nm beside them, and the deck must mark the two
+       faults of each layer and nothing else
+   * - ``make abstract-true``
+     - Every M1 to M9 shape of each level's GDS (drawing datatype) must lie
+       under the obstructions or pin shapes of its abstract on the same
+       layer, past the outline too (``scripts/abstract_true.py``). The
+       failing case is a block whose rail and via pads reach past its
+       outline, with an abstract clipped to the outline, which must fail on
+       exactly those pieces, and a full one, which must pass
 
 The layout flow rewrites ``build`` while it runs. ``make
 checks-copy-layout`` copies a finished run of both levels to

@@ -1,6 +1,23 @@
 Margins of the top
 ==================
 
+Release 1.5
+-----------
+
+Release 1.5 (``969463d``) laid out the top again on the lane's new abstract, which keeps the metal that
+reaches past the lane's outline; the design is release 1.4's. Sign-off's worst setup path of the
+cluster is the same stream input path, +94.1 ps at SS.
+
+Run: ``make top-margins`` in the build of ``make signoff`` at ``969463d`` (the release build), beside
+DRC seeds. The table is generated (``runs/top_margins_1_5.inc``, copied from
+``build/margins/final/flat/margins.rst``).
+
+.. include:: top_margins_1_5.inc
+
+* Top flip-flops +76.3 ps at SS (func), +243.3 at TT and +330.1 at FF; across the lane boundary
+  +148.2 ps, the output ports +234.3 ps and the lockup latches +251.2 ps, all within 1.3 ps of 1.4's.
+* Hold at FF: +11.1 ps at the top's flip-flops and +11.7 ps across the lane boundary, as in 1.4.
+
 Release 1.4
 -----------
 
