@@ -402,3 +402,15 @@ folder, passed 23 of 23 steps (968 s of steps, beside the cut-window check and t
 commits after it change documents, records and ``scripts/integration_tables.py``, which no CI step runs.
 ``.ci/run`` on a clean clone of ``d03442f``, with an empty home folder, passed 23 of 23 steps (809 s of
 steps); the commit after it adds only this record.
+
+Release 1.5: ``make layout`` at ``611a4c7`` from a clean checkout (release 1.4's GDS checksums again),
+the own deck, ``make abstract-true`` and scratch probes on it, and ``signoff run --only drc --seed 2``
+on it with the own deck, which failed on the gap (``runs/short_edge_gap.rst``); ``make layout`` of the
+mended abstract join and ``signoff run --only faults`` of both levels; then ``make signoff`` at
+``969463d`` from an empty build folder in a fresh clone beside the locked copy (3,401 s of steps,
+beside DRC runs; the record check passed, so no record was written), ``signoff run --release`` of both
+levels, ``make handoff handoff-load`` with its failing cases, ``make top-margins`` and ``make
+layout-pictures`` on the same build (``runs/signoff.rst``), and DRC seeds 1 to 3 with the cut-window
+check on that build (``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of ``969463d``, with an
+empty home folder, passed 27 of 27 steps (837 s of steps, beside DRC seeds); the commits after it change
+documents, records and comments.

@@ -14,43 +14,47 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Release 1.4.** Commit `c49c861` is release 1.4: the design of commit
-`5c2fbdc` with the sign-off record of its layout. Later commits change
-documents, records and the script that writes the integration notes' tables,
-and build the same layout. What changed from
-release 1.3 is one reset value in the top's RTL (`5c2fbdc`): the AHB
-bridge's request synchronizer resets to 0, so a core reset alone never
-starts an access. In 1.3 it reset to 1, and where it saw a core reset's
-assertion one edge before `wait_request_low`, the register block served the
-last access again with no access in flight: a basis write refused while the
-cluster was busy then reached the table or the staging register.
-`make unit-regs` and its failing case on 1.3's bridge show it.
+**Release 1.5.** Commit `969463d` is release 1.5. It differs from release
+1.4 in the join of each level's two abstracts, which keeps the metal that
+reaches past the block's outline (`2cfb08a`, `flow/common/abstract_merge.py`),
+in the top's layout built on the lane's new abstract, and in two own checks
+with failing cases: the deck `rules/short_edges.drc`, M1 to M3 spacing at
+every edge length, which sign-off also runs on the whole GDS, and
+`make abstract-true`. Release 1.4's cluster GDS breaks M3's 18 nm spacing at
+(264.501, 123.954) um, between lane 6's via pad and a top wire's end, a gap
+between a short edge and a long one that the flow's deck leaves out
+(`runs/short_edge_gap.rst`): take 1.5's GDS and abstracts in place of 1.4's.
+The lane's bench, the only test of the code that a single FMA pipe builds,
+is a CI step (`make unit-lane`), and both faults are planted faults of
+sign-off's configurations.
 
-Synthesis gives 16,657 cells (16,231 in 1.3) from that one change. The top
-was laid out again with the flow and settings of 1.3
-(`runs/core_reset_skew.rst`). The lane is unchanged: its final DEF is
-byte-equal to 1.3's and its GDS equal apart from the dates in it
-(`scripts/gds_checksum.py` gives `4c7040054ccd27e3`), so its DRC coverage
-stands.
+The RTL, the synthesis and the lane's layout are release 1.4's (the lane's
+GDS checksum `4c7040054ccd27e3`). The top was laid out again with the same
+flow and settings, and its figures moved less than the record's 2%, so
+`runs/signoff.csv` is release 1.4's record. Later commits change documents,
+run records and the comment at the head of `rules/short_edges.drc`.
 
-Earlier releases: 1.3 (`55da136`, groups at the lanes' ports at a core
-reset's assertion), 1.2 (`a40cc2a`, the bridge's hold gates and the bump-fed
-grid), 1.1 (`ff91d70`, the 48 um spine), 1.0.1 (views and DRC coverage of
-1.0's layout) and 1.0 (`7985bc8`, the 96 um spine); their runs
+Earlier releases: 1.4 (`c49c861`, the request synchronizer's reset value;
+its cluster GDS has the gap above), 1.3 (`55da136`, groups at the lanes' ports at a
+core reset's assertion), 1.2 (`a40cc2a`, the bridge's hold gates and the
+bump-fed grid), 1.1 (`ff91d70`, the 48 um spine), 1.0.1 (views and DRC
+coverage of 1.0's layout) and 1.0 (`7985bc8`, the 96 um spine); their runs
 are in `runs/signoff.rst`, `runs/spine_sizing.rst` and
 `runs/drc_coverage.rst`. Each builds with `git checkout COMMIT`, then
-`make synth layout` or `make signoff` into an empty build folder.
+`make synth layout` or `make signoff` into an empty build folder. Every
+earlier release's abstracts are clipped to the outline; of their layouts
+only 1.4's was measured with the own deck.
 
-**Status: release 1.4 signed off.** At commit `c49c861`, one `make signoff`
+**Status: release 1.5 signed off.** At commit `969463d`, one `make signoff`
 from an empty build folder, in a fresh clone beside the locked copy, built
 both levels to GDS (the ECO stage included), and the whole `signoff run`
 (every check, func and shift, SS, TT and FF) said `SIGNOFF PASS` for the
-lane `feo_lane` (29 checks) and then for the cluster `kauai_feo` (30), with
-the lock compared, the die-area goals and the record included. Every
-project script then passed, and `signoff run --release` passed on both
-levels (`runs/signoff.rst`). `signoff/pending` is empty. Figures come from
-that run unless a row names another. The tools behind each step are listed
-in `tools/README.rst`.
+lane `feo_lane` (30 checks, its planted fault included) and then for the
+cluster `kauai_feo` (31: lock, goals, planted fault and record included).
+Every project script then passed, and `signoff run --release` passed on
+both levels (`runs/signoff.rst`). `signoff/pending` is empty. Figures come
+from that run unless a row names another. The tools behind each step are
+listed in `tools/README.rst`.
 
 ## Targets
 
@@ -60,9 +64,9 @@ in `tools/README.rst`.
 | gather round trip, every bank | at most 8 cycles, equal | 7 cycles for every requester and bank | `make targets` |
 | lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +2.3 ps (TT +40.3, FF +59.6) | lane sign-off |
 | lane hold, SS / TT / FF | slack at least 0 | +13.4 / +11.0 / +6.4 ps | lane sign-off |
-| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup +94.1 / +259.0 / +344.8 ps (SS / TT / FF), at SS from `s_axis_tdata[2]` to the ingress register `u_ingress.record_error`; hold +36.0 / +20.2 / +10.7 ps, at FF from `u_regs.cfg_basis_data[31]` into lane 0's port | cluster sign-off |
-| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +76.6 / +243.4 / +331.4 ps; across the lane boundary +148.2 / +350.1 / +400.3; output ports +234.1 / +359.3 / +425.1; lockup latches +251.2 / +328.9 / +376.4 | `make top-margins` on sign-off's parasitics in the build of the record (`5c2fbdc`, final DEF equal to the release build's; `runs/top_margins.rst`) |
-| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +869.5 ps; across the boundary +4,703.5; output ports +6,701.6 | `make top-margins` |
+| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup +94.1 / +259.6 / +344.8 ps (SS / TT / FF), at SS from `s_axis_tdata[2]` to the ingress register `u_ingress.record_error`; hold +36.0 / +20.2 / +10.7 ps, at FF from `u_regs.cfg_basis_data[31]` into lane 0's port | cluster sign-off |
+| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +76.3 / +243.3 / +330.1 ps; across the lane boundary +148.2 / +350.1 / +400.3; output ports +234.3 / +359.4 / +426.4; lockup latches +251.2 / +328.9 / +376.4 | `make top-margins` on sign-off's parasitics in the release build (`969463d`; `runs/top_margins.rst`) |
+| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +869.5 ps; across the boundary +4,703.5; output ports +6,702.0 | `make top-margins` |
 | flat timing, both levels, func and shift | slack at least 0 | met in both modes at SS, TT and FF; hold +11.1 ps at the top's flip-flops and +11.7 ps across the lane boundary at worst (func, FF) | `make flat-timing` (in `make signoff`), `make top-margins` |
 | port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 10.1 ps at SS | lane sign-off, clocks |
 | partition utilization | 56% | 54.2% placed, 56.5% routed | layout flow `6_place`, `10_eco`; `make targets` |
@@ -72,7 +76,7 @@ in `tools/README.rst`.
 | SLVT share | at most 35% of cells | lane 22.2%, top 7.1%, cluster 20.3% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | lane 0.40% (fed over its M6 pins); cluster 0.73% (VDD) and 0.79% (VSS), fed at the 588 strap points under its 63 bumps; floorplan IR run at `6_place`, lanes at their sign-off power, 0.864% and 1.403% | sign-off, ir; layout flow `6_place` (`runs/bump_feed.rst`) |
 | power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 393.7 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels; DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.4 keeps), cluster 514 of 1,140 (the whole run and 3 seeds); the other 626 cluster windows clean in the project's own cut-window check | sign-off; `make drc-coverage`, `make drc-clips` on the build of the record (`5c2fbdc`, GDS equal to the release build's apart from dates) |
+| DRC, LVS | no class beyond a stock block's | pass at both levels, the own deck `rules/short_edges.drc` included (whole GDS, no marker); DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.5 keeps), cluster 513 of 1,140 (the whole run and 3 seeds); the other 627 cluster windows clean in the project's own cut-window check | sign-off; `make drc-coverage`, `make drc-clips` on the release build (`969463d`) |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
 | cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 33.4 ps between the top's registers; lanes' registers 21.9 ps after the top's (top 468.3 ps, lane pins 297.8 ps, lanes' trees 192.4 ps) | `make targets` |
@@ -80,7 +84,7 @@ in `tools/README.rst`.
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
 | cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,951 / 16,657 at synthesis | sign-off, size |
 | coverage | 90% lines and branches | 99.94% / 99.85% (cluster run) | sign-off |
-| mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 96.7% / 85% (17 of 20 control mutants; the draw took the surviving request-register change of lane 6, as 108) | sign-off |
+| mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 96.7% / 90% (18 of 20 control mutants; the draw took the known survivors 14, 95 and 105) | sign-off |
 
 Every lane register hangs on the balanced tree. The drain and response
 queues offer their head from a two-slot output buffer, so `drn_ready` and
@@ -168,15 +172,50 @@ scan-chain lengths of the integration notes generated from the chain files
 and the scan shift (`doc/integration.rst`); and DRC of the new cluster
 layout, 514 windows by sign-off's draws and 626 by the
 cut-window check (`runs/drc_coverage.rst`).
+For release 1.5: no two M1, M2 or M3 edges of either level closer than
+18 nm at any edge length, shown on the whole die by the own deck
+`rules/short_edges.drc`, which sign-off runs too, with its failing case;
+every level's metal, past its outline too, under its abstract
+(`make abstract-true`, with its failing case); the lane's bench, the only
+test of the single-pipe code, in CI with its failing case; both faults
+planted in sign-off's configurations and caught; the whole sign-off of both
+levels with `--release` and every project script on the new layout of the
+top; and DRC of the new cluster layout, 513 windows by sign-off's draws
+and 627 by the cut-window check
+(`runs/drc_coverage.rst`, `runs/short_edge_gap.rst`).
 
 Open:
 
+- tool: sign-off's DRC runs the flow's deck, whose spacing rules for M1,
+  M2 and M3 leave out a gap between an edge shorter than 36 nm and a longer
+  one (S.1 drops every marker that touches a short edge, S.2 every marker
+  that touches a long one), so release 1.4's 14 nm gap passed it. The own
+  deck `rules/short_edges.drc` stands in for the 18 nm floor: sign-off runs
+  it on the whole GDS (`own/short_edges`, in `[decks] own`), and
+  `make drc-short-edges` runs it in tiles, with `drc-short-edges-fails`. No
+  row stands in `signoff/pending`, since sign-off's `drc` passes with the
+  own deck and a row under which nothing fails is not allowed.
+- The kit's text for rule S.2 asks 25 nm "when one edge is > 36 nm", which
+  read literally covers a short edge facing a long one; the router's rules
+  (the technology LEF's end-of-line spacing) allow 18 nm there, and the
+  flow's deck applies 25 nm only between two short edges. Between a short
+  edge and a long one, gaps of 18 to 25 nm are judged by no check: a probe
+  deck, not committed, counted 2,746 such pairs on M3, none on M2 and
+  199,469 on M1 (M1 lies only in the kit's cells and rails) on release
+  1.5's cluster. The kit's rule manual was not read here (no PDF reader on
+  the machine), so which reading is right is not settled.
+- LISD and LIG are left out of the own deck: they are drawn only in the
+  kit's cells, which hold 5,664 LISD gaps under 18 nm at short edges on the
+  release 1.5's cluster (a probe deck, not committed, which found no gap
+under each layer's smallest spacing on M4 to M9 there).
+
 - The lane's setup margin at SS is thin (+2.3 ps, `drn_ready` to the drain
   queue's read slot copies), so a change of logic or flow can reopen it.
-- DRC of release 1.4's cluster layout rests for the most part on the
-  project's own check. Sign-off's draws (the whole run and seeds 1 to 3)
-  took 514 of its 1,140 windows, all clean; the other 626 were checked only
-  by the cut-window check, with no judged marker (`runs/drc_coverage.rst`).
+- DRC of release 1.5's cluster layout rests for the most part on the
+  project's own check. Sign-off's draws of the flow's deck (the whole run
+  and seeds 1 to 3) took 513 of its 1,140 windows, all clean; the other 627
+  were checked only by the cut-window check, with no judged marker
+  (`runs/drc_coverage.rst`). The own spacing deck ran on the whole die.
   The lane's GDS is unchanged, so its coverage (all 130 windows, by
   sign-off) stands.
 - The number of trunk buffers ahead of the lane pins is a setting
@@ -184,8 +223,8 @@ Open:
   latest clock gate's tree changes, the lanes move against the top's
   registers again, as they did by 53.6 ps when the spine went from 96 to
   48 um, by 44.2 ps in release 1.3, whose changed gates left the top's tree
-  34.6 ps shorter, and back by 14.4 ps in release 1.4 (lanes' registers now
-  21.9 ps after the top's, within the 55.6 ps bound, hold across the
+  34.6 ps shorter, and back by 14.4 ps in release 1.4 (lanes' registers,
+  in 1.4 and 1.5, 21.9 ps after the top's, within the 55.6 ps bound, hold across the
   boundary +11.7 ps at FF). `make targets` (insertion delay) and flat timing
   catch it, but the flow does not mend it by itself.
 - The 48 um plan was read by its reviewer after the outline trials, not
@@ -210,7 +249,9 @@ Open:
   passes; the final timing of each stage is taken by OpenROAD, one corner a
   session (`runs/correlation.rst`).
 - The cluster's control draw of mutants differs between whole runs on the
-  same design (`doc/verification.rst`); every run passed. In release 1.4
+  same design (`doc/verification.rst`); every run passed. In release 1.5
+  both the run in `make signoff` and the release run drew the known
+  survivors 14, 95 and 105 (18 of 20). In release 1.4
   the recording run drew the known survivors 14, 95 and 105 (18 of 20
   control mutants caught), and the run in `make signoff` and the release
   run drew the surviving request-register change of lane 6 as well, as 108
@@ -221,8 +262,8 @@ Open:
   kernel's out-of-memory killer, with the machine loaded, and passed when
   run again unchanged (`runs/signoff.rst`).
 - Global routing of the top ends with 1 track over the router's adjusted
-  capacity on one gcell edge, which has free tracks, in release 1.4 as in
-  1.2 and 1.3 (1.1 ended with none); detailed routing has no violation.
+  capacity on one gcell edge, which has free tracks, in release 1.5 as in
+  1.2 to 1.4 (1.1 ended with none); detailed routing has no violation.
 - The reset benches give each line of a unit's text one copy of the reset,
   delay only the assertion, by one amount (200 ps), and check the top's
   side of the lanes' ports. That the lanes write the table or the input
@@ -243,6 +284,11 @@ Open:
   with the reason that no run catches it and the directed stimuli
   tried (`doc/verification.rst`). STATUS.busy holds across the hand-over of
   a final scatter-add into a bank with no cycle to spare.
+- The lane bench's special-value case (`b`) expects inf or NaN for all 432
+  of its scatter-adds, and with one pipe it passes with the single-pipe
+  fault planted (run by hand): its value checks are weak, and the finite
+  arithmetic of the single pipe rests on the one run of case `a` with one
+  pipe (`doc/lane.rst`).
 - The SRAMs are the kit's stand-ins, with typical-only timing and no
   layout: every figure through them is an estimate (`doc/integration.rst`).
 
@@ -254,17 +300,20 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command of CI: function checks with mutants, the bench, queue, bridge and reset checks with their failing cases, the lane through placement with its gate, equivalence, early sign-off of both levels, floorplan checks, and the ECO stage on a planted miss |
+| `make ci` | the test command of CI: function checks with mutants, the bench, queue, bridge, reset and lane checks with their failing cases, the failing cases of the own spacing deck and the abstract check, the lane through placement with its gate, equivalence, early sign-off of both levels, floorplan checks, and the ECO stage on a planted miss |
 | `make synth` | synthesis of both levels; the top is synthesized against the routed lane's slow view, so the lane is laid out first |
 | `make layout` | floorplan, power grid, scan, placement, clock tree, routing, views and GDS of both levels |
 | `make signoff` | from an empty build folder (`rm -rf build/*` first): both levels to GDS, the whole sign-off of the lane and then of the cluster, then the own checks and their failing cases; fails if any step fails, and writes a table of steps, verdicts and wall times to `build/signoff_make/summary.txt` |
 | `make handoff` / `make handoff-load` | the hand-off files of both levels, and their load check with the pin access of each abstract in a parent (`handoff-load-fails`, `handoff-access-fails`, `handoff-ports-fails` show the checks reject bad inputs) |
-| `make checks` | scan shift, four-state reset check, flat timing (SS, TT, FF), lane clocks and the targets above |
+| `make checks` | scan shift, four-state reset check, flat timing (SS, TT, FF), lane clocks, the targets above, the own spacing deck on the whole die and each abstract held to its layout |
+| `make drc-short-edges` | the project's own deck `rules/short_edges.drc` on the whole GDS of each level: no two M1, M2 or M3 edges closer than 18 nm at any edge length (`drc-short-edges-fails` shows it marking planted gaps) |
+| `make abstract-true` | every M1 to M9 shape of each level's GDS under its abstract's obstructions or pins, past the outline too (`abstract-true-fails` shows it failing an abstract clipped to the outline) |
 | `make top-margins` | flat timing on sign-off's parasitics, with the worst setup and hold slack of each group of endpoints (after `make signoff`; `top-margins-fails` shows the table refusing a run that lacks a group) |
 | `make drc-coverage DRC_LEVEL=LEVEL DRC_SEEDS="..."` | sign-off's DRC on further seeds, and the windows covered by region (`runs/drc_coverage.rst`) |
 | `make drc-clips DRC_LEVEL=LEVEL` | the project's own check: the flow's deck on each window that no recorded seed drew, cut out of the GDS (`drc-clips-fails` shows it failing a planted fault) |
 | `make bench` / `make bench4` | the twelve testbench runs in two-state / four-state simulation |
 | `make unit-skid` / `make unit-bridge` | the queue's bench, and the AHB bridge's bench with the resets reaching the handshake flops after the hold gates, in both simulators (`-fails` targets show each rejecting a broken copy) |
+| `make unit-lane` | the lane's bench with two pipes and one, every scatter-add against the model, in both simulators (`unit-lane-fails` shows it failing a single pipe with the wrong coefficient index) |
 | `make unit-regs` / `make unit-spine-reset` | basis writes, and beats held for a lane at the ingress and the crossbar, cut by a core reset that reaches each reset site early or late, and a core reset after a refused basis write, in both simulators (`-fails` targets run them on release 1.2's units, and `unit-regs-fails` also on release 1.3's bridge and register block) |
 | `make power-sources` | copies the grid's bump feed points from the build to `signoff/kauai_feo.sources.toml`, which sign-off includes; `make power-sources-check` (in `make checks`) fails when they differ |
 | `make grid-ir-trial GRID_TRIAL=NAME GRID_OVERRIDES="..."` | the top's grid rebuilt on the placed database with settings overridden, and the floorplan IR run on it (`runs/bump_feed.rst`) |
