@@ -414,3 +414,5 @@ layout-pictures`` on the same build (``runs/signoff.rst``), and DRC seeds 1 to 3
 check on that build (``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of ``969463d``, with an
 empty home folder, passed 27 of 27 steps (837 s of steps, beside DRC seeds); the commits after it change
 documents, records and comments.
+``.ci/run`` on a clean clone of ``2d132f5``, with an empty home folder, passed 27 of 27 steps (795 s of
+steps); the commit after it adds only this record.
