@@ -28,6 +28,7 @@ module feo_ahb_bridge (
   logic        acknowledge_fabric;
   logic [3:0]  acknowledge_low_count;
   logic        request_core;
+  logic [1:0]  request_filled;
   logic        wait_request_low;
   logic        fabric_hold_clk;
   logic        core_hold_clk;
@@ -115,12 +116,26 @@ module feo_ahb_bridge (
     .q     (request_core)
   );
 
+  // request_filled[1] is high once u_request_sync has shifted in two samples
+  // of request since the core reset, so that request_core reads request and
+  // not the synchronizer's reset value. Like u_request_sync, the two flops
+  // reset to 0 and shift in 1
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request_filled <= 2'b00;
+    end else begin
+      request_filled <= {request_filled[0], 1'b1};
+    end
+  end
+
   // access_valid has no reset term, so at any skew of a core reset's
   // assertion the held response, wait_request_low and the register block's
   // writes all load at the edge at which acknowledge may rise, and
-  // wait_request_low is set after it. A request still high after the reset
-  // is served while the register block's core_ready is low, so it writes
-  // nothing and ends with ERROR
+  // wait_request_low is set after it. wait_request_low falls only where
+  // request_core reads request low, so a request still high when a core
+  // reset ends is not served again, whether or not the core side served it
+  // before the reset. The fabric side ends it, with the acknowledge it may
+  // have seen or with ERROR once it sees core_ready low
   assign access_valid = request_core & ~wait_request_low;
   assign access_address = held_address;
   assign access_write = held_write;
@@ -133,7 +148,7 @@ module feo_ahb_bridge (
     end else if (access_valid) begin
       wait_request_low <= 1'b1;
       acknowledge <= 1'b1;
-    end else if (!request_core) begin
+    end else if (!request_core && request_filled[1]) begin
       wait_request_low <= 1'b0;
       acknowledge <= 1'b0;
     end
