@@ -271,10 +271,16 @@ data. Each level crosses through a ``feo_sync`` of two flops.
      - core
      - 0
      - request into the core domain
+   * - ``request_filled``
+     - core
+     - 0
+     - two flops that shift in 1, so that bit 1 is high once the request
+       synchronizer holds a sample taken after the reset
    * - ``wait_request_low``
      - core
      - 1
-     - set while the acknowledge is high and in reset
+     - set while the acknowledge is high, and after a reset until the request
+       is seen low
    * - ``acknowledge``
      - core
      - 0
@@ -339,17 +345,18 @@ start.
 Core reset during an access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A core reset clears ``acknowledge`` and the request synchronizer and sets
-``wait_request_low``. ``access_valid`` (``request_core`` and not
-``wait_request_low``) has no reset term. It opens the gate of ``held_rdata``
-and ``held_error``, which have no reset, sets ``wait_request_low`` and
-``acknowledge``, and makes the register block's writes. The reset's assertion
-reaches each flop and gate at its own time, at the first core edge of the
-reset or at the next. Each flop that makes ``access_valid`` takes at its reset
-the value that holds it low, so ``access_valid`` can fall at either edge but
-never rises because of the reset, and a core reset alone starts no access.
-``access_valid`` is high at one of these edges only for an access that the
-fabric side has started and the core side has not yet served.
+A core reset clears ``acknowledge``, the request synchronizer and
+``request_filled``, and sets ``wait_request_low``. ``access_valid``
+(``request_core`` and not ``wait_request_low``) has no reset term. It opens
+the gate of ``held_rdata`` and ``held_error``, which have no reset, sets
+``wait_request_low`` and ``acknowledge``, and makes the register block's
+writes. The reset's assertion reaches each flop and gate at its own time, at
+the first core edge of the reset or at the next. Each flop that makes
+``access_valid`` takes at its reset the value that holds it low, so
+``access_valid`` can fall at either edge but never rises because of the reset,
+and a core reset alone starts no access. ``access_valid`` is high at one of
+these edges only for an access that the fabric side has started and the core
+side has not yet served.
 
 At the edge that ends a cut access's core cycle the response loads and a basis
 write pulses to the lanes, while ``acknowledge`` may rise or stay low.
@@ -362,16 +369,26 @@ reset, where the synchronizer's second stage and ``wait_request_low`` see the
 reset only at the next edge, is served at that next edge, with
 ``acknowledge`` already in reset, so it ends with ERROR.
 
+After the release, ``wait_request_low`` falls only at an edge at which
+``request_filled[1]`` is high and ``request_core`` is low. Until the
+synchronizer has shifted in two samples of ``request``, ``request_core``
+reads its reset value and says nothing about the request. A request that is
+still high when the reset ends is therefore not served after the reset,
+whether or not the core side served it before, and ``held_rdata`` and
+``held_error`` keep their response until the next access starts. The fabric
+side ends such an access with OKAY and the data read at the serve if it
+caught the acknowledge before it saw ``core_ready`` low, and otherwise with
+ERROR.
+
 The register block's ``core_ready`` falls at the first core edge of the reset
 and stays low through the clear that follows it, which lasts more than 128
 core cycles. The fabric side sees it low within three fabric cycles. An access
 waiting for its acknowledge then ends with ERROR and ``request`` falls. New
 accesses end with ERROR in the slave without crossing until ``core_ready``
 is seen high again. The core side also answers ERROR for any access it
-receives while ``core_ready`` is low. This covers a request raised by the
-fabric side just before it saw ``core_ready`` fall, and a request still high
-when the core reset ends, which the core side serves once
-``wait_request_low`` has fallen at the first edge after the release.
+receives while ``core_ready`` is low. This covers a request that the fabric
+side raises just before it sees ``core_ready`` fall, where the core side has
+seen the request low since the reset.
 
 Register block
 --------------
