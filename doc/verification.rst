@@ -351,11 +351,27 @@ The targets below are in ``mk/sim.mk``. Each run's log is written to
        before the edge that ends its core cycle must end with ERROR or OKAY
        ``0x00000001``, and a CTRL write cut by ``fabric_rst_n`` 0.1 ns before
        its start edge must not repeat the STATUS write before it, over 50
-       phases of ``fabric_clk`` and 0 to 3 idle fabric cycles
+       phases of ``fabric_clk`` and 0 to 3 idle fabric cycles. In the served
+       cases a STATUS read is served with ``0x00000000``, and ``core_rst_n``
+       then pulses low in the first or the second core cycle after the
+       serve, for 0.3 ns from 89 ps after a core edge (no core edge in the
+       pulse) or for 0.8 ns from 111 ps before one (one edge). The bridge's
+       core side and the register block each read the assertion at once or
+       200 ps late, over 50 phases of ``fabric_clk``. From the serve until
+       the next access starts, ``access_valid`` must be high in exactly one
+       core cycle and ``held_rdata`` and ``held_error`` must not change. The
+       read must end, with ERROR or OKAY ``0x00000000``, and an ID read after
+       the clear must end with OKAY
    * - ``make unit-bridge-fails``
      - the same on a copy whose hold gates take ``start`` and
-       ``access_valid & core_rst_n``, which carry the reset. It fails unless
-       both cases fail in both simulators.
+       ``access_valid & core_rst_n``, which carry the reset, and on release
+       1.5's bridge (``tests/cases/release_1_5``, ``run_bridge.sh --release
+       1.5``), whose ``wait_request_low`` falls at the first core edge after
+       a core reset's release, before the request synchronizer has refilled.
+       It fails unless, in both simulators, the core and fabric cases fail
+       on the copy, and on release 1.5 the core and fabric cases pass while
+       the served cases report a read served twice and a changed
+       ``held_rdata`` and ``held_error``.
    * - ``make unit-regs``
      - the AHB slave, bridge and register block (``tests/unit/run_regs.sh``)
        in both simulators, with each use of the core reset in the register
@@ -864,6 +880,11 @@ What the bench does not check
   and asserts a core reset after a refused one. Of the sources of
   ``STATUS.busy`` only the lanes' busy is driven there, and only one
   assertion time, one skew and one idle length are tried.
+  A core reset after a served access is applied only to a STATUS read, by
+  the served cases of ``make unit-bridge``, with two pulse shapes at two
+  points each. Within the bridge's core side and within the register block
+  every flop reads the assertion at the same time, and the lanes' clear
+  after the pulse lasts two cycles in place of 128.
   That the lanes then write the table from a pulse taken in the cycle after
   the assertion, and a held vector-load beat into the input vector, rests on
   their reset being a registered copy that every lane flop takes at one

@@ -100,13 +100,15 @@ unit-skid-fails:
 	  || { echo "the skid bench failed the broken queue for another reason"; cat $(BENCH_BUILD)/skid/broken.log; exit 1; }
 	@echo "the skid bench rejects the broken queue:"; grep ': FAIL' $(BENCH_BUILD)/skid/broken.log
 
-# the AHB bridge's crossing with the reset's assertion reaching the handshake flops after the hold gates, in both simulators
+# the AHB bridge's crossing with the reset's assertion reaching the handshake flops after the hold gates, and a served
+# read followed by a core reset pulse with no core edge or one, in both simulators
 .PHONY: unit-bridge unit-bridge-fails
 
 unit-bridge:
 	SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh
 
-# the same bench on a copy whose hold gates take start and access_valid & core_rst_n, which carry the reset
+# the same bench on a copy whose hold gates take start and access_valid & core_rst_n, which carry the reset,
+# and on release 1.5's bridge, which serves a request still high after a core reset again
 unit-bridge-fails:
 	@mkdir -p $(BENCH_BUILD)/bridge
 	@if SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh --broken > $(BENCH_BUILD)/bridge/broken.log 2>&1; then \
@@ -118,6 +120,22 @@ unit-bridge-fails:
 	    || { echo "the bridge bench failed the broken hold gates for another reason"; cat $(BENCH_BUILD)/bridge/broken.log; exit 1; }; \
 	done
 	@echo "the bridge bench rejects the broken hold gates:"; grep -E '^(core|fabric) [a-z-]*: ' $(BENCH_BUILD)/bridge/broken.log
+	@if SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh --release 1.5 > $(BENCH_BUILD)/bridge/release_1_5.log 2>&1; then \
+	  echo "the bridge bench passed release 1.5's bridge"; exit 1; \
+	fi
+	@for label in two-state four-state; do \
+	  grep -q "^core $$label: 0 of [1-9][0-9]* runs fail;" $(BENCH_BUILD)/bridge/release_1_5.log \
+	    && grep -q "^fabric $$label: 0 of [1-9][0-9]* runs fail;" $(BENCH_BUILD)/bridge/release_1_5.log \
+	    && grep -q "^served-one-edge $$label: [1-9][0-9]* of [0-9]* runs fail (.*cycle 1 ll at [1-9]" $(BENCH_BUILD)/bridge/release_1_5.log \
+	    || { echo "the bridge bench failed release 1.5's bridge for another reason"; cat $(BENCH_BUILD)/bridge/release_1_5.log; exit 1; }; \
+	  for kind in no-edge one-edge; do \
+	    grep -q "^served-$$kind $$label: [1-9][0-9]* of [0-9]* runs fail .*; FAIL served twice at [1-9]" $(BENCH_BUILD)/bridge/release_1_5.log \
+	      && grep -q "^served-$$kind $$label: .*; FAIL held_rdata changed to 00000004 at [1-9]" $(BENCH_BUILD)/bridge/release_1_5.log \
+	      && grep -q "^served-$$kind $$label: .*; FAIL held_error changed to 1 at [1-9]" $(BENCH_BUILD)/bridge/release_1_5.log \
+	      || { echo "the bridge bench failed release 1.5's bridge for another reason"; cat $(BENCH_BUILD)/bridge/release_1_5.log; exit 1; }; \
+	  done; \
+	done
+	@echo "the bridge bench rejects release 1.5's bridge:"; grep -E '^(core|fabric|served-[a-z-]*) [a-z-]*: ' $(BENCH_BUILD)/bridge/release_1_5.log
 
 # basis writes cut by a core reset, and a core reset after a basis write refused while busy, with the reset reaching each site
 # of the register block and the bridge early or late, in both simulators

@@ -8,8 +8,14 @@ module feo_bridge_tb #(
   localparam real FABRIC_PERIOD = 2.5;
   localparam real CORE_CUT_LEAD = 0.111;
   localparam real FABRIC_CUT_LEAD = 0.1;
+  localparam real NO_EDGE_START = 0.089;
+  localparam real NO_EDGE_LENGTH = 0.3;
+  localparam real ONE_EDGE_START = 1.0;
+  localparam real ONE_EDGE_LENGTH = 0.8;
   localparam int WAIT_LIMIT = 200;
-  localparam real RUN_LIMIT = 2000.0 * PHASES * GAPS;
+  localparam int ARRIVALS = 4;
+  localparam int SERVED_RUNS = 2 * 2 * ARRIVALS * PHASES;
+  localparam real RUN_LIMIT = 1000.0 * (2 * PHASES * GAPS + SERVED_RUNS);
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -17,6 +23,7 @@ module feo_bridge_tb #(
   localparam logic [31:0] ID_VALUE = 32'h4645_4f01;
   localparam logic [31:0] CTRL_VALUE = 32'h0000_0001;
   localparam logic [31:0] STATUS_CLEAR = 32'h0000_0100;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_0000;
 
   localparam logic [1:0] IDLE = 2'd0;
   localparam logic [1:0] NONSEQ = 2'd2;
@@ -108,6 +115,13 @@ module feo_bridge_tb #(
   assign core_late_rst_n = core_sync_rst_n | core_delayed_rst_n;
   assign fabric_late_rst_n = fabric_sync_rst_n | fabric_delayed_rst_n;
 
+  // the served cases also give the bridge's core side and the register block
+  // the assertion at once, each on its own
+  logic bridge_late = 1'b1;
+  logic regs_late = 1'b1;
+  wire bridge_core_rst_n = bridge_late ? core_late_rst_n : core_sync_rst_n;
+  wire regs_rst_n = regs_late ? core_late_rst_n : core_sync_rst_n;
+
   // design
 
   logic ahb_hsel = 1'b0;
@@ -177,7 +191,7 @@ module feo_bridge_tb #(
     .fabric_clk         (fabric_clk),
     .fabric_rst_n       (fabric_late_rst_n),
     .core_clk           (core_clk),
-    .core_rst_n         (core_late_rst_n),
+    .core_rst_n         (bridge_core_rst_n),
     .fabric_rst_n_early (fabric_sync_rst_n),
     .core_rst_n_early   (core_sync_rst_n),
     .scan_en            (scan_en),
@@ -202,7 +216,7 @@ module feo_bridge_tb #(
 
   feo_regs u_regs (
     .clk               (core_clk),
-    .rst_n             (core_late_rst_n),
+    .rst_n             (regs_rst_n),
     .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_address    (access_address),
@@ -324,6 +338,18 @@ module feo_bridge_tb #(
     end
   endtask
 
+  // lanes' clear once the synchronized core reset has ended
+  task automatic lane_clear();
+    repeat (3) begin
+      @(negedge core_clk);
+    end
+    lane_clearing = 8'hff;
+    repeat (2) begin
+      @(negedge core_clk);
+    end
+    lane_clearing = 8'h00;
+  endtask
+
   // both domains from reset, then the lanes' clear
   task automatic start_up(input int phase, output bit fine);
     core_rst_n = 1'b0;
@@ -345,15 +371,7 @@ module feo_bridge_tb #(
     end
     #(CORE_PERIOD * 0.25);
     core_rst_n = 1'b1;
-
-    repeat (3) begin
-      @(negedge core_clk);
-    end
-    lane_clearing = 8'hff;
-    repeat (2) begin
-      @(negedge core_clk);
-    end
-    lane_clearing = 8'h00;
+    lane_clear();
     wait_core_ready_fabric(fine);
   endtask
 
@@ -472,6 +490,231 @@ module feo_bridge_tb #(
     report("fabric", phase, gap, outcome, fault);
   endtask
 
+  // served cases: a STATUS read that the core side has served, then a core
+  // reset pulse in the first or the second core cycle after the serve, with
+  // no core edge in it or one. The one-edge pulse falls 111 ps ahead of its
+  // edge, so a block with the late assertion sees it only at the next edge.
+  // An arrival names the bridge's core side, then the register block, with e
+  // for the assertion at once and l for late
+  bit watching = 1'b0;
+  int serves;
+  logic [31:0] served_rdata;
+  logic served_error;
+  bit held_taken;
+  logic [31:0] seen_rdata;
+  logic seen_error;
+  int rdata_changes;
+  int error_changes;
+  logic [31:0] changed_rdata;
+  logic changed_error;
+  int core_edges = 0;
+
+  always @(posedge core_clk) begin
+    core_edges++;
+    if (watching && access_valid !== 1'b0) begin
+      serves++;
+      if (serves == 1) begin
+        served_rdata = access_rdata;
+        served_error = access_error;
+      end
+    end
+  end
+
+  // the held response only changes at a core edge, so it is read between edges
+  always @(negedge core_clk) begin
+    if (watching && serves > 0) begin
+      if (held_taken && u_bridge.held_rdata !== seen_rdata) begin
+        if (rdata_changes == 0) begin
+          changed_rdata = u_bridge.held_rdata;
+        end
+        rdata_changes++;
+      end
+      if (held_taken && u_bridge.held_error !== seen_error) begin
+        if (error_changes == 0) begin
+          changed_error = u_bridge.held_error;
+        end
+        error_changes++;
+      end
+      held_taken = 1'b1;
+      seen_rdata = u_bridge.held_rdata;
+      seen_error = u_bridge.held_error;
+    end
+  end
+
+  function automatic string arrival_text(input int arrival);
+    return {arrival[1] ? "e" : "l", arrival[0] ? "e" : "l"};
+  endfunction
+
+  task automatic report_served(input string label, input int phase, input int cycle, input int arrival,
+                               input string outcome, input string fault);
+    cases++;
+    if (fault.len() > 0) begin
+      failures++;
+    end
+    $display("feo_bridge_tb: %s phase %0d cycle %0d arrival %s at +%0.3f ns: %s: %s", label, phase, cycle,
+             arrival_text(arrival), FABRIC_PERIOD * phase / PHASES, outcome,
+             fault.len() > 0 ? {"FAIL, ", fault} : "pass");
+  endtask
+
+  // the clear has ended once core_ready is back in both domains and a start is allowed
+  task automatic wait_clear(output bit fine);
+    int waits;
+
+    waits = 0;
+    while (core_ready !== 1'b1 && waits < WAIT_LIMIT) begin
+      waits++;
+      @(posedge core_clk);
+    end
+    @(posedge fabric_strobe);
+    while ((core_ready_fabric !== 1'b1 || start_allowed !== 1'b1) && waits < 2 * WAIT_LIMIT) begin
+      waits++;
+      @(posedge fabric_strobe);
+    end
+    fine = core_ready === 1'b1 && core_ready_fabric === 1'b1 && start_allowed === 1'b1;
+  endtask
+
+  function automatic string add_fault(input string faults, input string fault);
+    return faults.len() > 0 ? {faults, ", ", fault} : fault;
+  endfunction
+
+  task automatic served_case(input string kind, input int phase, input int cycle, input int arrival);
+    string label;
+    real pulse_start;
+    real pulse_length;
+    int edges;
+    int waits;
+    bit seen;
+    bit request_high;
+    logic error;
+    logic [31:0] rdata;
+    bit timed_out;
+    logic next_error;
+    logic [31:0] next_rdata;
+    bit next_timed_out;
+    bit fine;
+    string outcome;
+    string fault;
+
+    label = {"served-", kind};
+    pulse_start = kind == "no-edge" ? NO_EDGE_START : ONE_EDGE_START;
+    pulse_length = kind == "no-edge" ? NO_EDGE_LENGTH : ONE_EDGE_LENGTH;
+    bridge_late = !arrival[1];
+    regs_late = !arrival[0];
+    start_up(phase, fine);
+    if (!fine) begin
+      report_served(label, phase, cycle, arrival, "core_ready_fabric low", "no start-up");
+      return;
+    end
+    transfer(1'b0, REG_ID, 32'd0, error, rdata, timed_out);
+    if (timed_out || error !== 1'b0 || rdata !== ID_VALUE) begin
+      report_served(label, phase, cycle, arrival, {"ID read ", response(error, rdata, timed_out)}, "setup access");
+      return;
+    end
+
+    // the read and the pulse
+    wait_gap(0);
+    serves = 0;
+    held_taken = 1'b0;
+    rdata_changes = 0;
+    error_changes = 0;
+    seen = 1'b0;
+    request_high = 1'b0;
+    edges = -1;
+    watching = 1'b1;
+    fork
+      transfer(1'b0, REG_STATUS, 32'd0, error, rdata, timed_out);
+      begin
+        waits = 0;
+        while (access_valid !== 1'b1 && waits < WAIT_LIMIT) begin
+          @(access_valid or posedge core_clk);
+          if (access_valid !== 1'b1) begin
+            waits++;
+          end
+        end
+        if (access_valid === 1'b1) begin
+          seen = 1'b1;
+          repeat (cycle) begin
+            @(posedge core_clk);
+          end
+          #(pulse_start);
+          request_high = u_bridge.request === 1'b1;
+          edges = core_edges;
+          core_rst_n = 1'b0;
+          #(pulse_length);
+          core_rst_n = 1'b1;
+          edges = core_edges - edges;
+          lane_clear();
+        end
+      end
+    join
+
+    // the next access ends the watch at its start edge
+    next_timed_out = 1'b0;
+    fine = 1'b0;
+    if (!timed_out) begin
+      wait_clear(fine);
+    end
+    if (fine) begin
+      fork
+        transfer(1'b0, REG_ID, 32'd0, next_error, next_rdata, next_timed_out);
+        begin
+          waits = 0;
+          @(posedge fabric_clk);
+          while (start_load !== 1'b1 && waits < WAIT_LIMIT) begin
+            waits++;
+            @(posedge fabric_clk);
+          end
+          watching = 1'b0;
+        end
+      join
+    end
+    watching = 1'b0;
+
+    outcome = $sformatf("%s, %0d serves", response(error, rdata, timed_out), serves);
+    if (serves == 1) begin
+      outcome = {response(error, rdata, timed_out), ", 1 serve"};
+    end
+    fault = "";
+    if (!seen) begin
+      fault = "access_valid never rose";
+    end else if (edges != (kind == "no-edge" ? 0 : 1)) begin
+      fault = $sformatf("the pulse held %0d core edges", edges);
+    end else if (!request_high) begin
+      fault = "request was low at the reset";
+    end else if (served_error !== 1'b0 || served_rdata !== STATUS_IDLE) begin
+      fault = {"STATUS at the serve read ", response(served_error, served_rdata, 1'b0)};
+    end
+    if (fault.len() > 0) begin
+      report_served(label, phase, cycle, arrival, outcome, fault);
+      return;
+    end
+
+    if (timed_out) begin
+      fault = add_fault(fault, "the read never ended");
+    end
+    if (serves == 2) begin
+      fault = add_fault(fault, "served twice");
+    end else if (serves != 1) begin
+      fault = add_fault(fault, $sformatf("served %0d times", serves));
+    end
+    if (rdata_changes > 0) begin
+      fault = add_fault(fault, $sformatf("held_rdata changed to %08h", changed_rdata));
+    end
+    if (error_changes > 0) begin
+      fault = add_fault(fault, $sformatf("held_error changed to %b", changed_error));
+    end
+    if (!timed_out && error !== 1'b1 && (error !== 1'b0 || rdata !== served_rdata)) begin
+      fault = add_fault(fault, $sformatf("%s in place of OKAY %08h or ERROR", response(error, rdata, 1'b0), served_rdata));
+    end
+    if (!timed_out && !fine) begin
+      fault = add_fault(fault, "no clear after the reset");
+    end
+    if (fine && (next_timed_out || next_error !== 1'b0 || next_rdata !== ID_VALUE)) begin
+      fault = add_fault(fault, {"the next ID read ended ", response(next_error, next_rdata, next_timed_out)});
+    end
+    report_served(label, phase, cycle, arrival, outcome, fault);
+  endtask
+
   initial begin
     #(RUN_LIMIT);
     $display("feo_bridge_tb: FAIL, the run reached its limit of %0.0f ns after %0d cases", RUN_LIMIT, cases);
@@ -487,6 +730,15 @@ module feo_bridge_tb #(
     for (int gap = 0; gap < GAPS; gap++) begin
       for (int phase = 0; phase < PHASES; phase++) begin
         fabric_case(phase, gap);
+      end
+    end
+    for (int edges = 0; edges < 2; edges++) begin
+      for (int cycle = 1; cycle <= 2; cycle++) begin
+        for (int arrival = 0; arrival < ARRIVALS; arrival++) begin
+          for (int phase = 0; phase < PHASES; phase++) begin
+            served_case(edges == 0 ? "no-edge" : "one-edge", phase, cycle, arrival);
+          end
+        end
       end
     end
     if (failures > 0) begin

@@ -11,22 +11,41 @@ if [ -z "${SIM4:-}" ]; then
   exit 1
 fi
 
+origin=rtl
 broken=no
-if [ "${1:-}" = "--broken" ]; then
-  build=$build/broken
-  broken=yes
-fi
+case "${1:-}" in
+  "")
+    ;;
+  --broken)
+    build=$build/broken
+    broken=yes
+    ;;
+  --release)
+    release=${2:-}
+    build=$build/release_${release//./_}
+    origin=tests/cases/release_${release//./_}
+    if [ -z "$release" ] || [ ! -f "$origin/feo_ahb_bridge.sv" ]; then
+      echo "no copy of release '$release' of the bridge in tests/cases" >&2
+      exit 1
+    fi
+    ;;
+  *)
+    echo "usage: $0 [--broken | --release VERSION]" >&2
+    exit 1
+    ;;
+esac
 mkdir -p "$build/rtl"
 
 # skewed copy of the bridge
-# the bench drives the bridge's reset ports with the late reset, so all in it
-# reads that one. The copy adds the ports fabric_rst_n_early and
+# the bench drives the bridge's reset ports with the late reset, and in the
+# served cases the core port with the one at once too, so all in it reads the
+# port's reset. The copy adds the ports fabric_rst_n_early and
 # core_rst_n_early, and an enable of u_fabric_hold_gate or u_core_hold_gate
 # that depends on a reset is written out through its assigns, in the bridge
 # and in feo_ahb, with the reset terms on the early ports; nothing else
 # changes. With --broken the enables go back to start and to access_valid & core_rst_n, which
 # carry the reset.
-python3 - rtl/feo_ahb_bridge.sv rtl/feo_ahb.sv "$build/rtl/feo_ahb_bridge.sv" $broken <<'PY'
+python3 - $origin/feo_ahb_bridge.sv rtl/feo_ahb.sv "$build/rtl/feo_ahb_bridge.sv" $broken <<'PY'
 import re
 import sys
 
@@ -106,7 +125,8 @@ sources="rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/AO22x1_ASAP7_75t_L.sv rtl/sim/INVx
   rtl/feo_clock_gate.sv rtl/feo_reset_sync.sv rtl/feo_sync.sv rtl/feo_ahb.sv rtl/feo_regs.sv
   $build/rtl/feo_ahb_bridge.sv tests/unit/feo_bridge_tb.sv"
 
-# one line a case: its failing phase/gap pairs and the count of each outcome
+# one line a case: its failing phase/gap pairs and the count of each outcome, and for
+# the served cases the failing runs by cycle and arrival and the count of each fault
 summary() {
   local log=$1 label=$2
   for case in core fabric; do
@@ -122,6 +142,37 @@ summary() {
         if (failed == runs) line = line " (every run)"
         else if (failed) line = line " (" substr(list, 2) ")"
         for (name in outcome) line = line sprintf("; %s at %d", name, outcome[name])
+        print line
+      }' "$log"
+  done
+  for case in served-no-edge served-one-edge; do
+    awk -v case=$case -v label="$label" '
+      $1 == "feo_bridge_tb:" && $2 == case && $3 == "phase" {
+        runs++
+        split($0, parts, ": ")
+        outcome[parts[3]]++
+        if (parts[4] ~ /^FAIL/) {
+          failed++
+          group[$6 " " $8]++
+          count = split(substr(parts[4], 7), faults, ", ")
+          for (i = 1; i <= count; i++) reason[faults[i]]++
+        }
+      }
+      END {
+        line = sprintf("%s %s: %d of %d runs fail", case, label, failed, runs)
+        if (runs == 0) line = line " (no runs)"
+        else if (failed == runs) line = line " (every run)"
+        else if (failed) {
+          list = ""
+          split("ll le el ee", arrivals, " ")
+          for (cycle = 1; cycle <= 2; cycle++)
+            for (i = 1; i <= 4; i++)
+              if (group[cycle " " arrivals[i]])
+                list = list sprintf(", cycle %d %s at %d", cycle, arrivals[i], group[cycle " " arrivals[i]])
+          line = line " (" substr(list, 3) ")"
+        }
+        for (name in outcome) line = line sprintf("; %s at %d", name, outcome[name])
+        for (name in reason) line = line sprintf("; FAIL %s at %d", name, reason[name])
         print line
       }' "$log"
   done
