@@ -13,16 +13,16 @@ feo_lane,synth_cells,17951
 feo_lane,timed_endpoints,20110
 feo_lane,wire_length_um,136842
 kauai_feo,bench_element_cycles,775
-kauai_feo,cell_area_um2,3735.4
+kauai_feo,cell_area_um2,3605.31
 kauai_feo,core_area_um2,17293.2
 kauai_feo,die_area_um2,111490
 kauai_feo,excepted_endpoints,604
 kauai_feo,exceptions,18
-kauai_feo,hold_slack_ns,0.010732
+kauai_feo,hold_slack_ns,0.009219
 kauai_feo,max_delays_ns,3.611
 kauai_feo,period_ns,1.111
-kauai_feo,power_mw,393.706
-kauai_feo,setup_slack_ns,0.094089
-kauai_feo,synth_cells,16657
-kauai_feo,timed_endpoints,22668
-kauai_feo,wire_length_um,427144
+kauai_feo,power_mw,393.633
+kauai_feo,setup_slack_ns,0.096555
+kauai_feo,synth_cells,16198
+kauai_feo,timed_endpoints,22675
+kauai_feo,wire_length_um,435184
