@@ -361,17 +361,31 @@ The targets below are in ``mk/sim.mk``. Each run's log is written to
        the next access starts, ``access_valid`` must be high in exactly one
        core cycle and ``held_rdata`` and ``held_error`` must not change. The
        read must end, with ERROR or OKAY ``0x00000000``, and an ID read after
-       the clear must end with OKAY
+       the clear must end with OKAY. In the wait-state case three ID reads
+       follow each other, over 50 phases of ``fabric_clk``, and each must
+       end with OKAY ``0x46454f01``. The first starts 16 fabric cycles after
+       ``start_allowed`` is high following start-up and must have four or
+       five wait states. The second is back-to-back, its address phase
+       driven in the first read's last data cycle, and must have 14 or 15.
+       The third follows one IDLE transfer and must have 13 or 14. A bus
+       monitor counts the fabric edges from each completing edge to the
+       next address phase taken, which must be 0 for the second read and 1
+       for the third. A wait state is a data-phase cycle with ``hreadyout``
+       low.
    * - ``make unit-bridge-fails``
      - the same on a copy whose hold gates take ``start`` and
-       ``access_valid & core_rst_n``, which carry the reset, and on release
+       ``access_valid & core_rst_n``, which carry the reset, on release
        1.5's bridge (``tests/cases/release_1_5``, ``run_bridge.sh --release
        1.5``), whose ``wait_request_low`` falls at the first core edge after
-       a core reset's release, before the request synchronizer has refilled.
+       a core reset's release, before the request synchronizer has refilled,
+       and on a copy whose acknowledge-low count allows a start after four
+       fabric cycles in place of eight (``run_bridge.sh --short-count``).
        It fails unless, in both simulators, the core and fabric cases fail
-       on the copy, and on release 1.5 the core and fabric cases pass while
+       on the first copy, on release 1.5 the core and fabric cases pass while
        the served cases report a read served twice and a changed
-       ``held_rdata`` and ``held_error``.
+       ``held_rdata`` and ``held_error``, and on the short count the
+       wait-state case fails with no back-to-back read at 14 or 15 wait
+       states.
    * - ``make unit-regs``
      - the AHB slave, bridge and register block (``tests/unit/run_regs.sh``)
        in both simulators, with each use of the core reset in the register

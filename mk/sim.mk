@@ -100,15 +100,17 @@ unit-skid-fails:
 	  || { echo "the skid bench failed the broken queue for another reason"; cat $(BENCH_BUILD)/skid/broken.log; exit 1; }
 	@echo "the skid bench rejects the broken queue:"; grep ': FAIL' $(BENCH_BUILD)/skid/broken.log
 
-# the AHB bridge's crossing with the reset's assertion reaching the handshake flops after the hold gates, and a served
-# read followed by a core reset pulse with no core edge or one, in both simulators
+# the AHB bridge's crossing with the reset's assertion reaching the handshake flops after the hold gates, a served
+# read followed by a core reset pulse with no core edge or one, and the wait states of reads from idle, back-to-back and
+# one idle cycle apart, in both simulators
 .PHONY: unit-bridge unit-bridge-fails
 
 unit-bridge:
 	SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh
 
 # the same bench on a copy whose hold gates take start and access_valid & core_rst_n, which carry the reset,
-# and on release 1.5's bridge, which serves a request still high after a core reset again
+# on release 1.5's bridge, which serves a request still high after a core reset again, and on a copy whose
+# acknowledge-low count allows a start after four cycles
 unit-bridge-fails:
 	@mkdir -p $(BENCH_BUILD)/bridge
 	@if SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh --broken > $(BENCH_BUILD)/bridge/broken.log 2>&1; then \
@@ -136,6 +138,15 @@ unit-bridge-fails:
 	  done; \
 	done
 	@echo "the bridge bench rejects release 1.5's bridge:"; grep -E '^(core|fabric|served-[a-z-]*) [a-z-]*: ' $(BENCH_BUILD)/bridge/release_1_5.log
+	@if SIM4="$(SIM4)" BRIDGE_BUILD=$(abspath $(BENCH_BUILD))/bridge tests/unit/run_bridge.sh --short-count > $(BENCH_BUILD)/bridge/short_count.log 2>&1; then \
+	  echo "the bridge bench passed an acknowledge-low count of four cycles"; exit 1; \
+	fi
+	@for label in two-state four-state; do \
+	  grep -q "^wait-states $$label: [1-9][0-9]* of [0-9]* runs fail .*; back-to-back [0-9]* at .*; FAIL back-to-back read outside 14 to 15 wait states at [1-9]" $(BENCH_BUILD)/bridge/short_count.log \
+	    && ! grep -E -q "^wait-states $$label: .*; back-to-back ([0-9]+ at [0-9]+, )*1[45] at" $(BENCH_BUILD)/bridge/short_count.log \
+	    || { echo "the bridge bench failed the short acknowledge-low count for another reason"; cat $(BENCH_BUILD)/bridge/short_count.log; exit 1; }; \
+	done
+	@echo "the bridge bench rejects an acknowledge-low count of four cycles:"; grep -E '^wait-states [a-z-]*: ' $(BENCH_BUILD)/bridge/short_count.log
 
 # basis writes cut by a core reset, and a core reset after a basis write refused while busy, with the reset reaching each site
 # of the register block and the bridge early or late, in both simulators

@@ -15,7 +15,12 @@ module feo_bridge_tb #(
   localparam int WAIT_LIMIT = 200;
   localparam int ARRIVALS = 4;
   localparam int SERVED_RUNS = 2 * 2 * ARRIVALS * PHASES;
-  localparam real RUN_LIMIT = 1000.0 * (2 * PHASES * GAPS + SERVED_RUNS);
+  localparam int IDLE_CYCLES = 16;
+  localparam int READS = 3;
+  localparam int READ_WAITS_LOW[READS] = '{4, 14, 13};
+  localparam int READ_WAITS_HIGH[READS] = '{5, 15, 14};
+  localparam bit READ_PIPELINED[READS] = '{1'b0, 1'b1, 1'b0};
+  localparam real RUN_LIMIT = 1000.0 * (2 * PHASES * GAPS + SERVED_RUNS + PHASES);
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CTRL = 12'h004;
@@ -715,6 +720,144 @@ module feo_bridge_tb #(
     report_served(label, phase, cycle, arrival, outcome, fault);
   endtask
 
+  // wait-state case
+  // a wait state is a data-phase cycle with hreadyout low, so the cycle that
+  // completes the transfer is not counted
+
+  // bus monitor
+  int fabric_edges = 0;
+  bit data_open = 1'b0;
+  int completed_edge = 0;
+  int address_spacing = 0;
+
+  always @(posedge fabric_clk) begin
+    fabric_edges++;
+    if (ahb_hready === 1'b1) begin
+      if (data_open) begin
+        completed_edge = fabric_edges;
+      end
+      data_open = ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1;
+      if (data_open) begin
+        address_spacing = fabric_edges - completed_edge;
+      end
+    end
+  end
+
+  // the master returns at the falling edge of the last data cycle, ahead of
+  // the completing edge, so that a pipelined transfer after it drives its
+  // address phase in that cycle. hwdata changes half a cycle after the
+  // address phase is taken, which holds the data of the transfer before up
+  // to its completing edge
+  task automatic timed_transfer(input bit pipelined, input logic write, input logic [11:0] address,
+                                input logic [31:0] wdata, output int waits, output int spacing, output bit taken,
+                                output logic error, output logic [31:0] rdata, output bit timed_out);
+    if (!pipelined) begin
+      @(negedge fabric_clk);
+    end
+    ahb_hsel = 1'b1;
+    ahb_haddr = address;
+    ahb_htrans = NONSEQ;
+    ahb_hwrite = write;
+    ahb_hsize = WORD;
+    @(posedge fabric_strobe);
+    taken = ahb_hreadyout === 1'b1;
+
+    @(negedge fabric_clk);
+    spacing = address_spacing;
+    ahb_hsel = 1'b0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = wdata;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1 && waits < WAIT_LIMIT) begin
+      waits++;
+      @(negedge fabric_clk);
+    end
+    error = ahb_hresp;
+    rdata = ahb_hrdata;
+    timed_out = waits >= WAIT_LIMIT;
+  endtask
+
+  function automatic string check_read(input string name, input int waits, input int low, input int high,
+                                       input bit taken, input logic error, input logic [31:0] rdata,
+                                       input bit timed_out);
+    string fault;
+
+    fault = "";
+    if (!taken) begin
+      fault = add_fault(fault, {name, " address phase extended"});
+    end
+    if (timed_out || error !== 1'b0 || rdata !== ID_VALUE) begin
+      fault = add_fault(fault, {name, " read not OKAY with ID"});
+    end
+    if (waits < low || waits > high) begin
+      fault = add_fault(fault, $sformatf("%s read outside %0d to %0d wait states", name, low, high));
+    end
+    return fault;
+  endfunction
+
+  task automatic report_waits(input int phase, input string outcome, input string fault);
+    cases++;
+    if (fault.len() > 0) begin
+      failures++;
+    end
+    $display("feo_bridge_tb: wait-states phase %0d at +%0.3f ns: %s: %s", phase, FABRIC_PERIOD * phase / PHASES,
+             outcome, fault.len() > 0 ? {"FAIL, ", fault} : "pass");
+  endtask
+
+  // ID reads from idle, pipelined after the one before, and with one IDLE
+  // transfer after the one before, whose address phase is then taken one
+  // fabric edge after the completing edge
+  task automatic wait_case(input int phase);
+    string names[READS];
+    int waits[READS];
+    int spacing[READS];
+    bit taken[READS];
+    logic error[READS];
+    logic [31:0] rdata[READS];
+    bit timed_out[READS];
+    bit fine;
+    string outcome;
+    string fault;
+
+    names = '{"idle", "back-to-back", "one idle cycle apart"};
+    start_up(phase, fine);
+    if (!fine) begin
+      report_waits(phase, "core_ready_fabric low", "no start-up");
+      return;
+    end
+    wait_gap(IDLE_CYCLES);
+    if (start_allowed !== 1'b1) begin
+      report_waits(phase, "start_allowed low", "bridge not idle");
+      return;
+    end
+
+    for (int read = 0; read < READS; read++) begin
+      timed_transfer(READ_PIPELINED[read], 1'b0, REG_ID, 32'd0, waits[read], spacing[read],
+                     taken[read], error[read], rdata[read], timed_out[read]);
+    end
+    @(posedge fabric_clk);
+
+    outcome = "";
+    fault = "";
+    for (int read = 0; read < READS; read++) begin
+      string read_fault;
+
+      outcome = {outcome, read > 0 ? ", " : "", $sformatf("%s %0d %s", names[read], waits[read],
+                                                          response(error[read], rdata[read], timed_out[read]))};
+      read_fault = check_read(names[read], waits[read], READ_WAITS_LOW[read], READ_WAITS_HIGH[read], taken[read],
+                              error[read], rdata[read], timed_out[read]);
+      if (read_fault.len() > 0) begin
+        fault = add_fault(fault, read_fault);
+      end
+      if (read > 0 && spacing[read] != (READ_PIPELINED[read] ? 0 : 1)) begin
+        fault = add_fault(fault, $sformatf("%s address phase taken at the completing edge + %0d", names[read],
+                                           spacing[read]));
+      end
+    end
+    report_waits(phase, outcome, fault);
+  endtask
+
   initial begin
     #(RUN_LIMIT);
     $display("feo_bridge_tb: FAIL, the run reached its limit of %0.0f ns after %0d cases", RUN_LIMIT, cases);
@@ -740,6 +883,9 @@ module feo_bridge_tb #(
           end
         end
       end
+    end
+    for (int phase = 0; phase < PHASES; phase++) begin
+      wait_case(phase);
     end
     if (failures > 0) begin
       $display("feo_bridge_tb: FAIL, %0d of %0d cases", failures, cases);

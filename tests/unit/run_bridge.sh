@@ -12,13 +12,17 @@ if [ -z "${SIM4:-}" ]; then
 fi
 
 origin=rtl
-broken=no
+copy=plain
 case "${1:-}" in
   "")
     ;;
   --broken)
     build=$build/broken
-    broken=yes
+    copy=broken
+    ;;
+  --short-count)
+    build=$build/short_count
+    copy=short_count
     ;;
   --release)
     release=${2:-}
@@ -30,7 +34,7 @@ case "${1:-}" in
     fi
     ;;
   *)
-    echo "usage: $0 [--broken | --release VERSION]" >&2
+    echo "usage: $0 [--broken | --short-count | --release VERSION]" >&2
     exit 1
     ;;
 esac
@@ -44,12 +48,13 @@ mkdir -p "$build/rtl"
 # that depends on a reset is written out through its assigns, in the bridge
 # and in feo_ahb, with the reset terms on the early ports; nothing else
 # changes. With --broken the enables go back to start and to access_valid & core_rst_n, which
-# carry the reset.
-python3 - $origin/feo_ahb_bridge.sv rtl/feo_ahb.sv "$build/rtl/feo_ahb_bridge.sv" $broken <<'PY'
+# carry the reset. With --short-count the acknowledge-low count allows a start after four
+# fabric cycles in place of eight.
+python3 - $origin/feo_ahb_bridge.sv rtl/feo_ahb.sv "$build/rtl/feo_ahb_bridge.sv" $copy <<'PY'
 import re
 import sys
 
-source, slave, target, broken = sys.argv[1:]
+source, slave, target, copy = sys.argv[1:]
 text = open(source).read()
 slave_text = open(slave).read()
 
@@ -79,9 +84,14 @@ def expand(expression, table):
 def names(expression):
     return set(re.findall(r"\b[A-Za-z_]\w*\b", expression))
 
-if broken == "yes":
+if copy == "broken":
     text = replace_once(text, ".enable      (start_load),", ".enable      (start),", "the fabric hold gate's enable")
     text = replace_once(text, ".enable      (access_valid),", ".enable      (access_valid & core_rst_n),", "the core hold gate's enable")
+elif copy == "short_count":
+    text = replace_once(text, "end else if (!acknowledge_low_count[3]) begin",
+                        "end else if (!acknowledge_low_count[2]) begin", "the acknowledge-low count's end")
+    text = replace_once(text, "assign start_allowed = ~request & acknowledge_low_count[3];",
+                        "assign start_allowed = ~request & acknowledge_low_count[2];", "start_allowed")
 
 text = replace_once(text, "  input  logic        core_rst_n,\n",
                     "  input  logic        core_rst_n,\n"
@@ -125,8 +135,9 @@ sources="rtl/sim/ICGx1_ASAP7_75t_L.sv rtl/sim/AO22x1_ASAP7_75t_L.sv rtl/sim/INVx
   rtl/feo_clock_gate.sv rtl/feo_reset_sync.sv rtl/feo_sync.sv rtl/feo_ahb.sv rtl/feo_regs.sv
   $build/rtl/feo_ahb_bridge.sv tests/unit/feo_bridge_tb.sv"
 
-# one line a case: its failing phase/gap pairs and the count of each outcome, and for
-# the served cases the failing runs by cycle and arrival and the count of each fault
+# one line a case: its failing phase/gap pairs and the count of each outcome, for the
+# served cases the failing runs by cycle and arrival and the count of each fault, and for
+# the wait-state case the failing phases and the runs of each read at each count of wait states
 summary() {
   local log=$1 label=$2
   for case in core fabric; do
@@ -176,6 +187,38 @@ summary() {
         print line
       }' "$log"
   done
+  awk -v label="$label" '
+    $1 == "feo_bridge_tb:" && $2 == "wait-states" && $3 == "phase" {
+      runs++
+      split($0, parts, ": ")
+      count = split(parts[3], reads, ", ")
+      for (i = 1; i <= count; i++) {
+        if (match(reads[i], / [0-9]+ /) == 0) continue
+        name = substr(reads[i], 1, RSTART - 1)
+        if (!(name in known)) { known[name] = 1; order[++names] = name }
+        waits[name, substr(reads[i], RSTART + 1, RLENGTH - 2) + 0]++
+      }
+      if (parts[4] ~ /^FAIL/) {
+        failed++
+        list = list " " $4
+        count = split(substr(parts[4], 7), faults, ", ")
+        for (i = 1; i <= count; i++) reason[faults[i]]++
+      }
+    }
+    END {
+      line = sprintf("wait-states %s: %d of %d runs fail", label, failed, runs)
+      if (runs == 0) line = line " (no runs)"
+      else if (failed == runs) line = line " (every run)"
+      else if (failed) line = line " (" substr(list, 2) ")"
+      for (i = 1; i <= names; i++) {
+        counts = ""
+        for (count = 0; count <= 200; count++)
+          if (waits[order[i], count]) counts = counts sprintf(", %d at %d", count, waits[order[i], count])
+        line = line "; " order[i] " " substr(counts, 3)
+      }
+      for (name in reason) line = line sprintf("; FAIL %s at %d", name, reason[name])
+      print line
+    }' "$log"
   grep -E '^feo_bridge_tb: (PASS|FAIL)' "$log" | sed "s/^/$label: /" || echo "$label: no verdict, see $log"
 }
 
