@@ -223,7 +223,8 @@ from the bridge's held read data. An ERROR response has ``hresp`` high for two
 cycles, the first with ``hreadyout`` low. A register read that starts from idle
 has four or five wait states, and back-to-back accesses have fourteen or
 fifteen, by the phase of the two clocks, because each waits for the
-eight-cycle low acknowledge of the one before.
+eight-cycle low acknowledge of the one before. With one idle cycle between
+two accesses, the second has thirteen or fourteen.
 
 While ``fabric_rst_n`` is low, ``ahb_hreadyout`` is forced high and ``ahb_hresp``
 low by a gate on the port reset itself. After the port is released the
