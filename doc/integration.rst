@@ -6,9 +6,9 @@ copies of one hardened lane, ``feo_lane``, in two rows of four on either side of
 netlist instantiates ``feo_lane`` eight times, so the lane's own views come with the cluster's. The ports
 and their behaviour are specified in the Kauai-FEO interface specification.
 
-Figures in the tables below come from ``make signoff`` at commit ``969463d``, release 1.5 (the whole
+Figures in the tables below come from ``make signoff`` at commit ``8369f9a``, release 1.6 (the whole
 sign-off runs of both levels, ``make flat-timing``, ``make targets`` and ``make scan-shift`` on the
-same build from an empty folder), as recorded in Sign-off runs, section Commit ``969463d``, and the
+same build from an empty folder), as recorded in Sign-off runs, section Commit ``8369f9a``, and the
 hand-off checks ran on the same build. Release 1.0's block was 376.758 x 343.980 um, with a 96 um spine. The tables marked as generated are written by
 ``scripts/integration_tables.py`` from the views, the routed DEF and each level's ``report.json``. After
 the final whole sign-off runs and ``make flat-timing`` they are refreshed with::
@@ -86,7 +86,7 @@ router session a parent 5.76 um larger than the block on every side (a whole num
 layer's pitch, so that the block stays on the kit's tracks) holds one instance of the abstract, with one
 port on the parent's nearest edge for every signal and clock pin, on the pin's layer. The router's pin
 access must find an access point on every such pin, and the parent, routed on M2 to M7, must have no
-violation. Both pass on the hand-off of ``969463d`` (router at 4 threads):
+violation. Both pass on the hand-off of ``8369f9a`` (router at 4 threads):
 
 .. list-table::
    :header-rows: 1
@@ -101,12 +101,13 @@ violation. Both pass on the hand-off of ``969463d`` (router at 4 threads):
      - 512 nets, 0 violations
    * - cluster
      - 388 of 388
-     - 3,674
+     - 3,862
      - 388 nets, 0 violations
-   * - cluster, merged form of release 1.5's layout (``make handoff-access-fails``)
+   * - cluster, merged form of release 1.6's layout (``make handoff-access-fails``)
      - 388 of 388
-     - 1,370
-     - 388 nets, 1 violation, a short on M3 between two nets at the pins on the west edge (release 1.4's layout: 1; 1.3's: 14)
+     - 1,372
+     - 388 nets, 322 violations, mostly shorts on M3 and M4 and end-of-line keep-outs on M4 at the pins on
+       the west edge (release 1.5's layout: 1; 1.4's: 1; 1.3's: 14)
    * - cluster, release 1.0 (merged form, on ``7985bc8``)
      - 388 of 388
      - 1,353
@@ -127,7 +128,7 @@ What a parent may route over
 
 ``make handoff-load`` also writes, in ``build/handoff/LEVEL/cover.txt``, the share of each layer that
 the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On the hand-off of
-``969463d``:
+``8369f9a``:
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +147,8 @@ the abstract obstructs (``scripts/abstract_cover.py``, on a 0.1 um raster). On t
      - reaches the pins on M3 and M5 from the south edge (in the lane's own coordinates); may route over
        the lane on M7 to M9, as the cluster does on M7; joins the supplies on the M6 straps
    * - cluster
-     - 95.8, 96.2, 90.6, 94.2, 91.1, 93.8%
-     - 24.7%
+     - 95.8, 96.3, 90.6, 94.3, 91.6, 92.9%
+     - 25.3%
      - 99.0%
      - 99.2%
      - reaches the pins on M4 from the west edge only; treats the outline as a keep-out on M1 to M8
@@ -303,8 +304,8 @@ Clocks
 ``shift``. The lane has one clock pin, ``core_clk``. The table gives the mean arrival at the registers
 from the clock pin, which is the insertion delay a parent must allow for, and the port register that
 lies farthest from that mean. The lane's figure is from its own pin, and inside the cluster the lanes'
-registers are clocked at a mean of 488.4 to 490.2 ps from the cluster's ``core_clk`` at SS, against
-468.3 ps for the top's registers (``make targets``, commit ``969463d``).
+registers are clocked at a mean of 483.8 to 487.5 ps from the cluster's ``core_clk`` at SS, against
+458.5 ps for the top's registers (``make targets``, commit ``8369f9a``).
 
 .. include:: tables/clocks.inc
 
@@ -357,7 +358,7 @@ Core chain ``c`` runs through lane chain ``c mod 4`` of the upper lane in column
 lane across the spine from it. The cluster's chain file names each lane chain as one element, whose
 order is in the lane's file. Some chains invert, because the kit's scan flop has only an inverted
 output. ``make scan-shift`` shifted a pattern through all 17 chains of the routed netlist at
-``969463d``.
+``8369f9a``.
 
 .. list-table:: Mode pins
    :header-rows: 1
@@ -377,12 +378,12 @@ Timing across the lane boundary
 
 Sign-off times the cluster with each lane as its timing view. ``make flat-timing`` times the routed
 netlists of both levels flat, with both levels' parasitics, at SS, TT and FF in each mode (the table
-below is from its runs at ``969463d``). Sign-off's worst setup path on the views is a real one, from
-the stream input ``s_axis_tdata[2]`` to the ingress register ``u_ingress.record_error``. Flat timing
+below is from its runs at ``8369f9a``). Sign-off's worst setup path on the views is a real one, from
+the stream input ``s_axis_tdata[0]`` to the ingress register ``u_ingress.ready_q``. Flat timing
 clamps its worst slack at zero too, and the table gives its worst paths across the boundary, where
 every figure is positive. ``make top-margins`` gives the worst slack of each group of endpoints at SS,
-TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``, +76.3 ps at the top's
-flip-flops, +148.2 ps across the lane boundary and +234.3 ps at the output ports.
+TT and FF on sign-off's parasitics (Margins of the top): at SS in ``func``, +72.9 ps at the top's
+flip-flops, +190.2 ps across the lane boundary and +259.9 ps at the output ports.
 
 .. include:: tables/timing.inc
 
@@ -399,11 +400,11 @@ Performance
    * - gather round trip, each of banks 0 to 7
      - 7 cycles from every requester
      - 8
-     - round-trip bench of ``make targets``, commit ``969463d``
+     - round-trip bench of ``make targets``, commit ``8369f9a``
    * - element rate
      - 775 lane cycles an element
      - 900
-     - workload bench in sign-off's ``bench`` check, whole run at ``969463d``
+     - workload bench in sign-off's ``bench`` check, whole run at ``8369f9a``
 
 Estimates and open items
 ------------------------
@@ -425,7 +426,7 @@ Not checked, or checked in part:
   cut out of the GDS), which is not sign-off and found no judged marker. The own deck
   ``rules/short_edges.drc`` (M1 to M3 spacing at every edge length, which the flow's deck leaves out
   between a short edge and a long one) ran on the whole GDS of both levels in every sign-off run.
-* The hand-off files were gathered by ``make handoff`` from the build of ``969463d`` and each loaded
+* The hand-off files were gathered by ``make handoff`` from the build of ``8369f9a`` and each loaded
   once in a fresh router session (``make handoff-load``: 10 views of the lane and 14 of the cluster,
   and the pin access of both abstracts). The per-corner SPEF files are one extraction each, because
   the kit has one set of extraction rules.

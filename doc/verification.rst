@@ -870,8 +870,10 @@ the design of ``5c2fbdc`` (release 1.4) the recording run drew 14, 95 and
 105 (18 of 20), while the run in ``make signoff`` at ``c49c861`` and the
 release run both drew the change of lane 6 as 108 (17 of 20). On the same
 design with release 1.5's layout, the run in ``make signoff`` at ``969463d``
-and the release run both drew 14, 95 and 105 (18 of 20). Why the draws
-differ was not examined.
+and the release run both drew 14, 95 and 105 (18 of 20). On the design
+of ``5432e5b`` (release 1.6) the recording run, the run in ``make signoff``
+at ``8369f9a`` and the release run all drew 14, 95 and 105 (18 of 20). Why
+the draws differ was not examined.
 
 What the bench does not check
 -----------------------------

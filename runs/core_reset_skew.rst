@@ -239,3 +239,78 @@ copy and into an empty build folder, passed every check of both levels but the c
 changed no cell, as in 1.3, so no ECO or metal-change script became unneeded. Flat timing passes in
 both modes at SS, TT and FF, and the worst hold across the lane boundary is +11.7 ps at FF
 (``runs/top_margins.rst``).
+
+A served access served again after a core reset (release 1.6)
+==============================================================
+
+Release 1.4 reset the request synchronizer to 0, so that a core reset alone
+starts no access. After the release the synchronizer then read 0 for two core
+edges whatever ``request`` was, and ``wait_request_low`` fell at the first of
+them. A request still high at that point was served once more, even one that
+the core side had served just before the reset and whose acknowledge the
+fabric side had already caught. ``held_rdata`` and ``held_error`` loaded again,
+with ERROR and STATUS after the reset (``0x00000004``, clearing set), at a core
+edge that can fall inside the fabric side's sampling of them. A pulse of
+0.3 ns on ``core_rst_n`` in the second core cycle after a STATUS read was
+served, with no core edge in it, shows it in zero-delay simulation.
+
+Fix (``5432e5b``)
+-----------------
+
+Two flops, ``request_filled``, reset to 0 and shift in 1 at every core edge.
+``wait_request_low`` falls only where ``request_filled[1]`` is high and
+``request_core`` is low, that is once the synchronizer holds a sample of
+``request`` taken after the reset and that sample is low. A request still high
+when a core reset ends is therefore not served after it. The fabric side ends
+it with OKAY and the data read at the serve, if it caught the acknowledge
+before it saw ``core_ready`` low, and otherwise with ERROR. The new flops only
+gate the fall of ``wait_request_low``, so at any skew of the assertion
+``access_valid`` can fall but never rise, and outside a reset the bridge works
+as before. No other RTL file changed.
+
+.. list-table:: ``make unit-bridge``, served cases (50 phases, four arrivals, cycles 1 and 2)
+   :header-rows: 1
+
+   * - case
+     - release 1.5 (``-fails`` target)
+     - ``5432e5b``
+   * - served STATUS read, 0.3 ns pulse with no core edge
+     - 400 of 400 runs fail: served twice, ``held_rdata`` changed to
+       ``00000004``, ``held_error`` to 1 (OKAY ``00000000`` 112, ERROR 288)
+     - 0 of 400 fail: served once, OKAY ``00000000`` 200, ERROR 200
+   * - served STATUS read, 0.8 ns pulse over one core edge
+     - 344 of 400 fail, the same faults (every run in cycle 1, 36 of 50 at
+       each arrival in cycle 2)
+     - 0 of 400 fail: served once, OKAY ``00000000`` 236, ERROR 164
+
+Both simulators give the same lines. The core and fabric cases of the bench
+print the same 1,200 lines on both bridges. The bench's new wait-states case
+gives the same counts on both (idle 4 or 5, back to back 14 or 15, one idle
+cycle apart 14), so the mend leaves the AHB timing that Top units states as
+it was. ``make unit-regs`` passes with the new site of the bridge
+(refused-odd and refused-even 0 of 640 runs fail; odd 0 of 6,200, OKAY with
+its pulse 448 times; even 0 of 6,200, the staged half kept), and
+``unit-regs-fails`` still fails releases 1.2 and 1.3 at the same masks.
+``make unit-spine-reset`` passes. The locked cluster bench passes 16 of 16
+items at 775 cycles an element, and ``make targets`` gives a round trip of 7
+cycles for every requester and bank.
+
+Flags read for the same cause, a flag that takes a synchronizer's reset value
+for the other domain's level:
+
+- ``u_request_sync`` (0) in the core domain: the fault, mended.
+- ``u_acknowledge_sync`` (1) in the fabric domain: the acknowledge-low count
+  advances only on a 0, so after a fabric reset it waits until the
+  synchronizer holds real samples, and a start needs eight of them.
+- ``u_core_ready_sync`` (0): it makes ``done`` only together with ``request``,
+  which is 0 after a fabric reset until the next start, ten or more fabric
+  cycles later, long after the synchronizer has refilled. ``start_allowed``
+  and the slave's ``pending`` wait for the same count.
+- The slave's ``state``, ``hresp_q`` and ``ahb_hrdata`` reset with the fabric
+  domain and take ``done`` and ``done_error`` only in ``STATE_WAIT``, which a
+  start enters. ``hreadyout_q`` has no reset and follows the bus.
+
+A fabric reset lowers ``request``, and the next start comes only after the
+acknowledge has read low for eight cycles, so the core side sees the request
+low between two accesses and serves each at most once. This was reasoned,
+not simulated, for fabric resets of other lengths than the bench's.

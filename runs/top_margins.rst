@@ -1,6 +1,26 @@
 Margins of the top
 ==================
 
+Release 1.6
+-----------
+
+Release 1.6 (``8369f9a``) changes the AHB bridge (``5432e5b``), and the top was synthesized and laid
+out again with the same flow and settings. Sign-off's worst setup path of the cluster is a stream
+input path, from ``s_axis_tdata[0]`` to the ingress register ``u_ingress.ready_q``, +96.6 ps at SS
+(lanes by their timing views).
+
+Run: ``make top-margins`` in the build of ``make signoff`` at ``8369f9a`` (the release build), after
+the release runs. The table is generated (``runs/top_margins_1_6.inc``, copied from
+``build/margins/final/flat/margins.rst``).
+
+.. include:: top_margins_1_6.inc
+
+* Top flip-flops +72.9 ps at SS (func), +245.2 at TT and +336.8 at FF; across the lane boundary
+  +190.2 ps, the output ports +259.9 ps and the lockup latches +290.5 ps (1.5: +76.3, +148.2,
+  +234.3 and +251.2 ps).
+* Hold at FF: +12.3 ps at the top's flip-flops and across the lane boundary (1.5: +11.1 and
+  +11.7 ps).
+
 Release 1.5
 -----------
 
