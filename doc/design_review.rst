@@ -136,7 +136,10 @@ recorded in ``runs/``, or says that it is still open.
      - bench run ``fabric_reset``; crossing check of the held data;
        ``make unit-bridge`` (resets reaching the handshake flops 200 ps
        after the hold gates; ``make unit-bridge-fails`` shows the gates on
-       ``start`` and on ``access_valid`` with the reset failing)
+       ``start`` and on ``access_valid`` with the reset failing), and its
+       served cases (a served read, then a core reset pulse; the held
+       response must not change until the next start, which release 1.5's
+       bridge fails)
    * - S2
      - The first access after a fabric reset falls in the two cycles in
        which the slave is still in reset, and is lost with an OKAY.
