@@ -420,8 +420,8 @@ Not checked, or checked in part:
 
 * DRC ran on a draw of windows: 36 of the lane's 130 and 228 of the cluster's 1,140 in each sign-off
   run. Further seeds are recorded in DRC coverage runs: sign-off drew all 130 of the lane's windows
-  (226 seeds on release 1.0's lane, whose GDS release 1.5 keeps) and 513 of release 1.5's cluster
-  windows (the whole run and 3 seeds), all clean. The cluster's other 627 windows were not drawn by
+  (226 seeds on release 1.0's lane, whose GDS release 1.6 keeps) and 338 of release 1.6's cluster
+  windows (the whole run and seed 1), all clean. The cluster's other 802 windows were not drawn by
   sign-off. They were checked by the project's own cut-window check (the flow's deck on each window
   cut out of the GDS), which is not sign-off and found no judged marker. The own deck
   ``rules/short_edges.drc`` (M1 to M3 spacing at every edge length, which the flow's deck leaves out

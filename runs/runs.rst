@@ -416,3 +416,14 @@ empty home folder, passed 27 of 27 steps (837 s of steps, beside DRC seeds); the
 documents, records and comments.
 ``.ci/run`` on a clean clone of ``2d132f5``, with an empty home folder, passed 27 of 27 steps (795 s of
 steps); the commit after it adds only this record.
+
+Release 1.6: ``make unit-bridge`` with the served cases on release 1.5's bridge and on the mend
+(``runs/core_reset_skew.rst``); ``make layout`` and a recording run (``signoff run --record`` after the
+lane's own run) in a working build at ``28ace7c``; then ``make signoff`` at ``8369f9a`` from an empty
+build folder in a fresh clone beside the locked copy (3,387 s of steps, beside DRC seed 1 in the
+working build), ``signoff run --release`` of both levels, ``make handoff handoff-load`` with its
+failing cases, ``make top-margins`` and ``make layout-pictures`` on the same build
+(``runs/signoff.rst``, ``runs/top_margins.rst``), and DRC seed 1 with the cut-window check on the
+working build, whose layout is the same (``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of
+``5c8bb69``, with an empty home folder, passed 27 of 27 steps (867 s of steps, beside the cut-window
+check); the commits after it change documents and records.

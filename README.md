@@ -14,38 +14,38 @@ cluster `kauai_feo`.
 
 ![Routed cluster](doc/images/kauai_feo.png)
 
-**Release 1.5.** Commit `969463d` is release 1.5. It differs from release
-1.4 in the join of each level's two abstracts, which keeps the metal that
-reaches past the block's outline (`2cfb08a`, `flow/common/abstract_merge.py`),
-in the top's layout built on the lane's new abstract, and in two own checks
-with failing cases: the deck `rules/short_edges.drc`, M1 to M3 spacing at
-every edge length, which sign-off also runs on the whole GDS, and
-`make abstract-true`. Release 1.4's cluster GDS breaks M3's 18 nm spacing at
-(264.501, 123.954) um, between lane 6's via pad and a top wire's end, a gap
-between a short edge and a long one that the flow's deck leaves out
-(`runs/short_edge_gap.rst`): take 1.5's GDS and abstracts in place of 1.4's.
-The lane's bench, the only test of the code that a single FMA pipe builds,
-is a CI step (`make unit-lane`), and both faults are planted faults of
-sign-off's configurations.
+**Release 1.6.** Commit `8369f9a` is release 1.6. It differs from release
+1.5 in the AHB bridge (`5432e5b`): after a core reset, `wait_request_low`
+now falls only once the request synchronizer holds a sample of `request`
+taken after the reset, so a request still high then is not served again.
+Release 1.5's bridge served such a request a second time, even one that the
+core side had served just before the reset, and reloaded the held response
+that the fabric side may have been taking (`runs/core_reset_skew.rst`).
+The bridge's bench gains served cases, which fail on release 1.5's bridge
+(kept in `tests/cases/release_1_5`), and a measurement of the AHB wait
+states that `doc/top_units.rst` states. The planter of sign-off's
+short-edge fault now finds its place on the layout in hand.
 
-The RTL, the synthesis and the lane's layout are release 1.4's (the lane's
-GDS checksum `4c7040054ccd27e3`). The top was laid out again with the same
-flow and settings, and its figures moved less than the record's 2%, so
-`runs/signoff.csv` is release 1.4's record. Later commits change documents,
-run records and the comment at the head of `rules/short_edges.drc`.
+The lane is release 1.5's (GDS checksum `4c7040054ccd27e3`). The top was
+synthesized and laid out again with the same flow and settings (GDS
+checksum `17fa601101db8339`), and `runs/signoff.csv` was recorded again
+(`ac41e7e`). The ECO stage changed no cell, so no ECO or metal-change
+script became unneeded. Later commits change documents and run records.
 
-Earlier releases: 1.4 (`c49c861`, the request synchronizer's reset value;
-its cluster GDS has the gap above), 1.3 (`55da136`, groups at the lanes' ports at a
+Earlier releases: 1.5 (`969463d`, the abstracts' metal past the outline and
+the own spacing deck; its bridge serves a request twice as above), 1.4
+(`c49c861`, the request synchronizer's reset value; its cluster GDS breaks
+M3 spacing at lane 6's edge), 1.3 (`55da136`, groups at the lanes' ports at a
 core reset's assertion), 1.2 (`a40cc2a`, the bridge's hold gates and the
 bump-fed grid), 1.1 (`ff91d70`, the 48 um spine), 1.0.1 (views and DRC
 coverage of 1.0's layout) and 1.0 (`7985bc8`, the 96 um spine); their runs
 are in `runs/signoff.rst`, `runs/spine_sizing.rst` and
 `runs/drc_coverage.rst`. Each builds with `git checkout COMMIT`, then
 `make synth layout` or `make signoff` into an empty build folder. Every
-earlier release's abstracts are clipped to the outline; of their layouts
+release before 1.5 has abstracts clipped to the outline; of their layouts
 only 1.4's was measured with the own deck.
 
-**Status: release 1.5 signed off.** At commit `969463d`, one `make signoff`
+**Status: release 1.6 signed off.** At commit `8369f9a`, one `make signoff`
 from an empty build folder, in a fresh clone beside the locked copy, built
 both levels to GDS (the ECO stage included), and the whole `signoff run`
 (every check, func and shift, SS, TT and FF) said `SIGNOFF PASS` for the
@@ -64,25 +64,25 @@ listed in `tools/README.rst`.
 | gather round trip, every bank | at most 8 cycles, equal | 7 cycles for every requester and bank | `make targets` |
 | lane setup, SS 0.63 V, OCV 5% | slack at least 0 | +2.3 ps (TT +40.3, FF +59.6) | lane sign-off |
 | lane hold, SS / TT / FF | slack at least 0 | +13.4 / +11.0 / +6.4 ps | lane sign-off |
-| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup +94.1 / +259.6 / +344.8 ps (SS / TT / FF), at SS from `s_axis_tdata[2]` to the ingress register `u_ingress.record_error`; hold +36.0 / +20.2 / +10.7 ps, at FF from `u_regs.cfg_basis_data[31]` into lane 0's port | cluster sign-off |
-| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +76.3 / +243.3 / +330.1 ps; across the lane boundary +148.2 / +350.1 / +400.3; output ports +234.3 / +359.4 / +426.4; lockup latches +251.2 / +328.9 / +376.4 | `make top-margins` on sign-off's parasitics in the release build (`969463d`; `runs/top_margins.rst`) |
-| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +869.5 ps; across the boundary +4,703.5; output ports +6,702.0 | `make top-margins` |
-| flat timing, both levels, func and shift | slack at least 0 | met in both modes at SS, TT and FF; hold +11.1 ps at the top's flip-flops and +11.7 ps across the lane boundary at worst (func, FF) | `make flat-timing` (in `make signoff`), `make top-margins` |
+| cluster setup and hold (lanes by their timing views) | slack at least 0 | setup +96.6 / +265.1 / +353.4 ps (SS / TT / FF), at SS from `s_axis_tdata[0]` to the ingress register `u_ingress.ready_q`; hold +32.9 / +20.8 / +9.2 ps, at FF from `u_ingress.ing_data[105]` into lane 4's port | cluster sign-off |
+| cluster setup by endpoints, flat, func, SS / TT / FF | slack at least 0 | top flip-flops +72.9 / +245.2 / +336.8 ps; across the lane boundary +190.2 / +355.2 / +405.5; output ports +259.9 / +378.5 / +446.2; lockup latches +290.5 / +353.2 / +391.9 | `make top-margins` on sign-off's parasitics in the release build (`8369f9a`; `runs/top_margins.rst`) |
+| cluster setup by endpoints, flat, shift, SS | slack at least 0 | top flip-flops +848.6 ps; across the boundary +4,709.5; output ports +6,678.8 | `make top-margins` |
+| flat timing, both levels, func and shift | slack at least 0 | met in both modes at SS, TT and FF; hold +12.3 ps at the top's flip-flops and across the lane boundary at worst (func, FF) | `make flat-timing` (in `make signoff`), `make top-margins` |
 | port registers from the mean clock arrival (lane) | 5% of the period (55.6 ps) | 10.1 ps at SS | lane sign-off, clocks |
 | partition utilization | 56% | 54.2% placed, 56.5% routed | layout flow `6_place`, `10_eco`; `make targets` |
 | lane aspect ratio | 1:1 to 1.5:1 | 1.372 (90.342 x 123.930 um) | floorplan check |
 | die area, lane / cluster (goals) | at most 11,200 / 129,600 um2 (locked); cluster at most 111,500 um2 (the project's goal) | 11,196 / 111,490 um2 (90.342 x 123.930, 376.758 x 295.920 um); release 1.0's cluster 129,597 um2 (376.758 x 343.980 um) | sign-off, goals |
 | channels between partitions | at most 10 um | 5.13 um | `make targets` |
-| SLVT share | at most 35% of cells | lane 22.2%, top 7.1%, cluster 20.3% | `make targets` |
+| SLVT share | at most 35% of cells | lane 22.2%, top 2.5%, cluster 19.8% | `make targets` |
 | static IR drop, lane / cluster | 0.5% / 2.0% (limits files) | lane 0.40% (fed over its M6 pins); cluster 0.73% (VDD) and 0.79% (VSS), fed at the 588 strap points under its 63 bumps; floorplan IR run at `6_place`, lanes at their sign-off power, 0.864% and 1.403% | sign-off, ir; layout flow `6_place` (`runs/bump_feed.rst`) |
-| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 393.7 mW | sign-off, power |
-| DRC, LVS | no class beyond a stock block's | pass at both levels, the own deck `rules/short_edges.drc` included (whole GDS, no marker); DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.5 keeps), cluster 513 of 1,140 (the whole run and 3 seeds); the other 627 cluster windows clean in the project's own cut-window check | sign-off; `make drc-coverage`, `make drc-clips` on the release build (`969463d`) |
+| power, workload at TT (SRAMs at their stated estimates) | no limit; reported | lane 48.7 mW, cluster 393.6 mW | sign-off, power |
+| DRC, LVS | no class beyond a stock block's | pass at both levels, the own deck `rules/short_edges.drc` included (whole GDS, no marker); DRC on further seeds clean: lane 130 of 130 windows (226 seeds on 1.0's lane, whose GDS 1.6 keeps), cluster 338 of 1,140 (the whole run and seed 1); the other 802 cluster windows clean in the project's own cut-window check | sign-off; seed 1 and `make drc-clips` on a build of the same layout (`5432e5b`, DEF and GDS checksum equal to the release build's) |
 | routing (shorts, opens, rules) | no fault | none at either level | sign-off, routing |
 | lane clock skew (the project's own bound) | 5% of the period (55.6 ps) | 24.6 ps | `make targets` |
-| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 33.4 ps between the top's registers; lanes' registers 21.9 ps after the top's (top 468.3 ps, lane pins 297.8 ps, lanes' trees 192.4 ps) | `make targets` |
-| scan shift, every chain, routed netlists | pattern through | lane 4 of 4 (1,085 to 1,089 flops), cluster 17 of 17 (2,427 to 2,446 flops on the core chains, 104 on the fabric chain; a lockup latch before, between and after the two lanes of a chain) | `make scan-shift` |
+| cluster clock skew, insertion delay | 55.6 ps between the top's registers and between levels | 32.7 ps between the top's registers; lanes' registers 29.0 ps after the top's (top 458.5 ps, lane pins 295.2 ps, lanes' trees 192.3 ps) | `make targets` |
+| scan shift, every chain, routed netlists | pattern through | lane 4 of 4 (1,085 to 1,089 flops), cluster 17 of 17 (2,429 to 2,446 flops on the core chains, 104 on the fabric chain; a lockup latch before, between and after the two lanes of a chain) | `make scan-shift` |
 | no unknown control output after reset | four-state simulation | pass | `make xcheck` |
-| cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,951 / 16,657 at synthesis | sign-off, size |
+| cells, lane / top | planned about 18,000 (corrected from 26,000) / 14,000; lane ceiling 36,000 | 17,951 / 16,198 at synthesis | sign-off, size |
 | coverage | 90% lines and branches | 99.94% / 99.85% (cluster run) | sign-off |
 | mutants | 85% of all, 70% of control | lane 96.7% / 100%, cluster 96.7% / 90% (18 of 20 control mutants; the draw took the known survivors 14, 95 and 105) | sign-off |
 
@@ -114,7 +114,9 @@ reset's assertion, the hold gates' enables (`afe7ea3`), and for the same
 cause at the lanes' ports, the basis registers, `access_valid` and the data
 gates of the ingress bus and the crossbar (`d285c01`), and for a core
 reset that met no access, the request synchronizer's reset value
-(`5c2fbdc`); each commit names its finding or fault.
+(`5c2fbdc`), and for a request served again after a core reset, the
+bridge's `request_filled` (`5432e5b`); each commit names its finding or
+fault.
 
 ## Closed and open
 
@@ -183,6 +185,17 @@ levels with `--release` and every project script on the new layout of the
 top; and DRC of the new cluster layout, 513 windows by sign-off's draws
 and 627 by the cut-window check
 (`runs/drc_coverage.rst`, `runs/short_edge_gap.rst`).
+For release 1.6: a request still high when a core reset ends is not
+served again, so a served access's held response stays as it was until the
+next start, shown by the served cases of `make unit-bridge` (pulses with no
+core edge and with one, early and late arrivals) with their failing case
+on 1.5's bridge, and argued for other lengths and skews
+(`runs/core_reset_skew.rst`); the
+AHB wait states that `doc/top_units.rst` states, measured by the same
+bench with a failing case; the whole sign-off of both levels with
+`--release` and every project script on the new layout of the top; and
+DRC of the new cluster layout, 338 windows by sign-off's draws and 802
+by the cut-window check (`runs/drc_coverage.rst`).
 
 Open:
 
@@ -194,7 +207,10 @@ Open:
   it on the whole GDS (`own/short_edges`, in `[decks] own`), and
   `make drc-short-edges` runs it in tiles, with `drc-short-edges-fails`. No
   row stands in `signoff/pending`, since sign-off's `drc` passes with the
-  own deck and a row under which nothing fails is not allowed.
+  own deck and a row under which nothing fails is not allowed. Tried again
+  on release 1.6 with sign-off 1.6d: the flow's deck, run by the cut-window
+  check on the window of a copy of the GDS with the planted 14 nm gap, gave
+  no judged marker there.
 - The kit's text for rule S.2 asks 25 nm "when one edge is > 36 nm", which
   read literally covers a short edge facing a long one; the router's rules
   (the technology LEF's end-of-line spacing) allow 18 nm there, and the
@@ -211,11 +227,11 @@ under each layer's smallest spacing on M4 to M9 there).
 
 - The lane's setup margin at SS is thin (+2.3 ps, `drn_ready` to the drain
   queue's read slot copies), so a change of logic or flow can reopen it.
-- DRC of release 1.5's cluster layout rests for the most part on the
+- DRC of release 1.6's cluster layout rests for the most part on the
   project's own check. Sign-off's draws of the flow's deck (the whole run
-  and seeds 1 to 3) took 513 of its 1,140 windows, all clean; the other 627
-  were checked only by the cut-window check, with no judged marker
-  (`runs/drc_coverage.rst`). The own spacing deck ran on the whole die.
+  and seed 1; seeds 2 and 3 were not run for this layout) took 338 of its
+  1,140 windows, all clean; the other 802 were checked only by the
+  cut-window check, with no judged marker (`runs/drc_coverage.rst`). The own spacing deck ran on the whole die.
   The lane's GDS is unchanged, so its coverage (all 130 windows, by
   sign-off) stands.
 - The number of trunk buffers ahead of the lane pins is a setting
@@ -224,8 +240,9 @@ under each layer's smallest spacing on M4 to M9 there).
   registers again, as they did by 53.6 ps when the spine went from 96 to
   48 um, by 44.2 ps in release 1.3, whose changed gates left the top's tree
   34.6 ps shorter, and back by 14.4 ps in release 1.4 (lanes' registers,
-  in 1.4 and 1.5, 21.9 ps after the top's, within the 55.6 ps bound, hold across the
-  boundary +11.7 ps at FF). `make targets` (insertion delay) and flat timing
+  in 1.4 and 1.5, 21.9 ps after the top's, and in 1.6, whose new synthesis left the top's tree
+  9.8 ps shorter, 29.0 ps after, within the 55.6 ps bound, hold across the boundary +12.3 ps
+  at FF). `make targets` (insertion delay) and flat timing
   catch it, but the flow does not mend it by itself.
 - The 48 um plan was read by its reviewer after the outline trials, not
   before the layout work; its findings P1 to P4 are in
@@ -249,7 +266,9 @@ under each layer's smallest spacing on M4 to M9 there).
   passes; the final timing of each stage is taken by OpenROAD, one corner a
   session (`runs/correlation.rst`).
 - The cluster's control draw of mutants differs between whole runs on the
-  same design (`doc/verification.rst`); every run passed. In release 1.5
+  same design (`doc/verification.rst`); every run passed. In release 1.6
+  the recording run, the run in `make signoff` and the release run all
+  drew the known survivors 14, 95 and 105 (18 of 20). In release 1.5
   both the run in `make signoff` and the release run drew the known
   survivors 14, 95 and 105 (18 of 20). In release 1.4
   the recording run drew the known survivors 14, 95 and 105 (18 of 20
@@ -261,9 +280,9 @@ under each layer's smallest spacing on M4 to M9 there).
   in release 1.4 the cluster's first `--release` run was killed by the
   kernel's out-of-memory killer, with the machine loaded, and passed when
   run again unchanged (`runs/signoff.rst`).
-- Global routing of the top ends with 1 track over the router's adjusted
-  capacity on one gcell edge, which has free tracks, in release 1.5 as in
-  1.2 to 1.4 (1.1 ended with none); detailed routing has no violation.
+- Global routing of the top ends with 4 gcell edges 4 tracks over the
+  router's adjusted capacity, all with free tracks, in release 1.6 (1.2 to
+  1.5: 1 track on one edge; 1.1: none); detailed routing has no violation.
 - The reset benches give each line of a unit's text one copy of the reset,
   delay only the assertion, by one amount (200 ps), and check the top's
   side of the lanes' ports. That the lanes write the table or the input
@@ -272,6 +291,15 @@ under each layer's smallest spacing on M4 to M9 there).
   inside the top's units need no mend (`runs/core_reset_skew.rst`). The
   cases of a core reset after a refused basis write drive only the lanes'
   busy among the sources of `STATUS.busy`, at one assertion time.
+- The served cases of `make unit-bridge` follow only a STATUS read with a
+  core reset, not a served write, and never together with a fabric reset.
+  They try two pulse shapes at fixed offsets in the first two core cycles
+  after the serve, give the assertion to the bridge's core side and to the
+  register block as two blocks (not flop by flop), and model the lanes'
+  clear as two cycles in place of 128. That a fabric reset of any length
+  serves no request twice rests on reasoning (`runs/core_reset_skew.rst`).
+  The wait-states case times ID reads only, and never saw 13 wait states
+  with one idle cycle between reads, the low end of the stated range.
 - A basis write whose request reaches the core side at the first edge of a
   core reset is served at the next edge, on status registers that may
   already be in reset, so it can be accepted although the cluster was busy.
@@ -312,7 +340,7 @@ OpenROAD, KLayout, Python 3, GNU make, and the four design tools named in
 | `make drc-coverage DRC_LEVEL=LEVEL DRC_SEEDS="..."` | sign-off's DRC on further seeds, and the windows covered by region (`runs/drc_coverage.rst`) |
 | `make drc-clips DRC_LEVEL=LEVEL` | the project's own check: the flow's deck on each window that no recorded seed drew, cut out of the GDS (`drc-clips-fails` shows it failing a planted fault) |
 | `make bench` / `make bench4` | the twelve testbench runs in two-state / four-state simulation |
-| `make unit-skid` / `make unit-bridge` | the queue's bench, and the AHB bridge's bench with the resets reaching the handshake flops after the hold gates, in both simulators (`-fails` targets show each rejecting a broken copy) |
+| `make unit-skid` / `make unit-bridge` | the queue's bench, and the AHB bridge's bench with the resets reaching the handshake flops after the hold gates, a served read followed by a core reset pulse, and the AHB wait states, in both simulators (`-fails` targets show each rejecting a broken copy, and `unit-bridge-fails` also release 1.5's bridge and a short acknowledge-low count) |
 | `make unit-lane` | the lane's bench with two pipes and one, every scatter-add against the model, in both simulators (`unit-lane-fails` shows it failing a single pipe with the wrong coefficient index) |
 | `make unit-regs` / `make unit-spine-reset` | basis writes, and beats held for a lane at the ingress and the crossbar, cut by a core reset that reaches each reset site early or late, and a core reset after a refused basis write, in both simulators (`-fails` targets run them on release 1.2's units, and `unit-regs-fails` also on release 1.3's bridge and register block) |
 | `make power-sources` | copies the grid's bump feed points from the build to `signoff/kauai_feo.sources.toml`, which sign-off includes; `make power-sources-check` (in `make checks`) fails when they differ |
