@@ -267,10 +267,9 @@ before it saw ``core_ready`` low, and otherwise with ERROR. The new flops only
 gate the fall of ``wait_request_low``, so at any skew of the assertion
 ``access_valid`` can fall but never rise, and outside a reset the bridge works
 as before. The argument does not depend on the reset's length: the
-synchronized reset is low for at least the first core edge after the
-assertion at every flop, however short the pulse on ``core_rst_n``, and it
-is released at one edge for all of them, from which ``request_filled``
-counts. The served cases below try two lengths, and other lengths and skews
+synchronized reset is low at one core edge at least for every flop, however
+short the pulse on ``core_rst_n``, and it is released at one edge for all of
+them, from which ``request_filled`` counts. The served cases below try two lengths, and other lengths and skews
 rest on this argument. No other RTL file changed.
 
 .. list-table:: ``make unit-bridge``, served cases (50 phases, four arrivals, cycles 1 and 2)
