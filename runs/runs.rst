@@ -427,3 +427,5 @@ failing cases, ``make top-margins`` and ``make layout-pictures`` on the same bui
 working build, whose layout is the same (``runs/drc_coverage.rst``). ``.ci/run`` on a clean clone of
 ``5c8bb69``, with an empty home folder, passed 27 of 27 steps (867 s of steps, beside the cut-window
 check); the commits after it change documents and records.
+``.ci/run`` on a clean clone of ``3dd6b44``, with an empty home folder, passed 27 of 27 steps (883 s of
+steps); the commit after it adds only this record.
