@@ -288,16 +288,16 @@ rest on this argument. No other RTL file changed.
      - 0 of 400 fail: served once, OKAY ``00000000`` 236, ERROR 164
 
 Both simulators give the same lines. The core and fabric cases of the bench
-print the same 1,200 lines on both bridges. The bench's new wait-states case
-gives the same counts on both (idle 4 or 5, back to back 14 or 15, one idle
-cycle apart 14), so the mend leaves the AHB timing that Top units states as
-it was. ``make unit-regs`` passes with the new site of the bridge
-(refused-odd and refused-even 0 of 640 runs fail; odd 0 of 6,200, OKAY with
-its pulse 448 times; even 0 of 6,200, the staged half kept), and
-``unit-regs-fails`` still fails releases 1.2 and 1.3 at the same masks.
-``make unit-spine-reset`` passes. The locked cluster bench passes 16 of 16
-items at 775 cycles an element, and ``make targets`` gives a round trip of 7
-cycles for every requester and bank.
+print the same 400 lines as before on the mend, on release 1.5's bridge and on
+the broken copy. The bench's new wait-states case gives the same counts on
+both (idle 4 or 5, back to back 14 or 15, one idle cycle apart 14), so the
+mend leaves the AHB timing that Top units states as it was. ``make unit-regs``
+passes with the new site of the bridge (refused-odd and refused-even 0 of 640
+runs fail; odd 0 of 6,200, OKAY with its pulse 448 times; even 0 of 6,200, the
+staged half kept), and ``unit-regs-fails`` still fails releases 1.2 and 1.3 with
+the lines it requires. ``make unit-spine-reset`` passes. The locked cluster bench
+passes 16 of 16 items at 775 cycles an element, and ``make targets`` gives a
+round trip of 7 cycles for every requester and bank.
 
 Flags read for the same cause, a flag that takes a synchronizer's reset value
 for the other domain's level:
