@@ -296,7 +296,9 @@ under each layer's smallest spacing on M4 to M9 there).
   They try two pulse shapes at fixed offsets in the first two core cycles
   after the serve, give the assertion to the bridge's core side and to the
   register block as two blocks (not flop by flop), and model the lanes'
-  clear as two cycles in place of 128. That a fabric reset of any length
+  clear as two cycles in place of 128. Their time-out and read-data checks
+  never fire on 1.5's bridge, and were seen to fire only on scratch copies
+  that are not kept. That a fabric reset of any length
   serves no request twice rests on reasoning (`runs/core_reset_skew.rst`).
   The wait-states case times ID reads only, and never saw 13 wait states
   with one idle cycle between reads, the low end of the stated range.
