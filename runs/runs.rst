@@ -428,4 +428,4 @@ working build, whose layout is the same (``runs/drc_coverage.rst``). ``.ci/run``
 ``5c8bb69``, with an empty home folder, passed 27 of 27 steps (867 s of steps, beside the cut-window
 check); the commits after it change documents and records.
 ``.ci/run`` on a clean clone of ``3dd6b44``, with an empty home folder, passed 27 of 27 steps (883 s of
-steps); the commits after it add this record and mend one sentence of ``runs/core_reset_skew.rst``.
+steps); the commits after it add this record and change only documents.
